@@ -1,0 +1,362 @@
+Marostica-FMC plan
+==================
+
+Marostica-FMC is the far-memory line cache slice of a disaggregation NIC. Host loads and write-through
+stores arrive from the coherent link controller on the west edge and are looked up in a four-way, 32 KB
+cache of 64-byte lines. Lines that miss are read from a memory server through the 100GbE MAC on the east
+edge. The block is hardened flat as one level, ``marostica_fmc``, on ASAP7 at 900 MHz, with 23 SRAM
+macros. This document is the specification of its micro-architecture, floorplan and clocking. What is seen
+at the ports is specified in the Marostica-FMC interface, and what the neighbours must do in the
+integration notes.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - logic
+   * - clk_core
+     - clk_core (north)
+     - 1111 ps
+     - pipeline, miss table, data array, Ethernet framer and parser, single-port macros, FIFO core ends
+   * - clk_host
+     - clk_host (west)
+     - 1000 ps
+     - host port registers, FIFO host ends
+   * - clk_mac
+     - clk_mac (east)
+     - 1241 ps
+     - MAC port registers, FIFO MAC ends
+   * - scan_clk
+     - scan_clk (north)
+     - 10000 ps
+     - every flip-flop in mode shift
+
+The three functional clocks are mutually asynchronous. Each passes a clock mux (``fmc_clock_mux``) that
+selects scan_clk while scan_mode is 1. The modes are ``func`` (scan_mode 0, scan_en 0) and ``shift``
+(scan_mode 1, scan_en 1), each with its own constraints file, and both are timed at SS, TT and FF.
+
+Each domain has its own active-low reset, asserted asynchronously and released by a two-flop
+synchronizer (``fmc_reset_sync``), whose output is held inactive in mode shift. All other registers take
+the synchronized reset synchronously, so that every flip-flop has a scan equivalent. The effect of each
+reset alone, and the minimum length of two cycles of its own clock, are given in the interface
+specification under Resets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - clock
+     - function
+   * - host port (``fmc_host_port``)
+     - clk_host
+     - port registers of the request, snoop and response channels, FIFO host ends, snoop stamps
+   * - FIFOs (``fmc_async_fifo``, five instances)
+     - two
+     - 64 rows of 128 bits in two fakeregfile_64x64, sideband flops, Gray counts, flush handshake
+   * - tag pipeline (``fmc_tag_pipe``)
+     - clk_core
+     - issue and reservations, request decode, tag read and four-way compare, victim choice, tag writes,
+       tag sweep
+   * - miss table (``fmc_miss_table``)
+     - clk_core
+     - MISS_ENTRIES-entry CAM in flops, entry state and waiter records in two fakeram7_64x28, timers
+   * - data array (``fmc_data_array``)
+     - clk_core
+     - two banks of four fakeram_256x128, four word channels, hit queue, fill answers, serializer to the
+       response FIFO
+   * - Ethernet side (``fmc_eth``)
+     - clk_core
+     - request framer, response parser, fill buffer (fakeram7_64x256), configuration registers
+   * - MAC port (``fmc_mac_port``)
+     - clk_mac
+     - MAC port registers and the MAC ends of the tx and rx FIFOs
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``fmc_sram_*``,
+``fmc_clock_gate``, ``fmc_clock_mux``, ``fmc_sync`` and ``fmc_reset_sync``. Every macro has a simulation
+model of the project's own in sim/macros.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - tags
+     - fakeram7_128x64
+     - 2
+     - row = set; macro 0 holds ways 0 and 1, macro 1 ways 2 and 3; a way is a valid bit and a 30-bit tag
+   * - data
+     - fakeram_256x128
+     - 8
+     - bank b holds ways 2b and 2b+1; row {set, way[0]}; macro k of a bank holds bytes 16k to 16k+15
+   * - entry state, waiter records
+     - fakeram7_64x28
+     - 2
+     - one row an entry; a 64-record pool of linked waiter lists
+   * - fill buffer
+     - fakeram7_64x256
+     - 1
+     - 32 line slots of two 256-bit rows
+   * - FIFO payload
+     - fakeregfile_64x64
+     - 10
+     - two for each FIFO, bits 63:0 and 127:64
+
+Address bits 13:7 select the set and bits 43:14 form the tag. Bit 6 selects the slice and is carried to the
+server but not looked up. Victims are chosen by a maximal-length seven-bit LFSR with taps [7, 6], the PRBS7
+polynomial of the LFSR and PRBS tutorial (Polynomial notation), among the valid ways once no way is free.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - from
+     - to
+     - payload
+     - sideband
+   * - req
+     - clk_host
+     - clk_core
+     - request beats, header bits 127:120 replaced by the snoop stamp
+     - none
+   * - snp
+     - clk_host
+     - clk_core
+     - snoop beats
+     - none
+   * - rsp
+     - clk_core
+     - clk_host
+     - response beats
+     - tag (8), kind (2), error (1), last (1)
+   * - tx
+     - clk_core
+     - clk_mac
+     - frame beats
+     - last (1)
+   * - rx
+     - clk_mac
+     - clk_core
+     - frame beats
+     - partial beat (1), last (1)
+
+Nothing else crosses. A writing end publishes whole transfers only (a request, a response, a frame).
+A pointer that moved a whole transfer at once would change several Gray bits together and could be
+sampled as a wrong value, so the two counts that cross each step by one: the writer crosses a Gray count of
+completed transfers, and the reader a Gray count of beats read. Each end keeps its own binary row
+pointers, and the reader finds the end of a transfer from its header, kind or last bit. Both counts are
+seven bits wide, so 64 outstanding transfers or beats are told apart. The counts are bounded in the
+constraints by set_max_delay -ignore_clock_latency with set_false_path -hold. No clock groups and no
+blanket false paths are used.
+
+Every end runs a flush handshake through two-flop synchronizers, with the states RUN, FLUSH, CLEARED and
+WAIT in Gray code. An end leaves RUN when its own domain is reset or the far end is in FLUSH or CLEARED.
+A reader finishes a transfer that it has started, then both ends clear their pointers and report CLEARED.
+An end moves to WAIT once its own reset is released and the far end is CLEARED or WAIT, and to RUN once the
+far end is WAIT or RUN. Neither end can therefore restart while the other still needs rows of the old
+transfers, however long a host stalls a response line across the far reset.
+
+Since pointers move a whole transfer at a time, the MAC end never lets a frame exceed 32 beats. A longer
+frame is rewound before publication and replaced by a one-beat runt, which the parser drops and counts.
+
+Pipeline
+--------
+
+Fills, expiries, snoops and requests share one in-order pipeline that issues one operation a cycle, in that
+order of priority. Reference timing of a request, counted from the cycle in which its FIFO read is issued:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - FIFO read issued
+   * - 1
+     - header decoded, tag macros read
+   * - 2
+     - four-way compare, CAM match and allocate
+   * - 3
+     - hit: data read issued, or the hit queued; miss: waiter pushed or request frame queued; tag writes
+   * - 4
+     - data out, word channel registers
+   * - 5
+     - serializer, first beat register
+   * - 6
+     - first beat written into the response FIFO
+
+Every stall is decided before issue, so nothing waits inside the pipeline and fills and snoops are never
+held behind a request. A request issues only when a miss entry, a waiter record, a hit-queue slot, a
+frame-queue slot and a single-beat response slot are free beyond those reserved by the operations already
+in the pipeline. A load that misses returns its hit-queue slot at cycle 2, and a load that hits returns its
+miss-side reservations.
+
+Hits wait in a three-deep hit queue and not in the pipeline. The response FIFO port is booked only when a
+hit leaves the queue for its data read, four consecutive cycles for a line. Booking every load's four cycles
+at issue, as first planned, would have allowed one lookup every three or four cycles. A fill never chooses
+as victim a way that a queued hit still has to read, and since the queue holds three hits, one way of every
+set stays free of them. A fill writes its whole line into one bank in its own cycle 3, from a 512-bit line
+register loaded from the fill buffer before issue, and a queued hit's data read gives way to it.
+
+The tag macros are single-port. An operation that may write the tags (fill, store, snoop, expiry) reads
+them in cycle 1 and writes them in cycle 3, so the next two issue slots stay empty. One empty slot, as first
+planned, frees the port in cycle 2 and lets the next lookup's read meet the write in cycle 3. With two
+empty slots no lookup can read a set whose write has not landed, and no same-set check is needed.
+
+Miss handling
+-------------
+
+Entries are free, open or closed, and read or write. Only open read entries match lookups. A load that
+misses the tags coalesces onto an open read entry of its line or allocates one, and pushes a waiter record.
+A store invalidates the line in the tags, closes any open read entry of the line, and takes a write entry
+of its own, which sends a write frame and answers the store when the write done frame arrives. A snoop
+invalidates and closes likewise and is answered at once. A closed entry is never chosen as free. The parser
+still matches its response, and its fill answers the waiters that it already has without installing the
+line.
+
+The next free entry is chosen a cycle ahead from the free entries other than the current candidate, and
+its address register is written every cycle, so only the valid bit waits for the decision. Each entry's
+waiter-list head, count and the 64-bit map of free waiter records are flip-flops. A push writes one record
+with the old head as its next pointer, so pushes in consecutive cycles need no read.
+
+An entry's age counts ticks of the configured period. The timer stops once the parser has accepted the last
+beat of the entry's response. Expiry is a pipeline operation that re-reads the generation, and a fill
+re-checks it at cycle 2, so an entry is answered exactly once, by its fill or by its timeout. A generation
+of four bits is advanced at every reuse of an entry.
+
+The host port stamps each request with the count of snoops that it had accepted before it. The core counts
+the snoops that it has executed. When a load misses and the core has executed a snoop accepted after the
+load, that snoop may have found neither tag nor entry for the load's line, so the load allocates its entry
+closed and its line is never installed. This costs only a later miss.
+
+A host port reset empties every waiter list, drops every response in flight, closes every open read entry
+and sweeps all 128 sets before a request from the restarted port is executed. The host has no record of
+snoops that the reset discarded, so no line obtained before the reset can be trusted after it.
+
+While the slice is not active (enable clear or no session) lookups still hit, and every miss and store is
+answered at once with an error beat.
+
+Ethernet side
+-------------
+
+The framer takes request frames from a four-deep queue filled by the pipeline, and the configuration reply,
+and writes each frame as one transfer into the tx FIFO once the FIFO has room for all of it. The parser
+reads whole frames from the rx FIFO, checks destination, EtherType, kind, length and session, checks the
+request id and line address against the miss table, writes read data into a free fill-buffer slot, and
+hands fill and write-done notices to the pipeline. The configuration registers and their reset values are
+given in the interface specification.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - miss entries
+     - MISS_ENTRIES = 40
+     - set at the first synthesis within 32 to 48 to come nearest 50,000 cells (see Sizing)
+   * - waiter records
+     - 64
+     - one fakeram7_64x28
+   * - FIFO depth
+     - 64 rows
+     - two fakeregfile_64x64; 16 response lines or frames of four beats
+   * - longest rx frame
+     - 32 beats
+     - half a FIFO, so a frame is never cut for room
+   * - fill buffer
+     - 32 lines
+     - one fakeram7_64x256
+   * - macro area
+     - 16,031 um2
+     - 8 x 1404 + 2 x 361 + 2 x 88 + 1556 + 10 x 234
+
+Throughput
+----------
+
+The response FIFO is 128 bits wide and written once a core cycle, so sustained hits cannot exceed one line
+every four core cycles, 4444 ps a line or 14.4 GB/s, where one line every four host cycles would be
+16.0 GB/s. The requirement's hit rate is therefore read as each line leaving the host port in four
+consecutive host cycles, with the sustained rate bounded by the FIFO. The specification's goals are
+hit_interval_ps at most 4500 and line_host_cycles at most 4.
+
+Miss bandwidth is MISS_ENTRIES x 64 bytes a round trip. With the server answering 1.0 us after each request
+frame, each entry must complete at least 0.9 round trips per microsecond, so framing, queueing, parsing and
+filling may add at most about 110 ns to the server's delay. At 40 entries that is at least 2304 MB/s.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, long sides north and south, sized so that cells and macros fill 52% of
+the core. The data array lies along the south edge as four facing pairs, bank 0 word k mirrored against bank
+1 word k across a channel that holds word k's bank select, read register and write drivers, so that only
+128 bits leave a channel. The serializer sits at the west end of the array, next to the response FIFO. The
+host FIFOs stand in the west above the data array with their pins facing east, and the host port registers
+lie between them and the west pins. The tx and rx FIFOs and the fill buffer stand in the east with pins
+facing west, and the MAC port registers lie between them and the east pins. The tag and miss-table macros
+sit north of the data array in the centre, facing the pipeline logic and CAM between them and the array.
+The test pins, clk_core and rst_core_n are in the middle of the north edge.
+
+Pins are on M4 and M6 on the west and east edges and on M5 on the north edge, since M4 and M6 are
+horizontal. Signals route on M1 to M7. A third of M7's tracks over the block is left to the top as routing
+blockage in evenly spaced vertical bands. The grid has M1 and M2 rails, M5 and M6 straps over logic and
+across the macros, whose supply pins are on M4, and an M8 and M9 mesh joined by stacked vias, with the
+block's supply pins on M9. M7 carries only the via stacks.
+
+Clock trees and scan
+--------------------
+
+Each functional clock has its own tree from its port through its mux. Clock buffers and gates are LVT, and
+clock wiring uses M5 and M6 with a non-default rule, to keep insertion within 350 ps at SS and skew within
+80 ps with the macro clock pins counted. Macro clock pins are balanced with the flip-flops that drive them.
+A macro needs 50 ps of hold, 63 ps with derate and uncertainty, about 10 ps more than a flip-flop's
+clock-to-output at FF, so each of the roughly 2,400 macro inputs may need one delay cell, about 5% of cell
+area within the 10% hold-buffer budget. A FIFO macro has both of its trees at one pin edge.
+
+Scan flip-flops replace plain ones after the floorplan. Eight chains, scan_in[7:0] to scan_out[7:0], are
+stitched by location after a first global placement, each grouped by domain, with a lockup latch wherever
+a chain leaves one tree for another, and scan_en gets a buffer tree. No chain ends on a synchronizer's first
+stage.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup
+     - SS 0.63 V 100 C, 5% OCV, uncertainty 30 ps (35 ps on clk_mac), macros with a typical view only at 10%
+   * - hold
+     - SS, TT and FF, both modes, uncertainty 8 ps
+   * - host ports (clk_host)
+     - inputs 450 ps max, 30 ps min; outputs 400 ps before the edge, held 25 ps
+   * - MAC ports (clk_mac)
+     - inputs 560 ps max, 40 ps min; outputs 500 ps before the edge, held 25 ps
+   * - skew, insertion
+     - 80 ps and 350 ps in each functional domain
+   * - hold buffers
+     - under 10% of standard-cell area
+   * - SLVT
+     - at most 28% of cells
+   * - IR drop
+     - 3% a rail, macros at 2.0 mW (256x128), 1.5 mW (64x256) and 1.0 mW (others)
