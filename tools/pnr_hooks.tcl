@@ -1,0 +1,3 @@
+proc hook_setup {} {
+  set_effort normal
+}
