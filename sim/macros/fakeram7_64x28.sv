@@ -1,0 +1,22 @@
+module fakeram7_64x28 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] rows [64];
+
+  // read data changes only on a read and is held through writes
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      rows[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= rows[addr_in];
+    end
+  end
+
+endmodule
