@@ -1,0 +1,137 @@
+FLOW_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_MK_DIR)/../tools/tools.mk
+
+DESIGN := marostica_fmc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+MISS_ENTRIES ?=
+RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
+
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+
+# libraries: the slow corner serves synthesis and placement, all three the clock tree and after
+VT_FLAVOURS ?= R L
+cell_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+LIB_SS = $(call cell_libs,SS)
+LIB_TT = $(call cell_libs,TT)
+LIB_FF = $(call cell_libs,FF)
+MACROS := fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeram7_64x256 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# synthesis
+# Flops without a scan twin (DFFHQx4, DFFLQx4), latches, scan flops and the small cells that crowd pins
+# are kept out. The reset synchronizers still take the flop with an asynchronous clear.
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* SDF*
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_PARAMS="$(if $(MISS_ENTRIES),MISS_ENTRIES=$(MISS_ENTRIES))" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/results.txt || true
+
+# layout stages
+# Each stage reads the database of the one before and saves its own (odb, DEF and netlist), so that a
+# change starts the flow again from the stage that it touches.
+FLOW_LIBS = $(LIB_SS) $(MACRO_LIBS)
+FLOW_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+FLOW_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
+  FLOW_LIBS_ss="$(LIB_SS)" FLOW_LIBS_tt="$(LIB_TT)" FLOW_LIBS_ff="$(LIB_FF)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
+  FLOW_LEFS="$(FLOW_LEFS)" FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOKS)
+
+# stage, script, input, corners
+define flow_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(FLOW_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(3) FLOW_CORNERS="$(or $(4),ss)" FLOW_ECO=$(ECO) $(PNR_RUN) $(FLOW_MK_DIR)/$(2) \
+	  > $(FLOW_DIR)/logs/$(1).log 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1)
+	@grep -h "^outline\|^data array\|^power:\|^scan:\|^place:\|^check:\|^cts:\|^route:" $(FLOW_DIR)/logs/$(1).log || true
+endef
+
+.PHONY: floorplan place cts route
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SETUP) $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl power.tcl scan.tcl)
+	$(call flow_stage,1_floorplan,floorplan.tcl,$<)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(addprefix $(FLOW_MK_DIR)/,place.tcl scan.tcl)
+	$(call flow_stage,2_scan,place.tcl,$<)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(addprefix $(FLOW_MK_DIR)/,place.tcl checks.tcl)
+	$(call flow_stage,3_place,place.tcl,$<)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_MK_DIR)/cts.tcl
+	$(call flow_stage,4_cts,cts.tcl,$<,ss tt ff)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_MK_DIR)/route.tcl
+	$(call flow_stage,5_route,route.tcl,$<,ss tt ff)
+
+# global routing of the placement alone, for its congestion and overflow; nothing is saved
+.PHONY: congestion
+congestion: $(FLOW_DIR)/3_place.odb
+	$(call flow_stage,3_congestion,route.tcl,$<)
+	@grep -h "^Total " $(FLOW_DIR)/logs/3_congestion.log | tail -1
+
+# a script of one's own on a saved stage: make flow-run SCRIPT=x.tcl INPUT=build/flow/4_cts.odb
+.PHONY: flow-run
+flow-run:
+	@$(FLOW_ENV) FLOW_STAGE=run FLOW_INPUT=$(INPUT) FLOW_CORNERS="$(or $(CORNERS),ss)" $(PNR_RUN) $(SCRIPT)
+
+# pictures of the floorplan and the placement for the run records
+.PHONY: pictures
+pictures: $(FLOW_DIR)/3_place.odb
+	@for stage in 1_floorplan 3_place; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_DIR)/$$stage.def \
+	  PICTURE_PREFIX=$(abspath $(FLOW_DIR))/reports/$$stage QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(FLOW_MK_DIR)/picture.tcl > $(FLOW_DIR)/logs/picture_$$stage.log 2>&1 || exit 1; \
+	done
+	@ls $(FLOW_DIR)/reports/*.png
+
+# equivalence with the RTL, of the synthesized netlist and of the placed one with its chains
+LEC_CLOCKS := clk_core clk_host clk_mac scan_clk
+
+.PHONY: lec-synth lec-place
+lec-synth: $(SYNTH_NETLIST)
+	$(call lec_check,synth,$(SYNTH_NETLIST),0)
+
+lec-place: $(FLOW_DIR)/3_place.odb
+	$(call lec_check,place,$(FLOW_DIR)/3_place.v,1)
+
+# floorplan and scan targets on the placed layout
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(FLOW_DIR)/3_place.def \
+	  CHECK_OUTLINE=$(FLOW_DIR)/reports/1_floorplan_outline.txt $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL) |^check_floorplan" $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+
+# early sign-off of the placed layout: constraints, exceptions and taps in both modes
+.PHONY: early
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def
+
+# what CI runs of the layout: synthesis, the flow through placement with its checks, the equivalence of
+# the placed netlist, the floorplan check and the early sign-off
+.PHONY: ci-layout
+ci-layout: synth place lec-place check-floorplan early
+
+# an ECO on the routed database: make eco ECO=eco/NAME.tcl
+.PHONY: eco
+eco: $(FLOW_DIR)/5_route.odb
+	$(call flow_stage,6_eco,eco.tcl,$<,ss tt ff)
