@@ -51,6 +51,10 @@ Memory server
      - frames that fail the receive rules are dropped and counted
    * - answer within the configured timeout
      - an entry whose response is later ends with error beats to its waiters
+   * - never answer later than 16 timeout periods after a request
+     - the four-bit generation tells 16 uses of an entry apart
+   * - treat a write whose store was answered with an error as possibly executed
+     - its write frame may still be in the network
 
 MAC
 ---

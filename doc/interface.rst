@@ -224,6 +224,9 @@ which the slice executes them, which is free. Within the request channel request
      - each gets its own entry
    * - two stores to one line
      - their write frames leave in order; their acknowledgements come in any order
+   * - load after a store that was answered with an error
+     - the load may return the line with or without the store, whose write frame may still reach the
+       server
 
 Ethernet frames
 ---------------
@@ -404,8 +407,10 @@ their pointers. No port accepts a transfer while the logic behind it is in reset
        No response frame is taken until a configuration frame has set a session, and that reply has the
        restarted flag.
 
-While its far end is in reset, a port that stays up finishes the transfer in progress and then refuses
-new ones: the host port finishes a response line that it has started and takes and discards the data
+The host port fetches a few beats ahead, so after rst_core_n falls up to two responses that it had begun
+to fetch, one line and the beats of the next, may still leave it. The MAC tx end likewise finishes the
+frames that it has begun. While its far end is in reset, a port that stays up finishes the transfer in
+progress and then refuses new ones: the host port finishes a response line that it has started and takes and discards the data
 beat of a store whose header was flushed; the MAC tx end finishes a frame that it has started; the MAC
 rx end takes and discards the rest of a frame up to tlast.
 

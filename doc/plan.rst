@@ -177,8 +177,8 @@ frame is rewound before publication and replaced by a one-beat runt, which the p
 Pipeline
 --------
 
-Fills, expiries, snoops and requests share one in-order pipeline that issues one operation a cycle, in that
-order of priority. Reference timing of a request, counted from the cycle in which its FIFO read is issued:
+Fills, write-done answers, expiries, snoops and requests share one in-order pipeline that issues one
+operation a cycle, in that order of priority. Reference timing of a request, counted from the cycle in which its FIFO read is issued:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +213,9 @@ as victim a way that a queued hit still has to read, and since the queue holds t
 set stays free of them. A fill writes its whole line into one bank in its own cycle 3, from a 512-bit line
 register loaded from the fill buffer before issue, and a queued hit's data read gives way to it.
 
-The tag macros are single-port. An operation that may write the tags (fill, store, snoop, expiry) reads
-them in cycle 1 and writes them in cycle 3, so the next two issue slots stay empty. One empty slot, as first
+The tag macros are single-port. An operation that may write the tags (fill, store, snoop) reads them in
+cycle 1 and writes them in cycle 3, so the next two issue slots stay empty. Expiry and write-done answers
+leave the tags alone and need no empty slot. One empty slot, as first
 planned, frees the port in cycle 2 and lets the next lookup's read meet the write in cycle 3. With two
 empty slots no lookup can read a set whose write has not landed, and no same-set check is needed.
 
@@ -225,7 +226,9 @@ Entries are free, open or closed, and read or write. Only open read entries matc
 misses the tags coalesces onto an open read entry of its line or allocates one, and pushes a waiter record.
 A store invalidates the line in the tags, closes any open read entry of the line, and takes a write entry
 of its own, which sends a write frame and answers the store when the write done frame arrives. A snoop
-invalidates and closes likewise and is answered at once. A closed entry is never chosen as free. The parser
+invalidates and closes likewise and is answered at once. The store's tag is kept in the entry state macro,
+and its write entry counts as one waiter. A store while the slice is not active is answered with an error
+and changes nothing. A closed entry is never chosen as free. The parser
 still matches its response, and its fill answers the waiters that it already has without installing the
 line.
 
@@ -241,7 +244,7 @@ of four bits is advanced at every reuse of an entry.
 
 The host port stamps each request with the count of snoops that it had accepted before it. The core counts
 the snoops that it has executed. When a load misses and the core has executed a snoop accepted after the
-load, that snoop may have found neither tag nor entry for the load's line, so the load allocates its entry
+load (executed count minus stamp greater than zero, modulo 256), that snoop may have found neither tag nor entry for the load's line, so the load allocates its entry
 closed and its line is never installed. This costs only a later miss.
 
 A host port reset empties every waiter list, drops every response in flight, closes every open read entry
@@ -360,3 +363,29 @@ Budgets
      - at most 28% of cells
    * - IR drop
      - 3% a rail, macros at 2.0 mW (256x128), 1.5 mW (64x256) and 1.0 mW (others)
+
+Protocol models
+---------------
+
+The message and pipeline rules are model-checked by two Murphi models, run by ``make model`` outside CI
+at the smallest size at which requests collide. Their scope, results, seeded faults and what they leave
+out are given in the protocol model checks document. What they found and what had to be decided is part
+of this specification:
+
+- A response matches a later use of its entry only after 2^4 reuses, each ended by a timeout, so the
+  server must answer within 16 timeout periods of a request. The integration notes state this.
+- A store answered with an error may still be executed by the server later, since its write frame can be
+  in the network. Its outcome is unknown, and a later load may return the line with or without it.
+- The answers that a fill or expiry sends count the waiters pushed after its issue as well, that is the
+  loads in cycles 1 to 3 of its line.
+- An entry's age starts when its request frame enters the tx FIFO, never before its first waiter is
+  pushed.
+- A fill never takes as victim a way, free or valid, that a queued hit or the hit in cycle 3 will still
+  read.
+- A hit's data read needs no stall against a fill's data write, because the fill's first answer books the
+  port cycles that such a hit would need. This holds only while a fill's answers start in its cycle 6.
+- A load whose stamp is behind the executed snoops may still coalesce onto an open read entry of its line,
+  since that entry was opened after those snoops ran. Write entries never match lookups.
+- An operation held at issue holds every operation below it in priority.
+- At a host port reset, requests and snoops in cycles 1 and 2 are cancelled, and a request in cycle 3
+  finishes its table work without pushing a waiter or queueing a hit.

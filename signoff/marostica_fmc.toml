@@ -1,0 +1,76 @@
+include = "signoff/marostica_fmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/marostica_fmc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/marostica_fmc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marostica_fmc.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[timing.port]]
+name = ["clk_core", "clk_host", "clk_mac", "scan_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_core_n", "rst_host_n", "rst_mac_n", "scan_in*", "scan_en", "scan_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.5, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 3
+
+[[timing.port]]
+name = ["host_req_*", "host_snp_*", "host_rsp_*"]
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["mac_tx_*", "mac_rx_*"]
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
