@@ -545,9 +545,15 @@ module fmc_tag_pipe
   assign write_way = install ? victim : hit_index;
   assign new_way = '{spare: 1'b0, valid: install, tag: install ? line_tag(s2_line) : '0};
 
+  // each half is written by name because Yosys turns a variable part-select into a select at a
+  // negative offset, which Verilator wraps, so the flat netlist would lose every odd way
   always_comb begin
     write_word = tag_word[write_way[1]];
-    write_word[32 * write_way[0] +: 32] = new_way;
+    if (write_way[0]) begin
+      write_word[63:32] = new_way;
+    end else begin
+      write_word[31:0] = new_way;
+    end
   end
 
   // stage 3
