@@ -1,0 +1,16 @@
+run,design,miss_entries,stage,cells,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,std_cell_area_um2,utilization_pct,record
+stand_in_place,stand-in netlist,40,placement,13103,-116.2,-194.5,26.8,,,1978,53,scan_crossings.rst
+rtl_synthesis_1,RTL,40,synthesis,31481,-248,,,,,,,first_synthesis.rst
+rtl_synthesis_2,RTL,40,synthesis,31523,4,,,,,,,first_synthesis.rst
+rtl_synthesis_32,RTL,32,synthesis,29214,3,,,,,,,first_synthesis.rst
+rtl_synthesis_48,RTL,48,synthesis,33597,3,,,,,,,first_synthesis.rst
+rtl_place_tree,RTL,40,placement,31523,62.6,0.0,32.2,,,,55,scan_enable_tree.rst
+rtl_route_1,RTL,40,detailed route,,94.1,0.0,5.7,,5,,,fifo_stack_gap.rst
+rtl_route_2,RTL,40,detailed route,32177,109.7,0.0,7.3,,0,,,fifo_stack_gap.rst
+rtl_final_synthesis,RTL,40,synthesis,31806,,,,,,4932,,placement.rst
+rtl_final_place,RTL,40,placement,35152,57.9,0.0,27.2,,,,54.8,placement.rst
+rtl_final_global_route,RTL,40,global route of the placement,35152,-7.7,-7.7,27.0,19,,,,placement.rst
+rtl_final_cts,RTL,40,clock tree and hold repair,,48.9,0.0,5.4,,,6099,,placement.rst
+rtl_final_route,RTL,40,detailed route,39089,102.4,0.0,7.5,,0,6283,,placement.rst
+ci_layout_48,RTL,48,placement,38130,66.7,0.0,25.3,,,,55,place_48_entries.rst
+ci_congestion_48,RTL,48,global route of the placement,38130,-73.2,-83.7,25.2,20,,,,place_48_entries.rst
