@@ -57,6 +57,16 @@ set_output_delay {*}$mac_clock -min -25 $mac_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n}]
 
+# rst_core_n also clears one synchronizer at the host port and one at the MAC port, whose outputs gate
+# the ports' ready at once. The timer skips asynchronous clear arcs by default, so they are turned on
+# here and that path is bounded to one cycle of each port's clock. The three domain synchronizers keep
+# their clear arcs untimed, because their outputs reach only synchronous resets and are held for two
+# edges after release.
+set sta_preset_clear_arcs_enabled 1
+set_disable_timing -from RESETN -to QN [get_cells -filter "ref_name =~ DFF*" {u_core_reset_sync.stage* u_host_reset_sync.stage* u_mac_reset_sync.stage*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins {u_core_reset_host_sync.stage2*/QN}]
+set_max_delay 1241 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins {u_core_reset_mac_sync.stage2*/QN}]
+
 # scan chains
 # The chains are idle in functional mode, where every flop takes its data input, so the scan ports and
 # the scan inputs of the flops need only a bounded delay. This also bounds the hops where a chain passes

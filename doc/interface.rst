@@ -376,8 +376,11 @@ first reply after rst_core_n; bit 1 active), the stale count (bytes 32, 33), the
 34, 35) and the number of miss entries (byte 36). Both counts saturate at 65535 and are cleared only by
 rst_core_n.
 
-An entry whose response has not arrived within the timeout ends with error beats to its waiters (or to
-its store), counted from the tick after it was allocated, with a granularity of one tick.
+An entry whose response the parser has not taken within the timeout ends with error beats to its waiters
+(or to its store), counted from the tick after it was allocated, with a granularity of one tick. The
+parser takes a read data frame only once a fill-buffer slot is free, so a response held in the rx FIFO
+while the host holds host_rsp_ready low can still time out. A new tick period takes effect at the end of
+the tick in progress.
 
 Resets
 ------
@@ -407,9 +410,12 @@ their pointers. No port accepts a transfer while the logic behind it is in reset
        No response frame is taken until a configuration frame has set a session, and that reply has the
        restarted flag.
 
-The host port fetches a few beats ahead, so after rst_core_n falls up to two responses that it had begun
-to fetch, one line and the beats of the next, may still leave it. The MAC tx end likewise finishes the
-frames that it has begun. While its far end is in reset, a port that stays up finishes the transfer in
+The host and MAC ports see rst_core_n through synchronizers of their own clocks that are cleared as soon
+as it falls. From the first edge of its own clock after rst_core_n falls until the second edge after it
+rises, the host port takes no request or snoop, except the data beat of a store whose header it has
+taken, and starts no response that is not already on host_rsp_valid. The MAC port likewise starts no tx
+frame and takes no new rx frame. A reset of a port's own domain clears its ready outputs at the first edge
+of its clock after the fall. While its far end is in reset, a port that stays up finishes the transfer in
 progress and then refuses new ones: the host port finishes a response line that it has started and takes and discards the data
 beat of a store whose header was flushed; the MAC tx end finishes a frame that it has started; the MAC
 rx end takes and discards the rest of a frame up to tlast.

@@ -1,6 +1,7 @@
 module fmc_host_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_en,
 
   input  logic         host_req_valid,
@@ -32,6 +33,7 @@ module fmc_host_port (
   output logic [127:0] snp_wr_data,
   output logic         snp_wr_end,
 
+  input  logic         rsp_rd_flushing,
   input  logic         rsp_rd_avail,
   output logic         rsp_rd_en,
   output logic         rsp_rd_end,
@@ -82,10 +84,21 @@ module fmc_host_port (
   logic         rsp_spare_any;
   logic [1:0]   rsp_count_loaded;
   logic [1:0]   rsp_count_held;
+  logic         rsp_unflushed;
+  logic         rsp_read_stale;
+  logic         rsp_fetch_stale;
+  logic         rsp_spare_stale [2];
+  logic         rsp_next_stale;
+  logic         rsp_line_open;
+  logic         rsp_keep;
+
+  // The core reset gates the registered readies directly. Its synchronizer clears as soon as rst_core_n
+  // falls, so from the next edge on nothing is taken but the data beat of a store whose header was.
+  assign host_req_ready = req_ready && (core_rst_n || req_owed);
+  assign host_snp_ready = snp_ready && core_rst_n;
 
   // request input register
-  assign host_req_ready = req_ready;
-  assign req_take       = host_req_valid && req_ready;
+  assign req_take       = host_req_valid && host_req_ready;
 
   // the link owes a data beat after a store header, and room for it was booked with the header
   assign req_owed_next  = req_take ? (!req_owed && (host_req_data[9:8] == OPCODE_STORE)) : req_owed;
@@ -133,8 +146,7 @@ module fmc_host_port (
   end
 
   // snoop input register and count
-  assign host_snp_ready = snp_ready;
-  assign snp_take       = host_snp_valid && snp_ready;
+  assign snp_take       = host_snp_valid && host_snp_ready;
   assign snp_fits_idle  = snp_wr_free >= 7'd1 + {6'd0, snp_held};
   assign snp_fits_taken = snp_wr_free >= 7'd2 + {6'd0, snp_held};
 
@@ -178,6 +190,19 @@ module fmc_host_port (
     end
   end
 
+  // beats fetched before the flush that follows a core reset are stale
+  assign rsp_read_stale = !core_rst_n || (rsp_active ? rsp_fetch_stale : rsp_unflushed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_unflushed   <= 1'b0;
+      rsp_fetch_stale <= 1'b0;
+    end else begin
+      rsp_unflushed   <= (rsp_unflushed || !core_rst_n) && !rsp_rd_flushing;
+      rsp_fetch_stale <= rsp_rd_en ? rsp_read_stale : (rsp_fetch_stale || !core_rst_n);
+    end
+  end
+
   // output register and two spare entries
   assign rsp_load         = !rsp_out_valid || host_rsp_ready;
   assign rsp_spare_any    = (rsp_spare_count != 2'd0);
@@ -185,6 +210,11 @@ module fmc_host_port (
   assign rsp_count_held   = rsp_spare_count + {1'b0, rsp_arriving};
   assign rsp_tail_loaded  = rsp_spare_head ^ rsp_spare_any ^ rsp_count_loaded[0];
   assign rsp_tail_held    = rsp_spare_head ^ rsp_count_held[0];
+
+  // only the response already on the port finishes, and stale beats pass through unseen
+  assign rsp_next_stale   = !core_rst_n || (rsp_spare_any ? rsp_spare_stale[rsp_spare_head] : rsp_fetch_stale);
+  assign rsp_line_open    = rsp_out_valid && !rsp_out_side[0];
+  assign rsp_keep         = rsp_line_open || !rsp_next_stale;
 
   // ready arrives late, so it only selects between next states computed from registers
   always_ff @(posedge clk) begin
@@ -194,7 +224,7 @@ module fmc_host_port (
       rsp_spare_count <= '0;
       rsp_spare_write <= '0;
     end else if (rsp_load) begin
-      rsp_out_valid   <= rsp_spare_any || rsp_arriving;
+      rsp_out_valid   <= (rsp_spare_any || rsp_arriving) && rsp_keep;
       rsp_spare_head  <= rsp_spare_head ^ rsp_spare_any;
       rsp_spare_count <= rsp_count_loaded;
       rsp_spare_write <= {rsp_rd_en && rsp_tail_loaded, rsp_rd_en && !rsp_tail_loaded};
@@ -243,6 +273,16 @@ module fmc_host_port (
     if (rsp_spare_write[1]) begin
       rsp_spare_data[1] <= rsp_rd_data;
       rsp_spare_side[1] <= rsp_rd_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_spare_stale[0] <= 1'b0;
+      rsp_spare_stale[1] <= 1'b0;
+    end else begin
+      rsp_spare_stale[0] <= rsp_spare_write[0] ? (rsp_fetch_stale || !core_rst_n) : (rsp_spare_stale[0] || !core_rst_n);
+      rsp_spare_stale[1] <= rsp_spare_write[1] ? (rsp_fetch_stale || !core_rst_n) : (rsp_spare_stale[1] || !core_rst_n);
     end
   end
 

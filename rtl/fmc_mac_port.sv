@@ -1,6 +1,7 @@
 module fmc_mac_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_en,
 
   output logic         mac_tx_tvalid,
@@ -14,6 +15,7 @@ module fmc_mac_port (
   input  logic [15:0]  mac_rx_tkeep,
   input  logic         mac_rx_tlast,
 
+  input  logic         tx_rd_flushing,
   input  logic         tx_rd_avail,
   output logic         tx_rd_en,
   output logic         tx_rd_end,
@@ -50,6 +52,13 @@ module fmc_mac_port (
   logic         tx_spare_any;
   logic [1:0]   tx_count_loaded;
   logic [1:0]   tx_count_held;
+  logic         tx_unflushed;
+  logic         tx_read_stale;
+  logic         tx_fetch_stale;
+  logic         tx_spare_stale [2];
+  logic         tx_next_stale;
+  logic         tx_frame_open;
+  logic         tx_keep;
 
   logic         rx_ready;
   logic         rx_take;
@@ -85,6 +94,19 @@ module fmc_mac_port (
     end
   end
 
+  // beats fetched before the flush that follows a core reset are stale
+  assign tx_read_stale = !core_rst_n || (tx_active ? tx_fetch_stale : tx_unflushed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_unflushed   <= 1'b0;
+      tx_fetch_stale <= 1'b0;
+    end else begin
+      tx_unflushed   <= (tx_unflushed || !core_rst_n) && !tx_rd_flushing;
+      tx_fetch_stale <= tx_rd_en ? tx_read_stale : (tx_fetch_stale || !core_rst_n);
+    end
+  end
+
   // output register and two spare entries
   assign tx_load         = !tx_out_valid || mac_tx_tready;
   assign tx_spare_any    = (tx_spare_count != 2'd0);
@@ -92,6 +114,11 @@ module fmc_mac_port (
   assign tx_count_held   = tx_spare_count + {1'b0, tx_arriving};
   assign tx_tail_loaded  = tx_spare_head ^ tx_spare_any ^ tx_count_loaded[0];
   assign tx_tail_held    = tx_spare_head ^ tx_count_held[0];
+
+  // only the frame already on the port finishes, and stale beats pass through unseen
+  assign tx_next_stale   = !core_rst_n || (tx_spare_any ? tx_spare_stale[tx_spare_head] : tx_fetch_stale);
+  assign tx_frame_open   = tx_out_valid && !tx_out_last;
+  assign tx_keep         = tx_frame_open || !tx_next_stale;
 
   // ready arrives late, so it only selects between next states computed from registers
   always_ff @(posedge clk) begin
@@ -101,7 +128,7 @@ module fmc_mac_port (
       tx_spare_count <= '0;
       tx_spare_write <= '0;
     end else if (tx_load) begin
-      tx_out_valid   <= tx_spare_any || tx_arriving;
+      tx_out_valid   <= (tx_spare_any || tx_arriving) && tx_keep;
       tx_spare_head  <= tx_spare_head ^ tx_spare_any;
       tx_spare_count <= tx_count_loaded;
       tx_spare_write <= {tx_rd_en && tx_tail_loaded, tx_rd_en && !tx_tail_loaded};
@@ -153,13 +180,26 @@ module fmc_mac_port (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_spare_stale[0] <= 1'b0;
+      tx_spare_stale[1] <= 1'b0;
+    end else begin
+      tx_spare_stale[0] <= tx_spare_write[0] ? (tx_fetch_stale || !core_rst_n) : (tx_spare_stale[0] || !core_rst_n);
+      tx_spare_stale[1] <= tx_spare_write[1] ? (tx_fetch_stale || !core_rst_n) : (tx_spare_stale[1] || !core_rst_n);
+    end
+  end
+
   assign mac_tx_tvalid = tx_out_valid;
   assign mac_tx_tdata  = tx_out_data;
   assign mac_tx_tlast  = tx_out_last;
 
+  // The core reset gates the registered ready directly. Its synchronizer clears as soon as rst_core_n
+  // falls, so from the next edge on only the rest of a frame already begun is taken.
+  assign mac_rx_tready    = rx_ready && (core_rst_n || rx_in_frame);
+
   // rx input register, which starts a frame only with room for the longest frame kept
-  assign mac_rx_tready    = rx_ready;
-  assign rx_take          = mac_rx_tvalid && rx_ready;
+  assign rx_take          = mac_rx_tvalid && mac_rx_tready;
   assign rx_in_frame_next = rx_take ? !mac_rx_tlast : rx_in_frame;
   assign rx_fits_idle     = rx_wr_free >= 7'd32 + {6'd0, rx_held};
   assign rx_fits_taken    = rx_wr_free >= 7'd33 + {6'd0, rx_held};

@@ -48,6 +48,8 @@ module marostica_fmc
   logic core_rst_n;
   logic host_rst_n;
   logic mac_rst_n;
+  logic core_rst_host_n;
+  logic core_rst_mac_n;
 
   // request FIFO
   logic         req_wr_run;
@@ -81,6 +83,7 @@ module marostica_fmc
   logic [127:0] rsp_wr_data;
   logic [11:0]  rsp_wr_side;
   logic         rsp_wr_end;
+  logic         rsp_rd_flushing;
   logic         rsp_rd_avail;
   logic         rsp_rd_en;
   logic         rsp_rd_end;
@@ -95,6 +98,7 @@ module marostica_fmc
   logic [127:0] tx_wr_data;
   logic [0:0]   tx_wr_side;
   logic         tx_wr_end;
+  logic         tx_rd_flushing;
   logic         tx_rd_avail;
   logic         tx_rd_en;
   logic         tx_rd_end;
@@ -165,7 +169,6 @@ module marostica_fmc
   logic                       walk_start;
   logic [ENTRY_BITS-1:0]      line_entry;
   logic [LINE_BITS-1:0]       entry_line;
-  logic [ENTRY_BITS-1:0]      probe_entry;
   logic                       probe_in_use;
   logic                       probe_write;
   logic                       probe_open;
@@ -265,10 +268,26 @@ module marostica_fmc
     .rst_n       (mac_rst_n)
   );
 
+  // core reset at the host and MAC ports
+  fmc_reset_sync u_core_reset_host_sync (
+    .clk         (host_clk),
+    .rst_async_n (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (core_rst_host_n)
+  );
+
+  fmc_reset_sync u_core_reset_mac_sync (
+    .clk         (mac_clk),
+    .rst_async_n (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (core_rst_mac_n)
+  );
+
   // host side
   fmc_host_port u_host_port (
     .clk             (host_clk),
     .rst_n           (host_rst_n),
+    .core_rst_n      (core_rst_host_n),
     .scan_en         (scan_en),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
@@ -294,6 +313,7 @@ module marostica_fmc
     .snp_wr_en       (snp_wr_en),
     .snp_wr_data     (snp_wr_data),
     .snp_wr_end      (snp_wr_end),
+    .rsp_rd_flushing (rsp_rd_flushing),
     .rsp_rd_avail    (rsp_rd_avail),
     .rsp_rd_en       (rsp_rd_en),
     .rsp_rd_end      (rsp_rd_end),
@@ -365,7 +385,7 @@ module marostica_fmc
     .rd_clk      (host_clk),
     .rd_rst_n    (host_rst_n),
     .rd_run      (),
-    .rd_flushing (),
+    .rd_flushing (rsp_rd_flushing),
     .rd_avail    (rsp_rd_avail),
     .rd_en       (rsp_rd_en),
     .rd_end      (rsp_rd_end),
@@ -390,7 +410,7 @@ module marostica_fmc
     .rd_clk      (mac_clk),
     .rd_rst_n    (mac_rst_n),
     .rd_run      (),
-    .rd_flushing (),
+    .rd_flushing (tx_rd_flushing),
     .rd_avail    (tx_rd_avail),
     .rd_en       (tx_rd_en),
     .rd_end      (tx_rd_end),
@@ -423,30 +443,32 @@ module marostica_fmc
   );
 
   fmc_mac_port u_mac_port (
-    .clk           (mac_clk),
-    .rst_n         (mac_rst_n),
-    .scan_en       (scan_en),
-    .mac_tx_tvalid (mac_tx_tvalid),
-    .mac_tx_tready (mac_tx_tready),
-    .mac_tx_tdata  (mac_tx_tdata),
-    .mac_tx_tlast  (mac_tx_tlast),
-    .mac_rx_tvalid (mac_rx_tvalid),
-    .mac_rx_tready (mac_rx_tready),
-    .mac_rx_tdata  (mac_rx_tdata),
-    .mac_rx_tkeep  (mac_rx_tkeep),
-    .mac_rx_tlast  (mac_rx_tlast),
-    .tx_rd_avail   (tx_rd_avail),
-    .tx_rd_en      (tx_rd_en),
-    .tx_rd_end     (tx_rd_end),
-    .tx_rd_data    (tx_rd_data),
-    .tx_rd_side    (tx_rd_side),
-    .rx_wr_run     (rx_wr_run),
-    .rx_wr_free    (rx_wr_free),
-    .rx_wr_en      (rx_wr_en),
-    .rx_wr_data    (rx_wr_data),
-    .rx_wr_side    (rx_wr_side),
-    .rx_wr_end     (rx_wr_end),
-    .rx_wr_rewind  (rx_wr_rewind)
+    .clk            (mac_clk),
+    .rst_n          (mac_rst_n),
+    .core_rst_n     (core_rst_mac_n),
+    .scan_en        (scan_en),
+    .mac_tx_tvalid  (mac_tx_tvalid),
+    .mac_tx_tready  (mac_tx_tready),
+    .mac_tx_tdata   (mac_tx_tdata),
+    .mac_tx_tlast   (mac_tx_tlast),
+    .mac_rx_tvalid  (mac_rx_tvalid),
+    .mac_rx_tready  (mac_rx_tready),
+    .mac_rx_tdata   (mac_rx_tdata),
+    .mac_rx_tkeep   (mac_rx_tkeep),
+    .mac_rx_tlast   (mac_rx_tlast),
+    .tx_rd_flushing (tx_rd_flushing),
+    .tx_rd_avail    (tx_rd_avail),
+    .tx_rd_en       (tx_rd_en),
+    .tx_rd_end      (tx_rd_end),
+    .tx_rd_data     (tx_rd_data),
+    .tx_rd_side     (tx_rd_side),
+    .rx_wr_run      (rx_wr_run),
+    .rx_wr_free     (rx_wr_free),
+    .rx_wr_en       (rx_wr_en),
+    .rx_wr_data     (rx_wr_data),
+    .rx_wr_side     (rx_wr_side),
+    .rx_wr_end      (rx_wr_end),
+    .rx_wr_rewind   (rx_wr_rewind)
   );
 
   // core
@@ -503,7 +525,6 @@ module marostica_fmc
     .walk_start           (walk_start),
     .line_entry           (line_entry),
     .entry_line           (entry_line),
-    .probe_entry          (probe_entry),
     .probe_in_use         (probe_in_use),
     .probe_write          (probe_write),
     .probe_open           (probe_open),
@@ -570,7 +591,6 @@ module marostica_fmc
     .walk_start           (walk_start),
     .line_entry           (line_entry),
     .entry_line           (entry_line),
-    .probe_entry          (probe_entry),
     .probe_in_use         (probe_in_use),
     .probe_write          (probe_write),
     .probe_open           (probe_open),

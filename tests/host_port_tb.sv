@@ -17,7 +17,7 @@ module host_port_tb;
   logic rst_core_raw_n = 1'b0;
   logic host_rst_n;
   logic core_rst_n;
-  time  core_reset_since = 0;
+  logic core_rst_host_n;
 
   initial begin
     #($urandom_range(host_period));
@@ -48,6 +48,30 @@ module host_port_tb;
     .scan_mode   (1'b0),
     .rst_n       (core_rst_n)
   );
+
+  fmc_reset_sync u_core_reset_host (
+    .clk         (clk_host),
+    .rst_async_n (rst_core_raw_n),
+    .scan_mode   (1'b0),
+    .rst_n       (core_rst_host_n)
+  );
+
+  // The port must refuse new transfers from the first clk_host edge after rst_core_n falls to the second
+  // edge after it rises. This model of that window is sampled before each edge.
+  logic [1:0]  core_window = 2'b00;
+  int unsigned core_epoch = 1;
+
+  always @(posedge clk_host or negedge rst_core_raw_n) begin
+    if (!rst_core_raw_n) begin
+      core_window <= 2'b00;
+    end else begin
+      core_window <= {core_window[0], 1'b1};
+    end
+  end
+
+  always @(negedge rst_core_raw_n) begin
+    core_epoch++;
+  end
 
   // link side
   logic         host_req_valid = 1'b0;
@@ -111,6 +135,7 @@ module host_port_tb;
   fmc_host_port dut (
     .clk             (clk_host),
     .rst_n           (host_rst_n),
+    .core_rst_n      (core_rst_host_n),
     .scan_en         (1'b0),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
@@ -136,6 +161,7 @@ module host_port_tb;
     .snp_wr_en       (snp_wr_en),
     .snp_wr_data     (snp_wr_data),
     .snp_wr_end      (snp_wr_end),
+    .rsp_rd_flushing (rsp_rd_flushing),
     .rsp_rd_avail    (rsp_rd_avail),
     .rsp_rd_en       (rsp_rd_en),
     .rsp_rd_end      (rsp_rd_end),
@@ -282,9 +308,11 @@ module host_port_tb;
   always @(posedge clk_host) begin
     bit req_taken;
     bit snp_taken;
+    bit blocked;
     request_t entry;
     req_taken = host_req_valid && host_req_ready;
     snp_taken = host_snp_valid && host_snp_ready;
+    blocked = !core_window[1];
     if (!host_rst_n) begin
       host_req_valid <= 1'b0;
       host_snp_valid <= 1'b0;
@@ -298,7 +326,8 @@ module host_port_tb;
             cut_beats_taken++;
           end
         end else begin
-          if (!rst_core_raw_n && ($time - core_reset_since > 3 * core_period + 4 * host_period)) begin
+          if (blocked) begin
+            $error("request %0d taken at %0t while the core was in reset", host_req_data[63:32], $time);
             headers_in_core_reset++;
           end
           entry.id = host_req_data[63:32];
@@ -314,7 +343,8 @@ module host_port_tb;
         host_req_valid <= 1'b0;
       end
       if (snp_taken) begin
-        if (!rst_core_raw_n && ($time - core_reset_since > 3 * core_period + 4 * host_period)) begin
+        if (blocked) begin
+          $error("snoop %0d taken at %0t while the core was in reset", host_snp_data[63:32], $time);
           headers_in_core_reset++;
         end
         sent_snoops.push_back(host_snp_data[63:32]);
@@ -354,6 +384,7 @@ module host_port_tb;
     int unsigned beats;
     logic [1:0]  kind;
     logic        error;
+    int unsigned epoch;
   } answer_t;
 
   answer_t     answers_due [$];
@@ -381,6 +412,7 @@ module host_port_tb;
     result.beats = (opcode == OPCODE_LOAD) ? 4 : 1;
     result.kind = (opcode == OPCODE_STORE) ? 2'd1 : 2'd0;
     result.error = (opcode == OPCODE_RESERVED);
+    result.epoch = 0;
     return result;
   endfunction
 
@@ -476,7 +508,7 @@ module host_port_tb;
           void'(sent_snoops.pop_front());
           void'(sent_snoop_flushes.pop_front());
           snoops_checked++;
-          answers_due.push_back('{id: id, beats: 1, kind: 2'd2, error: 1'b0});
+          answers_due.push_back('{id: id, beats: 1, kind: 2'd2, error: 1'b0, epoch: 0});
         end
       end
       s_arriving <= snp_rd_en;
@@ -499,6 +531,7 @@ module host_port_tb;
     end else begin
       if (fired) begin
         if (rsp_wr_end) begin
+          a_current.epoch = core_epoch;
           answers_sent.push_back(a_current);
           answers_sent_flushes.push_back(flushes);
           a_active = 1'b0;
@@ -534,6 +567,22 @@ module host_port_tb;
   int unsigned lines_timed = 0;
   int unsigned responses_taken = 0;
   int unsigned beats_taken = 0;
+  bit          beat_shown = 1'b0;
+  logic [127:0] shown_data;
+  int unsigned shown_epoch = 0;
+
+  // a response written before a core reset must not start once the port has seen that reset
+  function automatic void check_start(input int unsigned id);
+    foreach (answers_sent[i]) begin
+      if (answers_sent[i].id == id) begin
+        if (answers_sent[i].epoch < shown_epoch) begin
+          $error("response %0d from before a core reset started at %0t", id, $time);
+          errors++;
+        end
+        return;
+      end
+    end
+  endfunction
 
   always @(posedge clk_host) begin
     bit taken;
@@ -541,8 +590,18 @@ module host_port_tb;
     taken = host_rsp_valid && host_rsp_ready;
     if (!host_rst_n) begin
       line_open = 1'b0;
+      beat_shown = 1'b0;
       host_rsp_ready <= 1'b0;
     end else begin
+      if (beat_shown && (!host_rsp_valid || host_rsp_data != shown_data)) begin
+        $error("response beat %h withdrawn before it was taken", shown_data);
+        errors++;
+      end
+      if (host_rsp_valid && !beat_shown && !line_open) begin
+        check_start(host_rsp_data[127:96]);
+      end
+      beat_shown = host_rsp_valid && !host_rsp_ready;
+      shown_data = host_rsp_data;
       if (line_open && host_rsp_ready && !host_rsp_valid) begin
         $error("line %0d paused at beat %0d while ready was 1", line.id, line_beat);
         errors++;
@@ -592,11 +651,13 @@ module host_port_tb;
       end
       host_rsp_ready <= always_ready || ($urandom_range(99) < ready_percent);
     end
+    shown_epoch = core_epoch;
   end
 
   // scenarios
   task automatic pulse_core_reset(input int unsigned cycles);
-    core_reset_since = $time;
+    // the reset falls between clk_host edges, so that every edge sees it settled
+    #($urandom_range(1, host_period - 1));
     rst_core_raw_n = 1'b0;
     repeat (cycles) @(posedge clk_core);
     rst_core_raw_n = 1'b1;
@@ -635,13 +696,17 @@ module host_port_tb;
     link_quiet = 1'b1;
     watch_cut = 1'b1;
     taken_before = cut_beats_taken;
-    core_reset_since = $time;
+    #(host_period / 3);
     rst_core_raw_n = 1'b0;
     wait (!req_wr_run);
     @(posedge clk_host);
     if (release_while_flushing) begin
       hold_data_beat = 1'b0;
       wait_for_data_beat();
+      if (data_beat_due) begin
+        $error("data beat of a cut store not taken while the core was in reset");
+        errors++;
+      end
       repeat (6) @(posedge clk_core);
       rst_core_raw_n = 1'b1;
     end else begin
@@ -700,6 +765,17 @@ module host_port_tb;
         pulse_core_reset($urandom_range(1, 30));
       end
       expect_progress("reset in traffic");
+    end
+
+    // A core reset shorter than a core cycle is stretched by the synchronizers, so the port may see it end
+    // before the response FIFO's host end has seen the flush.
+    for (int unsigned round = 0; round < 8; round++) begin
+      repeat ($urandom_range(20, 400)) @(posedge clk_host);
+      #(host_period * 3 / 4);
+      rst_core_raw_n = 1'b0;
+      #(host_period / 8);
+      rst_core_raw_n = 1'b1;
+      expect_progress("short core reset");
     end
     always_ready = 1'b0;
 

@@ -13,7 +13,7 @@ module mac_port_tb;
   logic rst_core_raw_n = 1'b0;
   logic mac_rst_n;
   logic core_rst_n;
-  time  core_reset_since = 0;
+  logic core_rst_mac_n;
 
   initial begin
     #($urandom_range(mac_period));
@@ -44,6 +44,30 @@ module mac_port_tb;
     .scan_mode   (1'b0),
     .rst_n       (core_rst_n)
   );
+
+  fmc_reset_sync u_core_reset_mac (
+    .clk         (clk_mac),
+    .rst_async_n (rst_core_raw_n),
+    .scan_mode   (1'b0),
+    .rst_n       (core_rst_mac_n)
+  );
+
+  // The port must start no rx frame from the first clk_mac edge after rst_core_n falls to the second edge
+  // after it rises. This model of that window is sampled before each edge.
+  logic [1:0]  core_window = 2'b00;
+  int unsigned core_epoch = 1;
+
+  always @(posedge clk_mac or negedge rst_core_raw_n) begin
+    if (!rst_core_raw_n) begin
+      core_window <= 2'b00;
+    end else begin
+      core_window <= {core_window[0], 1'b1};
+    end
+  end
+
+  always @(negedge rst_core_raw_n) begin
+    core_epoch++;
+  end
 
   logic         mac_tx_tvalid;
   logic         mac_tx_tready = 1'b0;
@@ -87,30 +111,32 @@ module mac_port_tb;
   logic [1:0]   rx_rd_side;
 
   fmc_mac_port dut (
-    .clk           (clk_mac),
-    .rst_n         (mac_rst_n),
-    .scan_en       (1'b0),
-    .mac_tx_tvalid (mac_tx_tvalid),
-    .mac_tx_tready (mac_tx_tready),
-    .mac_tx_tdata  (mac_tx_tdata),
-    .mac_tx_tlast  (mac_tx_tlast),
-    .mac_rx_tvalid (mac_rx_tvalid),
-    .mac_rx_tready (mac_rx_tready),
-    .mac_rx_tdata  (mac_rx_tdata),
-    .mac_rx_tkeep  (mac_rx_tkeep),
-    .mac_rx_tlast  (mac_rx_tlast),
-    .tx_rd_avail   (tx_rd_avail),
-    .tx_rd_en      (tx_rd_en),
-    .tx_rd_end     (tx_rd_end),
-    .tx_rd_data    (tx_rd_data),
-    .tx_rd_side    (tx_rd_side),
-    .rx_wr_run     (rx_wr_run),
-    .rx_wr_free    (rx_wr_free),
-    .rx_wr_en      (rx_wr_en),
-    .rx_wr_data    (rx_wr_data),
-    .rx_wr_side    (rx_wr_side),
-    .rx_wr_end     (rx_wr_end),
-    .rx_wr_rewind  (rx_wr_rewind)
+    .clk            (clk_mac),
+    .rst_n          (mac_rst_n),
+    .core_rst_n     (core_rst_mac_n),
+    .scan_en        (1'b0),
+    .mac_tx_tvalid  (mac_tx_tvalid),
+    .mac_tx_tready  (mac_tx_tready),
+    .mac_tx_tdata   (mac_tx_tdata),
+    .mac_tx_tlast   (mac_tx_tlast),
+    .mac_rx_tvalid  (mac_rx_tvalid),
+    .mac_rx_tready  (mac_rx_tready),
+    .mac_rx_tdata   (mac_rx_tdata),
+    .mac_rx_tkeep   (mac_rx_tkeep),
+    .mac_rx_tlast   (mac_rx_tlast),
+    .tx_rd_flushing (tx_rd_flushing),
+    .tx_rd_avail    (tx_rd_avail),
+    .tx_rd_en       (tx_rd_en),
+    .tx_rd_end      (tx_rd_end),
+    .tx_rd_data     (tx_rd_data),
+    .tx_rd_side     (tx_rd_side),
+    .rx_wr_run      (rx_wr_run),
+    .rx_wr_free     (rx_wr_free),
+    .rx_wr_en       (rx_wr_en),
+    .rx_wr_data     (rx_wr_data),
+    .rx_wr_side     (rx_wr_side),
+    .rx_wr_end      (rx_wr_end),
+    .rx_wr_rewind   (rx_wr_rewind)
   );
 
   fmc_async_fifo #(.SIDE_WIDTH(1)) u_tx_fifo (
@@ -175,6 +201,13 @@ module mac_port_tb;
     rx_flushes_earlier[0] <= rx_flushes;
   end
 
+  // no frame published before the rx read end last cleared can still arrive
+  int unsigned rx_clears = 0;
+
+  always @(posedge u_rx_fifo.rd_state[1]) begin
+    rx_clears++;
+  end
+
   function automatic logic [127:0] frame_beat(input int unsigned id, input int unsigned beat, input int unsigned length);
     return {id, 32'(beat), 32'(length), ~id ^ (32'(beat) << 8)};
   endfunction
@@ -184,6 +217,8 @@ module mac_port_tb;
     int unsigned length;
     int unsigned partial_beat;
     int unsigned flushes;
+    int unsigned epoch;
+    int unsigned clears;
   } frame_t;
 
   // core side of tx: whole frames into the FIFO
@@ -204,6 +239,7 @@ module mac_port_tb;
       if (fired) begin
         if (tx_wr_end) begin
           t_frame.flushes = tx_flushes;
+          t_frame.epoch = core_epoch;
           tx_sent.push_back(t_frame);
           t_active = 1'b0;
         end else begin
@@ -238,13 +274,39 @@ module mac_port_tb;
   frame_t      m_frame;
   int unsigned m_beat;
   int unsigned tx_frames = 0;
+  bit          beat_shown = 1'b0;
+  logic [127:0] shown_data;
+  int unsigned shown_epoch = 0;
+
+  // a frame written before a core reset must not start once the port has seen that reset
+  function automatic void check_start(input int unsigned id);
+    foreach (tx_sent[i]) begin
+      if (tx_sent[i].id == id) begin
+        if (tx_sent[i].epoch < shown_epoch) begin
+          $error("tx frame %0d from before a core reset started at %0t", id, $time);
+          errors++;
+        end
+        return;
+      end
+    end
+  endfunction
 
   always @(posedge clk_mac) begin
     int unsigned id;
     if (!mac_rst_n) begin
       m_open = 1'b0;
+      beat_shown = 1'b0;
       mac_tx_tready <= 1'b0;
     end else begin
+      if (beat_shown && (!mac_tx_tvalid || mac_tx_tdata != shown_data)) begin
+        $error("tx beat %h withdrawn before it was taken", shown_data);
+        errors++;
+      end
+      if (mac_tx_tvalid && !beat_shown && !m_open) begin
+        check_start(mac_tx_tdata[127:96]);
+      end
+      beat_shown = mac_tx_tvalid && !mac_tx_tready;
+      shown_data = mac_tx_tdata;
       if (m_open && mac_tx_tready && !mac_tx_tvalid) begin
         $error("tx frame %0d paused at beat %0d while tready was 1", m_frame.id, m_beat);
         errors++;
@@ -282,6 +344,7 @@ module mac_port_tb;
       end
       mac_tx_tready <= ($urandom_range(99) < tx_ready_percent);
     end
+    shown_epoch = core_epoch;
   end
 
   // MAC side of rx: frames of 4 to 40 beats, some with a partial beat
@@ -313,7 +376,8 @@ module mac_port_tb;
     end else begin
       if (taken) begin
         if (x_beat == 0) begin
-          if (!rst_core_raw_n && ($time - core_reset_since > 3 * core_period + 4 * mac_period)) begin
+          if (!core_window[1]) begin
+            $error("rx frame %0d started at %0t while the core was in reset", x_frame.id, $time);
             rx_starts_in_reset++;
           end
           x_frame.flushes = rx_flushes_earlier[1];
@@ -321,6 +385,7 @@ module mac_port_tb;
         // the runt of an oversize frame is published as its 33rd beat arrives; a frame that met a flush is dropped
         if ((x_beat == 32 && x_frame.length > 32) || (x_beat == x_frame.length - 1 && x_frame.length <= 32)) begin
           if (x_frame.flushes == rx_flushes) begin
+            x_frame.clears = rx_clears;
             rx_sent.push_back(x_frame);
           end else begin
             rx_cut++;
@@ -367,7 +432,11 @@ module mac_port_tb;
   assign rx_rd_en  = core_rst_n && c_want && (c_active || rx_rd_avail);
   assign rx_rd_end = c_arriving && rx_rd_side[0];
 
+  // a runt carries no id, so the frames that a clear has voided are passed over first
   task automatic open_rx_frame(input bit runt, input int unsigned id);
+    while (rx_sent.size() != 0 && rx_sent[0].clears != rx_clears) begin
+      void'(rx_sent.pop_front());
+    end
     while (rx_sent.size() != 0 && (runt ? rx_sent[0].length <= 32 : rx_sent[0].id != id)) begin
       if (rx_sent[0].flushes == rx_flushes) begin
         $error("rx frame %0d lost without a flush; core read %h side %b", rx_sent[0].id, rx_rd_data, rx_rd_side);
@@ -465,7 +534,7 @@ module mac_port_tb;
     for (int unsigned round = 0; round < 12; round++) begin
       wait (x_active && x_beat >= 2);
       cut_id = x_frame.id;
-      core_reset_since = $time;
+      #(mac_period / 3);
       rst_core_raw_n = 1'b0;
       cycles = 0;
       while (x_active && x_frame.id == cut_id && cycles < 200) begin
@@ -490,12 +559,24 @@ module mac_port_tb;
         repeat ($urandom_range(1, 20)) @(posedge clk_mac);
         rst_mac_raw_n = 1'b1;
       end else begin
-        core_reset_since = $time;
+        // the reset falls between clk_mac edges, so that every edge sees it settled
+        #($urandom_range(1, mac_period - 1));
         rst_core_raw_n = 1'b0;
         repeat ($urandom_range(1, 20)) @(posedge clk_core);
         rst_core_raw_n = 1'b1;
       end
       expect_progress("random reset");
+    end
+
+    // A core reset shorter than a core cycle is stretched by the synchronizers, so the port may see it end
+    // before the tx FIFO's MAC end has seen the flush.
+    for (int unsigned round = 0; round < 12; round++) begin
+      repeat ($urandom_range(20, 800)) @(posedge clk_mac);
+      #(mac_period * 3 / 4);
+      rst_core_raw_n = 1'b0;
+      #(mac_period / 8);
+      rst_core_raw_n = 1'b1;
+      expect_progress("short core reset");
     end
 
     // drain
