@@ -238,7 +238,8 @@ waiter-list head, count and the 64-bit map of free waiter records are flip-flops
 with the old head as its next pointer, so pushes in consecutive cycles need no read.
 
 An entry's age counts ticks of the configured period. The timer stops once the parser has accepted the last
-beat of the entry's response. Expiry is a pipeline operation that re-reads the generation, and a fill
+beat of the entry's response from the rx FIFO, so a response held in the rx FIFO by back-pressure can
+still time out. Expiry is a pipeline operation that re-reads the generation, and a fill
 re-checks it at cycle 2, so an entry is answered exactly once, by its fill or by its timeout. A generation
 of four bits is advanced at every reuse of an entry.
 
@@ -378,8 +379,10 @@ of this specification:
   in the network. Its outcome is unknown, and a later load may return the line with or without it.
 - The answers that a fill or expiry sends count the waiters pushed after its issue as well, that is the
   loads in cycles 1 to 3 of its line.
-- An entry's age starts when its request frame enters the tx FIFO, never before its first waiter is
-  pushed.
+- An entry's age must not start before its first waiter is recorded. It starts at the edge that allocates
+  the entry, which also records that waiter (a store's own answer counts as one), and the time that its
+  frame spends in the framer queue and the tx FIFO counts toward the server's 16 timeout periods. A start
+  at the tx FIFO would leave entries whose frames a MAC reset dropped without an end.
 - A fill never takes as victim a way, free or valid, that a queued hit or the hit in cycle 3 will still
   read.
 - A hit's data read needs no stall against a fill's data write, because the fill's first answer books the

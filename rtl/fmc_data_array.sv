@@ -120,7 +120,7 @@ module fmc_data_array
   logic                     beat_clk;
   logic                     beat_load;
   logic [4:0]               owed_q;
-  logic [4:0]               committed;
+  logic [4:0]               owed_kept;
 
   // answers
   logic answer_active_q;
@@ -189,16 +189,24 @@ module fmc_data_array
     end
   end
 
+  // A slot's fields count only while it is valid, so the next hit is written into the first empty slot
+  // whether or not it comes, and the late departure only chooses between that and the shifted queue.
   always_ff @(posedge clk) begin
     for (int i = 0; i < HIT_DEPTH; i++) begin
-      if (queue_push && queue_slot == 2'(i)) begin
+      if (queue_pop) begin
+        if (queue_count_q == 2'(i + 1)) begin
+          queue_set_q[i] <= hit_set;
+          queue_way_q[i] <= hit_way;
+          queue_tag_q[i] <= hit_tag;
+        end else if (i < HIT_DEPTH - 1) begin
+          queue_set_q[i] <= queue_set_q[i + 1];
+          queue_way_q[i] <= queue_way_q[i + 1];
+          queue_tag_q[i] <= queue_tag_q[i + 1];
+        end
+      end else if (queue_count_q == 2'(i)) begin
         queue_set_q[i] <= hit_set;
         queue_way_q[i] <= hit_way;
         queue_tag_q[i] <= hit_tag;
-      end else if (queue_pop && i < HIT_DEPTH - 1) begin
-        queue_set_q[i] <= queue_set_q[i + 1];
-        queue_way_q[i] <= queue_way_q[i + 1];
-        queue_tag_q[i] <= queue_tag_q[i + 1];
       end
     end
   end
@@ -475,14 +483,20 @@ module fmc_data_array
   assign rsp_wr_side = beat_side_q;
   assign rsp_wr_end = beat_side_q.last;
 
-  // beats promised to the response FIFO and not yet written
-  assign committed = 5'(depart) * 5'd4 + 5'(answer_job) * 5'd4 + 5'(answer_beat) + 5'(single_beat);
+  // beats promised to the response FIFO and not yet written; a line and a one-beat response can be
+  // promised in one cycle, so the late decisions choose among the four sums made ahead of them
+  assign owed_kept = owed_q - 5'(rsp_wr_en);
 
   always_ff @(posedge clk) begin
     if (!rst_n || host_flush) begin
       owed_q <= 5'd0;
     end else begin
-      owed_q <= owed_q + committed - 5'(rsp_wr_en);
+      case ({depart || answer_job, answer_beat || single_beat})
+        2'b11: owed_q <= owed_kept + 5'd5;
+        2'b10: owed_q <= owed_kept + 5'd4;
+        2'b01: owed_q <= owed_kept + 5'd1;
+        default: owed_q <= owed_kept;
+      endcase
     end
   end
 
@@ -496,6 +510,21 @@ module fmc_data_array
       assert (!(line_take && line_state_q != LINE_READY));
       assert (!(answer_valid && answer_active_q));
       assert (!(answer_job && answer_beat));
+      assert (!(depart && answer_job));
+
+      // a data read and a fill's write never share a macro cycle
+      assert (!(array_we_q && read_valid_q));
+      assert (array_ce_q != 2'b11);
+
+      // one writer of the response beat, and a new line only after the last word of the one before
+      assert ($onehot0({job_active_q, answer_beat, single_beat}));
+      assert (!(data_valid_q && answer_job));
+      assert (!(answer_job && job_active_q && job_word_q != 2'd3));
+
+      // a fill never installs into a way that a queued hit still reads
+      for (int i = 0; i < HIT_DEPTH; i++) begin
+        assert (!(install_valid && queue_valid_q[i] && queue_set_q[i] == install_set && queue_way_q[i] == install_way));
+      end
     end
   end
 

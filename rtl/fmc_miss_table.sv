@@ -11,7 +11,7 @@ module fmc_miss_table
   input  logic [15:0]                cfg_tick_period,
   input  logic [7:0]                 cfg_timeout,
 
-  // lookup and updates, pipeline cycle 2
+  // lookup and updates, pipeline cycle 2; the line is that of the operation in cycle 1
   input  logic [LINE_BITS-1:0]       lookup_line,
   output logic                       match_valid,
   output logic                       candidate_valid,
@@ -27,10 +27,9 @@ module fmc_miss_table
   input  logic                       release_valid,
   input  logic                       walk_start,
 
-  // entry of the operation in cycle 1, and in cycle 2
+  // entry of the operation in cycle 1, and its state in cycle 2
   input  logic [ENTRY_BITS-1:0]      line_entry,
   output logic [LINE_BITS-1:0]       entry_line,
-  input  logic [ENTRY_BITS-1:0]      probe_entry,
   output logic                       probe_in_use,
   output logic                       probe_write,
   output logic                       probe_open,
@@ -79,10 +78,16 @@ module fmc_miss_table
   logic [MISS_ENTRIES-1:0]    open_read_q;
   logic [MISS_ENTRIES-1:0]    write_q;
   logic [MISS_ENTRIES-1:0]    arrived_q;
+  logic [LINE_BITS-1:0]       lookup_q;
   logic [MISS_ENTRIES-1:0]    match;
-  logic [MISS_ENTRIES-1:0]    expired;
+  logic [MISS_ENTRIES-1:0]    line_equal_q;
+  logic [MISS_ENTRIES-1:0]    rewritten_q;
+  logic                       same_line_q;
+  logic [MISS_ENTRIES-1:0]    expired_q;
   logic [MISS_ENTRIES-1:0]    candidate_onehot;
-  logic [MISS_ENTRIES-1:0]    probe_onehot;
+  logic [64*16-1:0]           expire_fields;
+  logic [16:0]                expire_lowest;
+  logic [MISS_ENTRIES-1:0]    probe_onehot_q;
   logic [MISS_ENTRIES-1:0]    arrived_onehot;
 
   logic [ENTRY_BITS-1:0] candidate_q;
@@ -91,10 +96,12 @@ module fmc_miss_table
   logic                  candidate_pick_valid;
 
   logic [RECORDS-1:0]     record_free_q;
+  logic [RECORDS*16-1:0]  record_fields;
   logic [RECORD_BITS-1:0] free_record;
   logic [RECORD_BITS-1:0] match_head;
   logic [6:0]             free_entries_q;
   logic [6:0]             free_records_q;
+  logic [6:0]             free_records_kept;
 
   logic                   push_write_q;
   logic [RECORD_BITS-1:0] push_record_q;
@@ -130,10 +137,41 @@ module fmc_miss_table
   logic [RECORD_BITS-1:0] probe_head;
   logic [6:0]             probe_count;
 
+  // Lowest set bit of a vector of up to 64 and the fields that go with it, found by a tree of two-way
+  // choices, so that the depth grows with the logarithm of the width and not with the width.
+  function automatic logic [16:0] lowest_of(input logic [63:0] bits, input logic [64*16-1:0] fields);
+    logic [63:0] found;
+    logic [15:0] choice [64];
+    for (int i = 0; i < 64; i++) begin
+      found[i] = bits[i];
+      choice[i] = fields[16 * i +: 16];
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        choice[i] = found[2 * i] ? choice[2 * i] : choice[2 * i + 1];
+        found[i] = found[2 * i] || found[2 * i + 1];
+      end
+    end
+    return {found[0], choice[0]};
+  endfunction
+
   // cam compare, only open read entries take part
+  // The lines are compared in cycle 1 and registered, so that cycle 2 only qualifies the result. The
+  // candidate's address register is rewritten at that edge with the line then in cycle 2, so for it the
+  // result is whether the two lookups are of one line. The table keeps its own copy of the cycle 2 line
+  // for the address registers, which would otherwise load the pipeline's.
+  always_ff @(posedge clk) begin
+    lookup_q <= lookup_line;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      line_equal_q[i] <= line_q[i] == lookup_line;
+    end
+    rewritten_q <= candidate_onehot;
+    same_line_q <= lookup_line == lookup_q;
+  end
+
   always_comb begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
-      match[i] = open_read_q[i] && line_q[i] == lookup_line;
+      match[i] = open_read_q[i] && (rewritten_q[i] ? same_line_q : line_equal_q[i]);
     end
   end
 
@@ -174,20 +212,25 @@ module fmc_miss_table
   always_comb begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
       candidate_onehot[i] = candidate_valid_q && candidate_q == ENTRY_BITS'(i);
-      probe_onehot[i] = probe_entry == ENTRY_BITS'(i);
       arrived_onehot[i] = arrived_valid && arrived_entry == ENTRY_BITS'(i);
+    end
+  end
+
+  // the entry probed in cycle 2 is the one of cycle 1, decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      probe_onehot_q[i] <= line_entry == ENTRY_BITS'(i);
     end
   end
 
   // lowest free waiter record
   always_comb begin
-    free_record = '0;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (record_free_q[r]) begin
-        free_record = RECORD_BITS'(r);
-      end
+    for (int r = 0; r < RECORDS; r++) begin
+      record_fields[16 * r +: 16] = 16'(r);
     end
   end
+
+  assign free_record = RECORD_BITS'(lowest_of(record_free_q, record_fields));
 
   // tick of the entry timers
   assign tick = tick_left_q == 16'd0;
@@ -203,15 +246,25 @@ module fmc_miss_table
   end
 
   // entries
+  // Allocation and pushes are decided late in cycle 2, so every other update is made beside them and
+  // they only select at the end. An entry is never allocated in a cycle that releases one or flushes
+  // the host port, since only a request allocates and a request is dropped at a host port reset.
   for (genvar i = 0; i < MISS_ENTRIES; i++) begin : g_entry
     logic                 line_clk;
     logic [LINE_BITS-1:0] line_bits;
     logic                 allocate;
     logic                 release_now;
     logic                 push_here;
+    logic                 open_kept;
+    logic                 arrived_kept;
+    logic                 decrement;
+    logic [7:0]           remaining_kept;
+    logic                 expired_kept;
+    logic [6:0]           count_kept;
+    logic [6:0]           count_pushed;
 
     assign allocate = alloc_valid && candidate_onehot[i];
-    assign release_now = release_valid && probe_onehot[i];
+    assign release_now = release_valid && probe_onehot_q[i];
     assign push_here = push_valid && (push_to_match ? match[i] : candidate_onehot[i]);
 
     // the candidate's address is written every cycle, so only its valid bit waits for the decision
@@ -223,10 +276,22 @@ module fmc_miss_table
     );
 
     always_ff @(posedge line_clk) begin
-      line_bits <= lookup_line;
+      line_bits <= lookup_q;
     end
 
     assign line_q[i] = line_bits;
+
+    // updates other than an allocation
+    assign open_kept = open_read_q[i] && !release_now && !(close_valid && match[i]) && !host_flush;
+    assign arrived_kept = !release_now && (arrived_q[i] || (arrived_onehot[i] && in_use_q[i]));
+    assign decrement = tick && in_use_q[i] && !arrived_q[i] && remaining_q[i] != 8'd0 && !release_now;
+    assign remaining_kept = decrement ? remaining_q[i] - 8'd1 : remaining_q[i];
+    // an entry has expired while it is in use, without its response and with no time left; the issue
+    // decision waits on that, so it is a register of its own, made from the next values of the three
+    assign expired_kept = in_use_q[i] && !release_now && !arrived_q[i] && !arrived_onehot[i]
+      && remaining_q[i] == (decrement ? 8'd1 : 8'd0);
+    assign count_kept = release_now || host_flush ? 7'd0 : count_q[i];
+    assign count_pushed = count_q[i] + 7'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -238,46 +303,25 @@ module fmc_miss_table
         count_q[i] <= '0;
         head_q[i] <= '0;
         remaining_q[i] <= '0;
+        expired_q[i] <= 1'b0;
       end else begin
-        if (allocate) begin
-          in_use_q[i] <= 1'b1;
-          open_read_q[i] <= alloc_open && !alloc_write;
-          write_q[i] <= alloc_write;
-          arrived_q[i] <= 1'b0;
-          remaining_q[i] <= cfg_timeout;
-        end else if (release_now) begin
-          in_use_q[i] <= 1'b0;
-          open_read_q[i] <= 1'b0;
-          write_q[i] <= 1'b0;
-          arrived_q[i] <= 1'b0;
+        in_use_q[i] <= allocate || (in_use_q[i] && !release_now);
+        open_read_q[i] <= allocate ? alloc_open && !alloc_write : open_kept;
+        write_q[i] <= allocate ? alloc_write : write_q[i] && !release_now;
+        arrived_q[i] <= !allocate && arrived_kept;
+        remaining_q[i] <= allocate ? cfg_timeout : remaining_kept;
+        expired_q[i] <= allocate ? cfg_timeout == 8'd0 : expired_kept;
+        if (release_now) begin
           generation_q[i] <= generation_q[i] + 1'b1;
-        end else begin
-          if ((close_valid && match[i]) || host_flush) begin
-            open_read_q[i] <= 1'b0;
-          end
-          if (arrived_onehot[i] && in_use_q[i]) begin
-            arrived_q[i] <= 1'b1;
-          end
-          if (tick && in_use_q[i] && !arrived_q[i] && remaining_q[i] != 8'd0) begin
-            remaining_q[i] <= remaining_q[i] - 8'd1;
-          end
         end
 
         // waiter list; a store's own answer counts as its one waiter
-        if (release_now || host_flush) begin
-          count_q[i] <= '0;
-        end else if (allocate) begin
-          count_q[i] <= 7'd1;
-        end else if (push_here) begin
-          count_q[i] <= count_q[i] + 7'd1;
-        end
+        count_q[i] <= allocate ? 7'd1 : push_here ? count_pushed : count_kept;
         if (push_here) begin
           head_q[i] <= free_record;
         end
       end
     end
-
-    assign expired[i] = in_use_q[i] && !arrived_q[i] && remaining_q[i] == 8'd0;
   end
 
   // entry reads
@@ -300,11 +344,11 @@ module fmc_miss_table
       if (line_entry == ENTRY_BITS'(i)) begin
         entry_line = line_q[i];
       end
-      if (probe_onehot[i]) begin
+      if (probe_onehot_q[i]) begin
         probe_in_use = in_use_q[i];
         probe_write = write_q[i];
         probe_open = open_read_q[i];
-        probe_expired = expired[i];
+        probe_expired = expired_q[i];
         probe_generation = generation_q[i];
         probe_head = head_q[i];
         probe_count = count_q[i];
@@ -326,26 +370,30 @@ module fmc_miss_table
 
   // expiry request, lowest expired entry first
   always_comb begin
-    expire_valid = 1'b0;
-    expire_entry = '0;
-    expire_generation = '0;
-    expire_write = 1'b0;
-    for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
-      if (expired[i]) begin
-        expire_valid = 1'b1;
-        expire_entry = ENTRY_BITS'(i);
-        expire_generation = generation_q[i];
-        expire_write = write_q[i];
-      end
+    expire_fields = '0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      expire_fields[16 * i +: 16] = 16'({write_q[i], generation_q[i], ENTRY_BITS'(i)});
     end
   end
 
-  // free counts for the reservations at issue
+  assign expire_lowest = lowest_of(64'(expired_q), expire_fields);
+  assign expire_valid = expire_lowest[16];
+  assign expire_write = expire_lowest[ENTRY_BITS + GENERATION_BITS];
+  assign expire_generation = expire_lowest[ENTRY_BITS +: GENERATION_BITS];
+  assign expire_entry = expire_lowest[ENTRY_BITS-1:0];
+
+  // free counts for the reservations at issue; the late allocate, release and push select the result
+  assign free_records_kept = free_records_q + 7'(walk_read);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_entries_q <= 7'(MISS_ENTRIES);
     end else begin
-      free_entries_q <= free_entries_q - 7'(alloc_valid) + 7'(release_valid);
+      case ({alloc_valid, release_valid})
+        2'b10: free_entries_q <= free_entries_q - 7'd1;
+        2'b01: free_entries_q <= free_entries_q + 7'd1;
+        default: free_entries_q <= free_entries_q;
+      endcase
     end
   end
 
@@ -354,7 +402,7 @@ module fmc_miss_table
       record_free_q <= '1;
       free_records_q <= 7'(RECORDS);
     end else begin
-      free_records_q <= free_records_q - 7'(push_valid) + 7'(walk_read);
+      free_records_q <= push_valid ? free_records_kept - 7'd1 : free_records_kept;
       for (int r = 0; r < RECORDS; r++) begin
         if (push_valid && free_record == RECORD_BITS'(r)) begin
           record_free_q[r] <= 1'b0;
@@ -498,7 +546,18 @@ module fmc_miss_table
       assert (!(push_valid && push_to_match && !match_valid));
       assert ((match & (match - 1'b1)) == '0);
       assert (!(release_valid && alloc_valid));
+      assert (!((alloc_valid || push_valid) && (release_valid || host_flush)));
       assert (!(release_valid && !probe_in_use));
+
+      // one response a use, and every answer releases its entry, so no use is answered twice
+      assert ((arrived_onehot & in_use_q & arrived_q) == '0);
+      assert (!(walk_start && !release_valid));
+
+      // registered forms agree with what they stand for
+      for (int i = 0; i < MISS_ENTRIES; i++) begin
+        assert (expired_q[i] == (in_use_q[i] && !arrived_q[i] && remaining_q[i] == 8'd0));
+        assert (match[i] == (open_read_q[i] && line_q[i] == lookup_q));
+      end
     end
   end
 

@@ -62,7 +62,6 @@ module fmc_tag_pipe
   output logic                       walk_start,
   output logic [ENTRY_BITS-1:0]      line_entry,
   input  logic [LINE_BITS-1:0]       entry_line,
-  output logic [ENTRY_BITS-1:0]      probe_entry,
   input  logic                       probe_in_use,
   input  logic                       probe_write,
   input  logic                       probe_open,
@@ -124,7 +123,15 @@ module fmc_tag_pipe
   logic       expire_go;
   logic       snoop_go;
   logic       request_go;
-  logic [1:0] requests_ahead;
+  logic       s1_request_q;
+  logic       s1_single_q;
+  logic       s1_fill_q;
+  logic       s1_expire_q;
+  logic       s2_request_q;
+  logic       s2_single_q;
+  logic       s2_fill_q;
+  logic       s2_expire_q;
+  logic [2:0] requests_ahead;
   logic [2:0] singles_ahead;
   logic [2:0] frames_ahead;
   logic       answer_ahead;
@@ -145,6 +152,7 @@ module fmc_tag_pipe
   logic                       s1_store;
   logic                       store_data_q;
   logic                       s1_request;
+  logic [3:0]                 s1_snoop_q;
   logic [LINE_BITS-1:0]       s1_line;
   logic [HOST_TAG_BITS-1:0]   s1_tag;
   logic                       tag_read;
@@ -153,7 +161,6 @@ module fmc_tag_pipe
   // stage 2
   logic                       s2_valid;
   operation_t                 s2_op;
-  logic [ENTRY_BITS-1:0]      s2_entry;
   logic [GENERATION_BITS-1:0] s2_generation;
   logic                       s2_error;
   logic                       s2_respond;
@@ -234,23 +241,56 @@ module fmc_tag_pipe
   end
 
   // reservations against the operations already in the pipeline
-  always_comb begin
-    requests_ahead = 2'(s1_valid && s1_op == OP_REQUEST) + 2'(s2_valid && s2_op == OP_REQUEST);
-    singles_ahead = 3'(s3_single);
-    frames_ahead = 3'(s3_frame) + 3'(requests_ahead);
-    if (s1_valid && s1_op inside {OP_REQUEST, OP_SNOOP, OP_DONE, OP_EXPIRE}) begin
-      singles_ahead = singles_ahead + 3'd1;
+  // The counts ahead are kept as thermometer codes (bit k set while more than k are ahead), so that
+  // each room is a few comparisons with constants and no adder stands in front of the issue decision.
+  function automatic logic [2:0] thermometer(input logic first, input logic second, input logic third);
+    return {first && second && third, (first && second) || (first && third) || (second && third),
+            first || second || third};
+  endfunction
+
+  // free >= need + ahead
+  function automatic logic has_room(input logic [6:0] free, input int need, input logic [2:0] ahead);
+    logic result;
+    result = free >= 7'(need);
+    for (int k = 0; k < 3; k++) begin
+      result = result && (!ahead[k] || free >= 7'(need + k + 1));
     end
-    if (s2_valid && s2_op inside {OP_REQUEST, OP_SNOOP, OP_DONE, OP_EXPIRE}) begin
-      singles_ahead = singles_ahead + 3'd1;
+    return result;
+  endfunction
+
+  // kinds of the operations in cycles 1 and 2, decoded at issue and dropped with them at a host port
+  // reset, so that the reservations start at registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_request_q <= 1'b0;
+      s1_single_q <= 1'b0;
+      s1_fill_q <= 1'b0;
+      s1_expire_q <= 1'b0;
+      s2_request_q <= 1'b0;
+      s2_single_q <= 1'b0;
+      s2_fill_q <= 1'b0;
+      s2_expire_q <= 1'b0;
+    end else begin
+      s1_request_q <= issue_op == OP_REQUEST;
+      s1_single_q <= issue_op inside {OP_REQUEST, OP_SNOOP, OP_DONE, OP_EXPIRE};
+      s1_fill_q <= issue_op == OP_FILL;
+      s1_expire_q <= issue_op == OP_EXPIRE;
+      s2_request_q <= s1_request_q && !host_flush;
+      s2_single_q <= s1_single_q && !(host_flush && s1_request_q);
+      s2_fill_q <= s1_fill_q;
+      s2_expire_q <= s1_expire_q;
     end
   end
 
-  assign fill_ahead = (s1_valid && s1_op == OP_FILL) || (s2_valid && s2_op == OP_FILL) || s3_fill;
-  assign expire_ahead = (s1_valid && s1_op == OP_EXPIRE) || (s2_valid && s2_op == OP_EXPIRE);
+  assign requests_ahead = thermometer(s1_request_q, s2_request_q, 1'b0);
+  assign singles_ahead = thermometer(s1_single_q, s2_single_q, s3_single);
+  assign frames_ahead = thermometer(s1_request_q, s2_request_q, s3_frame);
+
+  assign fill_ahead = s1_fill_q || s2_fill_q || s3_fill;
+  assign expire_ahead = s1_expire_q || s2_expire_q;
   assign answer_ahead = fill_ahead || expire_ahead || s3_answer || answer_busy || walk_busy;
-  assign single_room = {1'b0, single_free} >= 4'd1 + {1'b0, singles_ahead};
-  assign single_room_request = {1'b0, single_free} >= 4'd2 + {1'b0, singles_ahead};
+  assign single_room = has_room(7'(single_free), 1, singles_ahead);
+  assign single_room_request = has_room(7'(single_free), 2, singles_ahead);
 
   // issue, cycle 0
   assign blocked = quiet_q != 2'd0 || s1_store;
@@ -259,10 +299,10 @@ module fmc_tag_pipe
   assign expire_go = expire_valid && !expire_ahead && (expire_write ? single_room : !answer_ahead);
   assign snoop_go = snp_rd_avail && !host_flushing && single_room;
   assign request_go = req_rd_avail && !host_flushing && !walk_wait
-    && free_entries >= 7'd1 + 7'(requests_ahead)
-    && free_records >= 7'd1 + 7'(requests_ahead)
-    && 3'(hit_count) + 3'(requests_ahead) < 3'd3
-    && frame_space >= 3'd1 + frames_ahead
+    && has_room(free_entries, 1, requests_ahead)
+    && has_room(free_records, 1, requests_ahead)
+    && has_room(7'(2'd3 - hit_count), 1, requests_ahead)
+    && has_room(7'(frame_space), 1, frames_ahead)
     && single_room_request;
 
   always_comb begin
@@ -340,31 +380,27 @@ module fmc_tag_pipe
     end
   end
 
+  // the entry fields count only for a fill, write done or expiry, and those issue in this order of
+  // priority, so the fields are chosen beside the issue decision and loaded in every cycle
   always_ff @(posedge clk) begin
-    case (issue_op)
-      OP_FILL: begin
-        s1_entry <= fill_entry;
-        s1_generation <= fill_generation;
-        s1_error <= fill_error;
-      end
-      OP_DONE: begin
-        s1_entry <= done_entry;
-        s1_generation <= done_generation;
-        s1_error <= done_error;
-      end
-      OP_EXPIRE: begin
-        s1_entry <= expire_entry;
-        s1_generation <= expire_generation;
-        s1_error <= 1'b1;
-      end
-      default: begin
-      end
-    endcase
+    if (fill_go) begin
+      s1_entry <= fill_entry;
+      s1_generation <= fill_generation;
+      s1_error <= fill_error;
+    end else if (done_go) begin
+      s1_entry <= done_entry;
+      s1_generation <= done_generation;
+      s1_error <= done_error;
+    end else begin
+      s1_entry <= expire_entry;
+      s1_generation <= expire_generation;
+      s1_error <= 1'b1;
+    end
     s1_set <= sweep_set_q;
   end
 
   assign header = request_header_t'(req_rd_data);
-  assign s1_request = s1_valid && s1_op == OP_REQUEST;
+  assign s1_request = s1_request_q;
   assign s1_store = s1_request && header.opcode == OPCODE_STORE;
   assign line_entry = s1_entry;
 
@@ -387,6 +423,22 @@ module fmc_tag_pipe
 
   assign tag_read = s1_valid && s1_op inside {OP_REQUEST, OP_SNOOP, OP_FILL};
   assign tag_read_set = line_set(s1_line);
+
+  // Only requests and snoops use the miss table's match, so its line skips the entry line. Each line bit
+  // drives the compare of every entry, so four copies of the snoop flag share out the select's load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_snoop_q <= '0;
+    end else begin
+      s1_snoop_q <= {4{issue_op == OP_SNOOP}};
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < LINE_BITS; b++) begin
+      lookup_line[b] = s1_snoop_q[b % 4] ? snp_rd_data[38 + b] : header.line[b];
+    end
+  end
 
   // rd_end marks the cycle in which the last beat of a transfer is seen: cycle 1 for a snoop or a
   // one-beat request, cycle 2 for a store, whose data beat is read in cycle 1
@@ -419,7 +471,6 @@ module fmc_tag_pipe
   end
 
   always_ff @(posedge clk) begin
-    s2_entry <= s1_entry;
     s2_generation <= s1_generation;
     s2_error <= s1_error;
     s2_set <= s1_set;
@@ -485,9 +536,6 @@ module fmc_tag_pipe
   assign load_miss = load && !any_hit && cfg_active;
   assign allocate_read = load_miss && !match_valid;
 
-  assign lookup_line = s2_line;
-  assign probe_entry = s2_entry;
-
   assign hit_valid = load && any_hit;
   assign hit_set = line_set(s2_line);
   assign hit_way = hit_index;
@@ -542,8 +590,10 @@ module fmc_tag_pipe
   end
 
   // tag word written in cycle 3
-  assign write_way = install ? victim : hit_index;
-  assign new_way = '{spare: 1'b0, valid: install, tag: install ? line_tag(s2_line) : '0};
+  // Only a fill installs and a fill never hits, so the way and the new entry follow the operation and
+  // need not wait for the install decision, which comes late from the entry probe.
+  assign write_way = fill ? victim : hit_index;
+  assign new_way = '{spare: 1'b0, valid: fill, tag: fill ? line_tag(s2_line) : '0};
 
   // each half is written by name because Yosys turns a variable part-select into a select at a
   // negative offset, which Verilator wraps, so the flat netlist would lose every odd way
@@ -644,12 +694,27 @@ module fmc_tag_pipe
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      // tag port
       assert (!(tag_read && s3_tag_we != 2'b00));
+
       assert (!(install && any_hit));
       assert (!(s2_valid && s2_op inside {OP_REQUEST, OP_SNOOP, OP_FILL}) || (hit_ways & (hit_ways - 1'b1)) == '0);
       assert (!(install && exclude_ways[victim]));
       assert (!(alloc_valid && !candidate_valid));
       assert (!(s1_store && issue_op inside {OP_FILL, OP_DONE, OP_EXPIRE, OP_SNOOP, OP_REQUEST}));
+
+      // one kind of answer for each release
+      assert (!(walk_start && send_single));
+
+      // kinds decoded at issue
+      assert (s1_request_q == (s1_valid && s1_op == OP_REQUEST));
+      assert (s1_single_q == (s1_valid && s1_op inside {OP_REQUEST, OP_SNOOP, OP_DONE, OP_EXPIRE}));
+      assert (s1_fill_q == (s1_valid && s1_op == OP_FILL));
+      assert (s1_expire_q == (s1_valid && s1_op == OP_EXPIRE));
+      assert (s2_request_q == (s2_valid && s2_op == OP_REQUEST));
+      assert (s2_single_q == (s2_valid && s2_op inside {OP_REQUEST, OP_SNOOP, OP_DONE, OP_EXPIRE}));
+      assert (s2_fill_q == (s2_valid && s2_op == OP_FILL));
+      assert (s2_expire_q == (s2_valid && s2_op == OP_EXPIRE));
     end
   end
 
