@@ -8,6 +8,7 @@ all: ci
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/scripts.mk
 include tb/bench.mk
 include tests/tests.mk
 -include protocol/protocol.mk
