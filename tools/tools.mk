@@ -51,4 +51,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# four-state simulation: file list, top module, threads
+SIM_FOUR_STATE = $(SIM) sim -f $(1) --top $(2) --threads $(3)
+
 endif
+
