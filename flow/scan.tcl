@@ -104,7 +104,7 @@ proc stitch_scan_chains {{chains 8} {strip 10.8}} {
   set length [expr {int(ceil([llength $order] / double($chains)))}]
 
   set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-  set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+  set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
   set latches 0
   set report [open $::out/reports/scan_chains.txt w]
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -136,26 +136,24 @@ proc stitch_scan_chains {{chains 8} {strip 10.8}} {
       incr index
     }
 
-    # The chain's end drives scan_out through the buffer that held it low.
+    # The chain's end reaches scan_out through an AND with scan_mode, so that the output is 0 in
+    # functional mode as in the RTL, and known after reset although the last flop has no reset.
     set out_net [port_net "scan_out\[$chain\]"]
-    set driver ""
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      if {$driver ne ""} {
-        foreach iterm [$driver getITerms] {
-          if {[$iterm getNet] eq $out_net} { $iterm disconnect }
+        set tie_buffer [$iterm getInst]
+        $iterm disconnect
+        if {[string match BUF* [[$tie_buffer getMaster] getName]]} {
+          odb::dbInst_destroy $tie_buffer
         }
       }
-      set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-      [$driver findITerm Y] connect $out_net
     }
-    set input [$driver findITerm A]
-    $input disconnect
-    $input connect $from
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    $gate setLocation {*}[$from_inst getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm Y] connect $out_net
+    [$gate findITerm A] connect $from
+    [$gate findITerm B] connect [port_net scan_mode]
     puts "scan: chain $chain has [llength $elements] flops"
   }
   close $report

@@ -291,7 +291,7 @@ proc chain_step {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
       set successor $iterm
-    } elseif {[regexp {^(BUF|INV)} $master] && $depth < 6} {
+    } elseif {([regexp {^(BUF|INV)} $master] || ($pin eq "A" && [string match scan_out_gate* [$inst getName]])) && $depth < 6} {
       lassign [chain_step [[$inst findITerm Y] getNet] [expr {$depth + 1}]] further reached
       if {$further ne ""} { set successor $further }
       if {$reached ne ""} { set ended $reached }

@@ -104,6 +104,11 @@ proc trace_back {net where} {
     switch -regexp -- $master {
       {^(BUF|HB)} { }
       {^INV} { incr inversions }
+      {^AND2} {
+        if {![string match scan_out_gate* [$inst getName]]} {
+          give_up "scan path behind $where through [$inst getName] ($master)"
+        }
+      }
       {^SDF} { return [list flop [$inst getName] [expr {$inversions + 1}]] }
       {^DLL} { return [list latch [$inst getName] $inversions] }
       default {
