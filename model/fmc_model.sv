@@ -28,11 +28,15 @@ package fmc_model_pkg;
   localparam longint HOST_PS = 1000;
   localparam longint MAC_PS = 1241;
 
-  // rst_core_n falls at any time in a host cycle, so the port may still take a request or start
-  // a response line at the next edge. From the edge after that it must refuse new requests and
-  // start no line of a request from before the reset.
-  localparam longint CORE_RESET_TAKE_PS = HOST_PS;
-  localparam longint CORE_RESET_LINE_PS = 2 * HOST_PS;
+  // rst_core_n falls between host edges. The monitor samples a head beat at the first edge after
+  // it was driven, so a response that the port had begun to present when the reset fell is first
+  // seen at the next edge at the latest. No later head of an earlier request may follow.
+  localparam longint CORE_RESET_LINE_PS = HOST_PS;
+
+  // first rising edges of the bench's clocks, which then repeat at whole periods
+  localparam longint HOST_EDGE_PS = 629;
+  localparam longint CORE_EDGE_PS = 872;
+  localparam longint MAC_EDGE_PS = 1391;
 
   // error beats that follow a server error status may take this long to come out
   localparam longint ERROR_PATH_PS = 400_000;
@@ -115,6 +119,7 @@ package fmc_model_pkg;
     longint written_ps[$];
     int floor_version;
     int read_frames;
+    longint read_ps[$];
     request_record stores[$];
     request_record loads[$];
     longint error_answer_ps[$];
@@ -140,6 +145,7 @@ package fmc_model_pkg;
     longint timeout_floor_ps;
     longint timeout_ceiling_ps;
     int tick_in_use;
+    longint period_ps;
 
     // windows in which the slice may not have been active
     longint inactive_from[$];
@@ -147,11 +153,11 @@ package fmc_model_pkg;
     longint inactive_since;
 
     longint core_reset_ps;
+    longint core_release_ps;
     longint host_reset_ps;
     longint mac_reset_ps;
     longint mac_settled_ps;
     longint config_change_ps;
-    int late_lines_left;
 
     bit trace;
     bit response_matched;
@@ -171,12 +177,13 @@ package fmc_model_pkg;
       loads_checked = 0;
       stores_checked = 0;
       snoops_checked = 0;
-      late_lines_left = 0;
       timeout_floor_ps = 254 * 1024 * CORE_PS;
       timeout_ceiling_ps = 256 * 1024 * CORE_PS;
       tick_in_use = 1024;
+      period_ps = 255 * 1024 * CORE_PS;
       inactive_since = 0;
       core_reset_ps = -1;
+      core_release_ps = -1;
       host_reset_ps = -1;
       mac_reset_ps = -1;
       mac_settled_ps = -1;
@@ -229,6 +236,7 @@ package fmc_model_pkg;
       longint low = longint'(timeout - 1) * tick * CORE_PS;
       longint high = longint'(timeout + 1) * tick * CORE_PS + longint'(tick_in_use) * CORE_PS;
       tick_in_use = tick;
+      period_ps = longint'(timeout) * tick * CORE_PS;
       if (low < 0)
         low = 0;
       if (low < timeout_floor_ps)
@@ -288,7 +296,7 @@ package fmc_model_pkg;
 
     function void core_reset(longint now);
       core_reset_ps = now;
-      late_lines_left = 1;
+      period_ps = 255 * 1024 * CORE_PS;
       void_all(VOID_CORE, now);
       set_inactive(now);
     endfunction
@@ -303,8 +311,29 @@ package fmc_model_pkg;
       mac_settled_ps = now + 300_000;
     endfunction
 
-    function bit in_core_window(longint now);
-      return core_reset_ps >= 0 && now >= core_reset_ps && now <= core_reset_ps + CORE_RESET_TAKE_PS;
+    function void core_released(longint now);
+      core_release_ps = now;
+    endfunction
+
+    // edges of a port's clock from the first after rst_core_n falls to the second after it
+    // rises, at which the port takes and starts nothing new
+    function bit core_blocks(longint now, longint first_edge, longint period);
+      longint second;
+      if (core_reset_ps < 0 || now <= core_reset_ps)
+        return 0;
+      if (core_release_ps < core_reset_ps)
+        return 1;
+      second = core_release_ps < first_edge ? first_edge : first_edge + ((core_release_ps - first_edge) / period + 1) * period;
+      second += period;
+      return now <= second;
+    endfunction
+
+    function bit host_blocked(longint now);
+      return core_blocks(now, HOST_EDGE_PS, HOST_PS);
+    endfunction
+
+    function bit mac_blocked(longint now);
+      return core_blocks(now, MAC_EDGE_PS, MAC_PS);
     endfunction
 
     // host side
@@ -330,7 +359,8 @@ package fmc_model_pkg;
           fail($sformatf("bench reused request tag %0d", tag));
         voided_requests.delete(tag);
       end
-      if (in_core_window(record.accept_ps)) begin
+      if (host_blocked(record.accept_ps)) begin
+        fail($sformatf("host port took %s while the core was in reset (since %0t ps)", record.describe(), core_reset_ps));
         record.state = VOID;
         record.void_reason = VOID_CORE;
         record.may_answer = 1;
@@ -423,6 +453,7 @@ package fmc_model_pkg;
       if (trace)
         $display("[%0t ps] line %011h read at version %0d", now, {line, 6'b0}, target.value.size() - 1);
       target.read_frames++;
+      target.read_ps.push_back(now);
       foreach (target.loads[i])
         if (target.loads[i].state != ANSWERED || target.loads[i].answered_error)
           waiting = 1;
@@ -517,6 +548,21 @@ package fmc_model_pkg;
       return 1;
     endfunction
 
+    // a store that failed, or that a reset discarded, may have landed or not. The load must still
+    // see it when the server executed it before the load was taken and read no copy of the line
+    // in between that the slice could have kept.
+    function bit store_seen_by(request_record store, line_record target, request_record load);
+      longint written = target.written_ps[store.version];
+      if (store.state != VOID && !(store.state == ANSWERED && store.answered_error))
+        return 1;
+      if (written >= load.accept_ps)
+        return 0;
+      foreach (target.read_ps[i])
+        if (target.read_ps[i] >= store.accept_ps && target.read_ps[i] <= written)
+          return 0;
+      return 1;
+    endfunction
+
     function void check_load(request_record record);
       line_record target = get_line(record.line);
       int low = record.floor_version;
@@ -526,7 +572,7 @@ package fmc_model_pkg;
         request_record store = target.stores[i];
         if (store.executed) begin
           if (i < record.stores_before) begin
-            if (store.version > low)
+            if (store.version > low && store_seen_by(store, target, record))
               low = store.version;
           end else if (store.version < high) begin
             high = store.version;
@@ -574,12 +620,8 @@ package fmc_model_pkg;
         return 0;
       if (record.may_answer)
         return 1;
-      if (presented_ps <= core_reset_ps + CORE_RESET_LINE_PS)
+      if (presented_ps >= 0 && presented_ps <= core_reset_ps + CORE_RESET_LINE_PS)
         return 1;
-      if (late_lines_left > 0) begin
-        late_lines_left--;
-        return 1;
-      end
       return 0;
     endfunction
 

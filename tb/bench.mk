@@ -5,7 +5,7 @@ BENCH_TOP := marostica_fmc_tb
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 BENCH_FILES := model/fmc_model.sv tb/fmc_tb_pkg.sv tb/fmc_host_agent.sv tb/fmc_server.sv tb/marostica_fmc_tb.sv
-BENCH_INCLUDES := tb/fmc_tests.svh
+BENCH_INCLUDES := tb/fmc_tests.svh tb/fmc_cases.svh
 BENCH_RUNS := hits misses stores snoops timeouts config full reset_host reset_mac reset_core reset_all workload
 
 # the design's own file list, with the macro models that it does not already name

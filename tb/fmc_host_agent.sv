@@ -26,6 +26,10 @@ module fmc_host_agent
   int snoop_gap_percent = 0;
   int ready_percent = 100;
   bit ready_hold_low = 0;
+  int data_beat_delay = 0;
+
+  // while the slice is held in scan mode its handshakes mean nothing
+  bit frozen = 0;
 
   // address bits 5:0, and the chunk and mask of a load, are ignored by the slice
   bit fill_ignored = 1;
@@ -43,6 +47,7 @@ module fmc_host_agent
   bit request_busy = 0;
   int request_beat = 0;
   bit request_show = 0;
+  int data_wait = 0;
   request_record current_store;
 
   // snoop channel
@@ -226,7 +231,7 @@ module fmc_host_agent
   logic [7:0] request_tag = 0;
 
   always @(posedge clk_host) begin
-    if (rst_host_n && host_req_valid && host_req_ready && request_busy) begin
+    if (rst_host_n && !frozen && host_req_valid && host_req_ready && request_busy) begin
       if (request_beat == 0) begin
         header_accepted();
       end else begin
@@ -261,6 +266,7 @@ module fmc_host_agent
       free_request_tag(int'(request_tag));
     if (item.kind == KIND_STORE) begin
       request_beat = 1;
+      data_wait = data_beat_delay;
       current_store = item.record;
     end else begin
       current_request = null;
@@ -274,7 +280,9 @@ module fmc_host_agent
     end else begin
       if (!request_busy && request_queue.size() > 0)
         start_request();
-      if (request_busy && !request_show && rng_range(0, 99) >= request_gap_percent) begin
+      if (request_busy && !request_show && request_beat == 1 && data_wait > 0)
+        data_wait--;
+      else if (request_busy && !request_show && rng_range(0, 99) >= request_gap_percent) begin
         request_show = 1;
         if (request_beat == 0 && current_request.kind == KIND_STORE) begin
           store_offers++;
@@ -308,7 +316,7 @@ module fmc_host_agent
   logic [7:0] snoop_tag = 0;
 
   always @(posedge clk_host) begin
-    if (rst_host_n && host_snp_valid && host_snp_ready && snoop_busy) begin
+    if (rst_host_n && !frozen && host_snp_valid && host_snp_ready && snoop_busy) begin
       automatic longint now = $time;
       if (verbose)
         $display("[%0t ps] host snoop tag %0d address %011h", now, snoop_tag, current_snoop.address);
@@ -384,7 +392,8 @@ module fmc_host_agent
       head_presented_ps = -1;
     end else begin
       reset_edges = 0;
-      monitor_response();
+      if (!frozen)
+        monitor_response();
     end
   end
 

@@ -35,6 +35,7 @@ module fmc_server
   fate_t line_fate[line_addr_t];
   longint line_delay[line_addr_t];
   int random_fault_percent = 0;
+  fate_t default_fate = FATE_ANSWER;
   bit in_order = 1;
   bit race_lines[line_addr_t];
   int rx_gap_percent = 0;
@@ -62,6 +63,20 @@ module fmc_server
 
   frame schedule[$];
   frame held[$];
+  frame network[$];
+
+  // request frames as they were seen, for the directed tests
+  bit log_requests = 0;
+  frame request_log[$];
+  longint read_frame_ps[line_addr_t];
+  longint write_frame_ps[line_addr_t];
+  longint answer_taken_ps[line_addr_t];
+
+  // the uses of one entry, and the use at which its answer is held
+  int watch_entry = -1;
+  int watch_uses = 0;
+  int watch_hold_at = -1;
+  frame watch_frames[$];
   longint last_answer_ps = 0;
   config_reply replies[$];
 
@@ -79,16 +94,19 @@ module fmc_server
   // entries whose frame has had no answer yet
   bit entry_busy[int];
   longint entry_frame_ps[int];
+  int entry_generations[int][$];
   longint entry_reset_ps = -1;
 
   beat_t tx_beats[$];
   bit tx_in_frame = 0;
+  longint tx_head_ps = -1;
   frame current_rx;
   bit rx_busy = 0;
   int rx_length = 0;
   int rx_beat = 0;
   bit rx_show = 0;
   int reset_edges = 0;
+  bit frozen = 0;
 
   initial begin
     mac_tx_tready = 0;
@@ -129,6 +147,8 @@ module fmc_server
     rx_show = 0;
     tx_beats.delete();
     tx_in_frame = 0;
+    tx_head_ps = -1;
+    entry_generations.delete();
     forget_recent(now);
     stale_high += 1;
     bad_high += 1;
@@ -144,6 +164,7 @@ module fmc_server
     session_change_ps = now;
     entry_reset_ps = now;
     entry_busy.delete();
+    entry_generations.delete();
     fuzzy_until_ps = now + 1_000_000;
     previous_session = session;
     session = 0;
@@ -168,6 +189,34 @@ module fmc_server
       insert(held[i]);
     end
     held.delete();
+  endfunction
+
+  // write frames that were still in the network reach the server now, and their late write
+  // done frames follow
+  function automatic void release_network();
+    longint now = $time;
+    foreach (network[i]) begin
+      if (network[i].has_store)
+        scoreboard.execute_write(network[i].store, now);
+      network[i].stale = 1;
+      network[i].good_answer = 0;
+      network[i].send_ps = now;
+      insert(network[i]);
+    end
+    network.delete();
+  endfunction
+
+  function automatic void release_held_frame(frame item);
+    frame keep_back[$];
+    foreach (held[i]) begin
+      if (held[i] == item) begin
+        held[i].send_ps = $time;
+        insert(held[i]);
+      end else begin
+        keep_back.push_back(held[i]);
+      end
+    end
+    held = keep_back;
   endfunction
 
   function automatic void release_held_line(line_addr_t line);
@@ -257,7 +306,17 @@ module fmc_server
         default: return FATE_LATE;
       endcase
     end
-    return FATE_ANSWER;
+    return default_fate;
+  endfunction
+
+  function automatic fate_t watched_fate(frame request, fate_t fate);
+    if (request.entry_index() != watch_entry)
+      return fate;
+    watch_frames.push_back(request);
+    watch_uses++;
+    if (watch_uses == watch_hold_at)
+      return FATE_HOLD;
+    return fate;
   endfunction
 
   // transmit side
@@ -276,9 +335,19 @@ module fmc_server
       reset_edges++;
       tx_beats.delete();
       tx_in_frame = 0;
-    end else begin
+      tx_head_ps = -1;
+    end else if (!frozen) begin
       reset_edges = 0;
+
+      // a frame not already on tx_tvalid when rst_core_n fell must not start until the port is free
+      if (mac_tx_tvalid && !tx_in_frame && tx_head_ps < 0) begin
+        tx_head_ps = $time;
+        if (scoreboard.mac_blocked($time) && $time > scoreboard.core_reset_ps + MAC_PS)
+          scoreboard.fail($sformatf("MAC port starts a tx frame while rst_core_n holds it (reset at %0t ps)",
+                                    scoreboard.core_reset_ps));
+      end
       if (mac_tx_tvalid && mac_tx_tready) begin
+        tx_head_ps = -1;
         if (!tx_in_frame) begin
           tx_in_frame = 1;
           tx_frames_started++;
@@ -361,6 +430,8 @@ module fmc_server
     // a frame under a session that the slice no longer holds belongs to entries from before a reset
     if (frame_session != slice_session)
       return good;
+    if (log_requests)
+      request_log.push_back(item);
     if (!entry_busy.exists(entry))
       entry_busy[entry] = 0;
     if (entry_busy[entry] && entry_frame_ps[entry] > entry_reset_ps
@@ -370,6 +441,18 @@ module fmc_server
     end
     entry_busy[entry] = 1;
     entry_frame_ps[entry] = last_tx_start_ps;
+
+    // an answer may match a later use only after 16 uses, so no use repeats the generation of
+    // the 15 before it. Frames lost in a MAC reset hide uses, so the history starts again there.
+    foreach (entry_generations[entry][i])
+      if (entry_generations[entry][i] == item.generation()) begin
+        scoreboard.fail($sformatf("%s frame of entry %0d repeats generation %0d of its use %0d before", name, entry,
+                                  item.generation(), entry_generations[entry].size() - i));
+        break;
+      end
+    entry_generations[entry].push_back(item.generation());
+    if (entry_generations[entry].size() > 15)
+      void'(entry_generations[entry].pop_front());
     return good;
   endfunction
 
@@ -381,6 +464,7 @@ module fmc_server
     item.answer = 1;
     item.good_answer = 1;
     item.request_ps = last_tx_start_ps;
+    item.period_ps = scoreboard.period_ps;
     item.line = request.line_address();
     item.entry = int'(request.bytes[18]);
     return item;
@@ -394,7 +478,7 @@ module fmc_server
     if (race_lines.exists(item.line))
       item.maybe_stale = 1;
     case (fate)
-      FATE_DROP: begin
+      FATE_DROP, FATE_SILENT: begin
         return;
       end
       FATE_ERROR: begin
@@ -445,6 +529,10 @@ module fmc_server
         held.push_back(item);
         return;
       end
+      FATE_NETWORK: begin
+        network.push_back(item);
+        return;
+      end
       default: ;
     endcase
     item.send_ps = due;
@@ -461,8 +549,10 @@ module fmc_server
     frame item;
     line_data_t value;
     read_frames++;
+    read_frame_ps[line] = now;
     if (!check_request_frame(request, "read"))
       return;
+    fate = watched_fate(request, fate);
     for (int i = 26; i < 64; i++)
       if (i != 31 && request.bytes[i] != 0) begin
         scoreboard.fail($sformatf("read frame for %012h has nonzero byte %0d", {line, 6'b0}, i));
@@ -484,8 +574,10 @@ module fmc_server
     request_record store;
     frame item;
     write_frames++;
+    write_frame_ps[line] = now;
     if (!check_request_frame(request, "write"))
       return;
+    fate = watched_fate(request, fate);
     if (request.bytes[26] > 3)
       scoreboard.fail($sformatf("write frame for %012h with chunk %0d", {line, 6'b0}, request.bytes[26]));
     chunk = request.bytes[26][1:0];
@@ -502,7 +594,7 @@ module fmc_server
     store = scoreboard.write_frame(line, chunk, mask, data, now);
     item = answer_frame(request, FRAME_WRITE_DONE, 4);
     if (scoreboard.write_matched) begin
-      if (fate != FATE_DROP && fate != FATE_ERROR)
+      if (fate != FATE_DROP && fate != FATE_ERROR && fate != FATE_NETWORK)
         scoreboard.execute_write(store, now);
       if (fate == FATE_ERROR)
         store.error_status = 1;
@@ -535,7 +627,10 @@ module fmc_server
   // received beats change at the falling edge and are taken at the rising edge
 
   always @(posedge clk_mac) begin
-    if (rst_mac_n && mac_rx_tvalid && mac_rx_tready && rx_busy) begin
+    if (rst_mac_n && !frozen && mac_rx_tvalid && mac_rx_tready && rx_busy) begin
+      if (rx_beat == 0 && scoreboard.mac_blocked($time))
+        scoreboard.fail($sformatf("MAC port takes the first beat of a %0d-beat frame while the core is in reset (since %0t ps)",
+                                  rx_length, scoreboard.core_reset_ps));
       if (rx_beat == 0) begin
         rx_frames_started++;
         last_rx_start_ps = $time;
@@ -574,8 +669,9 @@ module fmc_server
         item.good_answer = 0;
       end
     end
-    // an answer that comes after its entry may have expired can be stale as well
-    if (item.answer && !item.stale && !item.bad && now - item.request_ps >= scoreboard.timeout_floor_ps)
+    // an answer that comes after its entry may have expired can be stale as well. The entry may
+    // have aged from before the frame reached the server, and the parser takes the answer later.
+    if (item.answer && !item.stale && !item.bad && now - item.request_ps + 100_000 >= scoreboard.timeout_floor_ps)
       item.maybe_stale = 1;
     if (item.maybe_stale)
       stale_high++;
@@ -598,6 +694,7 @@ module fmc_server
       counted_stale.push_back(0);
     end
     if (item.good_answer) begin
+      answer_taken_ps[item.line] = now;
       if (item.entry >= 0)
         entry_busy[item.entry] = 0;
       if (item.bytes[30] != 0)
@@ -626,8 +723,14 @@ module fmc_server
     end
   end
 
+  // the server answers within 16 timeout periods, so that no answer can match a later use of its entry
   function automatic void start_frame();
+    longint period;
     current_rx = schedule.pop_front();
+    period = scoreboard.period_ps < current_rx.period_ps ? scoreboard.period_ps : current_rx.period_ps;
+    if (current_rx.answer && current_rx.period_ps > 0 && $time - current_rx.request_ps > 16 * period)
+      scoreboard.fail($sformatf("bench server answers the frame of %0t ps for line %011h after %0d ns, past 16 timeout periods of %0d ns",
+                                current_rx.request_ps, {current_rx.line, 6'b0}, ($time - current_rx.request_ps) / 1000, period / 1000));
     rx_busy = 1;
     rx_length = current_rx.beats();
     rx_beat = 0;

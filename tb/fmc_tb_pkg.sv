@@ -28,7 +28,9 @@ package fmc_tb_pkg;
     FATE_BAD_TYPE,
     FATE_SHORT,
     FATE_LONG,
-    FATE_HOLD
+    FATE_HOLD,
+    FATE_NETWORK,
+    FATE_SILENT
   } fate_t;
 
   class frame;
@@ -47,6 +49,7 @@ package fmc_tb_pkg;
     bit bad;
     longint first_beat_ps;
     longint request_ps;
+    longint period_ps;
     bit delivered;
 
     function new(int count);
@@ -66,7 +69,16 @@ package fmc_tb_pkg;
       bad = 0;
       first_beat_ps = -1;
       request_ps = 0;
+      period_ps = 0;
       delivered = 0;
+    endfunction
+
+    function int entry_index();
+      return int'(bytes[18]);
+    endfunction
+
+    function int generation();
+      return int'(bytes[19][3:0]);
     endfunction
 
     // a second copy of an answer, which the slice must count as stale
@@ -77,6 +89,7 @@ package fmc_tb_pkg;
       copy.answer = 1;
       copy.stale = 1;
       copy.request_ps = request_ps;
+      copy.period_ps = period_ps;
       copy.line = line;
       copy.send_ps = send_ps;
       return copy;

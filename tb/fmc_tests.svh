@@ -157,6 +157,10 @@
       if (scoreboard.read_frame_count(newcomer) != 1)
         fail($sformatf("line %011h was loaded after its fill and missed again", line_to_address(newcomer)));
     end
+
+    case_p1(others);
+    case_p4();
+    case_p5();
   endtask
 
   // coalescing misses, misses to distinct lines back to back, victims in one set
@@ -225,6 +229,9 @@
     u_server.rx_gap_percent = 0;
     u_host.request_gap_percent = 0;
     wait_quiet();
+
+    case_p6();
+    case_p7();
   endtask
 
   // write-through stores against loads, hits and open entries
@@ -305,6 +312,8 @@
     u_host.ready_percent = 100;
     u_server.tx_ready_percent = 100;
     wait_quiet();
+
+    case_m7();
   endtask
 
   // snoops of cached lines and of lines in flight, and a snoop overtaking a queued load
@@ -414,6 +423,10 @@
     u_host.snoop_gap_percent = 0;
     u_server.rx_gap_percent = 0;
     wait_quiet();
+
+    case_m6();
+    case_m5();
+    case_p8();
   endtask
 
   // each server fault on lines of its own, the expiry race and a late answer across a core reset
@@ -575,6 +588,16 @@
     void'(load_line(held_y, 1));
     wait_quiet();
     reconfigure();
+
+    // the shortest timeouts come last, since the expiry bounds of the scoreboard follow the
+    // shortest one of the run
+    case_m3();
+    configure(u_server.session, 1, tick, timeout);
+    core_cycles(1200);
+    case_m2();
+    case_m1();
+    case_m4();
+    case_p2();
   endtask
 
   // configuration, the inactive slice, receive rules and counts, new addresses and sessions
@@ -707,6 +730,7 @@
                          (items[i].record.answer_ps - items[i].record.accept_ps) / 1000));
     if (u_server.read_frames != reads || u_server.write_frames != writes)
       fail("the slice sent request frames while disabled");
+    single_beat_flood();
 
     // enabled under a new session, an answer under the old one is stale
     configure(new_session(), 1, 1024, 255);
@@ -719,6 +743,24 @@
       void'(load_line(cached[i], 1));
     end
     wait_quiet();
+
+    // a tick period of 0 has no meaning given to it, so only consistent answers are asked for,
+    // and the next configuration must bring the timeouts back. The tick period in use runs out
+    // first.
+    configure(u_server.session, 1, 0, 255);
+    core_cycles(1200);
+    for (int i = 0; i < 8; i++) begin
+      void'(load_line(fresh_line()));
+      void'(store_line(fresh_line()));
+    end
+    wait_quiet();
+    configure(u_server.session, 1, 1024, 255);
+    for (int i = 0; i < 8; i++) begin
+      void'(load_line(fresh_line(), 1));
+      void'(store_line(fresh_line(), 1));
+    end
+    wait_quiet();
+    scan_freeze();
   endtask
 
   // more misses than entries, more waiters than records, back-pressure everywhere
@@ -780,6 +822,9 @@
     host_cycles(4000);
     u_host.ready_hold_low = 0;
     wait_quiet();
+
+    duplicates_every_entry();
+    case_p3();
   endtask
 
   // resets
@@ -936,9 +981,8 @@
     join
   endtask
 
-  // rising edges fall at fixed phases: host 629 ps, core 872 ps and MAC 1391 ps past whole periods
   function automatic bit on_edge(longint t);
-    return (t - 629) % HOST_PS == 0 || (t - 872) % CORE_PS == 0 || (t - 1391) % MAC_PS == 0;
+    return (t - HOST_EDGE_PS) % HOST_PS == 0 || (t - CORE_EDGE_PS) % CORE_PS == 0 || (t - MAC_EDGE_PS) % MAC_PS == 0;
   endfunction
 
   task automatic reset_at(int channel, int beat, bit host, bit core, bit mac);
@@ -1028,6 +1072,26 @@
     wait_quiet();
     check_reads(cached, host || core ? 2 : 1, "after a reset and a second load");
 
+    // the data beat of a store comes late, and rst_core_n falls after its header was taken, so
+    // that the beat is offered during the reset or after it and must be taken and discarded
+    if (core) begin
+      traffic_pool.delete();
+      for (int step = 0; step < 8; step++) begin
+        int headers = u_host.store_headers;
+        u_host.data_beat_delay = 14;
+        void'(store_line(fresh_line()));
+        while (u_host.store_headers == headers)
+          @(posedge clk_host);
+        host_cycles(1 + step * 2);
+        pulse_resets(0, 1, 0);
+        u_host.data_beat_delay = 0;
+        configure(new_session(), 1, tick_cycles, timeout_ticks);
+        void'(load_line(fresh_line(), 1));
+        void'(store_line(fresh_line(), 1));
+        wait_quiet();
+      end
+    end
+
     reset_traffic();
     for (int channel = 0; channel < 4; channel++)
       for (int beat = 0; beat <= (channel == 0 ? 2 : channel == 3 ? 6 : 4); beat++) begin
@@ -1052,6 +1116,9 @@
     host_cycles(400);
     traffic_on = 0;
     wait_quiet();
+
+    if (host)
+      case_p9();
   endtask
 
   task automatic test_reset_all();

@@ -263,10 +263,10 @@ module marostica_fmc_tb;
     while (u_server.replies.size() == count) begin
       @(posedge clk_mac);
       if ($time - start > 5_000_000) begin
-        // a frame taken at the first MAC edge after rst_core_n fell may be flushed, a later one not
+        // only a frame begun before rst_core_n fell may be discarded
         if (!item.delivered)
           fail("configuration frame not taken within 5 us");
-        else if (scoreboard.core_reset_ps < 0 || item.first_beat_ps > scoreboard.core_reset_ps + MAC_PS)
+        else if (scoreboard.core_reset_ps < 0 || item.first_beat_ps > scoreboard.core_reset_ps)
           fail($sformatf("configuration frame taken at %0t ps (last core reset at %0t ps) got no reply within 5 us",
                          item.first_beat_ps, scoreboard.core_reset_ps));
         if (retries == 2)
@@ -335,6 +335,7 @@ module marostica_fmc_tb;
         #(rng_range(50, 400));
         rst_core_n = 1;
         release_core_ps = $time;
+        scoreboard.core_released($time);
         if (verbose)
           $display("[%0t ps] core reset released", $time);
       end
@@ -517,6 +518,7 @@ module marostica_fmc_tb;
   endtask
 
   `include "fmc_tests.svh"
+  `include "fmc_cases.svh"
 
   bit started = 0;
 
