@@ -17,7 +17,7 @@ include tests/tests.mk
 ci: ci-function edge-tests ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # every check on a routed layout built from this checkout
 signoff: route
