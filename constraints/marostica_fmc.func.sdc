@@ -68,14 +68,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -through [
 set_max_delay 1241 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins {u_core_reset_mac_sync.stage2*/QN}]
 
 # scan chains
-# The chains are idle in functional mode, where every flop takes its data input, so the scan ports and
-# the scan inputs of the flops need only a bounded delay. This also bounds the hops where a chain passes
-# through a lockup latch from one clock tree to another. The proof that no scan input reaches a register
-# here is the equivalence of the stitched, placed netlist with the RTL under scan_en at 0 (make lec-place).
+# The chains are idle in functional mode, where every flop takes its data input, so the scan inputs
+# need only a bounded delay. This also bounds the hops where a chain passes through a lockup latch from
+# one clock tree to another. The proof that no scan input reaches a register here is the equivalence of
+# the stitched, placed netlist with the RTL under scan_en at 0 (make lec-place). scan_out is held at 0 by
+# scan_mode in this mode and needs no constraint.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 2000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
 set_max_delay 1000 -ignore_clock_latency -to [get_pins */SI]
 set_false_path -hold -to [get_pins */SI]
 

@@ -81,12 +81,14 @@ target. The Status column says what has been run.
      - serious
      - Macro clock pins are balanced with their flip-flops and counted in the skew; macro hold is paid by
        delay cells.
-     - skew and insertion report and hold report after the first clock tree (not yet run)
+     - make clock-report and make hold-report after the first clock tree; the routed run record gives
+       clk_core skew 22.5 ps and hold cells at 4.5% of cell area
    * - R12
      - The clk_core tree to the far corner reaches about 380 ps with RVT cells.
      - minor
      - LVT clock cells, M5 and M6 with a non-default rule.
-     - skew and insertion report after the first clock tree (not yet run)
+     - make clock-report after the first clock tree; clk_core insertion 331 ps midway between early and
+       late arrival, 358 ps at the latest late arrival, so still open under the second reading
    * - R13
      - North-edge pins on horizontal layers M4 and M6.
      - minor

@@ -275,8 +275,11 @@ Sizes
      - value
      - derivation
    * - miss entries
-     - MISS_ENTRIES = 40
-     - set at the first synthesis within 32 to 48 to come nearest 50,000 cells (see Sizing)
+     - MISS_ENTRIES = 48
+     - the largest accepted size, nearest the estimate of 50,000 cells (see Sizing)
+   * - cells at synthesis
+     - about 35,000
+     - 35,301 at 48 entries, corrected from the estimate of 50,000
    * - waiter records
      - 64
      - one fakeram7_64x28
@@ -292,6 +295,15 @@ Sizes
    * - macro area
      - 16,031 um2
      - 8 x 1404 + 2 x 361 + 2 x 88 + 1556 + 10 x 234
+
+Sizing
+------
+
+The first synthesis of the full RTL counted 29,214, 31,523 and 33,597 cells at 32, 40 and 48 miss
+entries, about 275 cells an entry. The largest accepted size, 48, comes nearest the estimate of 50,000
+cells and still leaves it about 15,000 short, so the planned size is corrected to about 35,000 cells at
+synthesis. After the later timing changes the count at 48 entries is 35,301 with 9,965 registers. No
+logic is added to reach a size. With the macros' 16,031 um2 the 52% outline comes to about 249 x 166 um.
 
 Throughput
 ----------
