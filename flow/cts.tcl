@@ -1,17 +1,95 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 read_constraints $::env(FLOW_FUNC_SDC) func
 read_constraints $::env(FLOW_SHIFT_SDC) shift
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# LVT clock cells
+# The RTL's clock muxes and gates wrap RVT kit cells. Their LVT twins have the same pins and outline, so
+# they are swapped in place before the tree is built.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_R$} $name -> kind] || ([string match *_clock_mux.u_cell [$inst getName]]
+      && [regexp {^(AO22x\d+)_ASAP7_75t_R$} $name -> kind])} {
+    $inst swapMaster [$db findMaster ${kind}_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock muxes and gates swapped to LVT"
+
+# Placement pulls each clock mux towards scan_clk and scan_mode in the middle of the north edge, which
+# sent clk_host and clk_mac across half the die and back. Each mux now stands just inside the core
+# beside its clock port, and its tree starts there.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {port mux} {clk_core u_core_clock_mux.u_cell clk_host u_host_clock_mux.u_cell clk_mac u_mac_clock_mux.u_cell} {
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set inst [$block findInst $mux]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  $inst setLocation $x $y
+}
+
+# port buffers
+# Every switching port gets a buffer of its own at its pin, so that no port meets logic directly.
+buffer_ports -inputs -outputs
+
+# scan enable
+# The scan_en tree is built after the first placement and kept from repairs, and scan_en is constant in
+# both modes, so no repair sees its limits. Timing-driven placement then moved the flops of some leaves
+# apart, up to 160 um, which gave 450 to 500 ps of slew at SS after routing. The tree is freed and the
+# case lifted for one repair of the limits, with room for the routes to come.
+unset_dont_touch [get_cells scan_enable_*]
+unset_dont_touch [get_nets scan_enable_*]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin 20
+read_constraints $::env(FLOW_FUNC_SDC) func
+read_constraints $::env(FLOW_SHIFT_SDC) shift
+set_mode func
+set_dont_touch [get_cells scan_enable_*]
+set_dont_touch [get_nets scan_enable_*]
+detailed_placement
 
 # clock trees
-# One tree a functional clock from its mux, of LVT buffers, estimated on M5 whose resistance is a third
-# of the platform's clock figure. Trunks route on M5 and M6 at double width and spacing.
+# One tree a functional clock from its mux, of LVT buffers, estimated on M5, whose resistance is a third
+# of the platform's figure for clock wires. The macros' clock pins stay on the nets while the tree is
+# built: the builder balances them with the registers, to 18 ps of skew on clk_core at SS, where macros
+# taken off and hung on the register tree afterwards came 25 to 45 ps late.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M6
-create_ndr -name clock_double -width {M5:M6 *2} -spacing {M5:M6 *2}
+# Gates are not copied, so that each clock mux and gate stays the RTL's one cell.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 run_hook cts
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -apply_ndr none
-assign_ndr -ndr clock_double -all_clocks
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -apply_ndr none \
+  -no_gate_clones
+
+# Trunks, the clock nets that reach no register or macro pin, route on M5 and M6 at double spacing.
+# Wider metal is not kept on these layers, whose cuts would have to widen with it.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [is_register_master [$master getName]])} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "cts: $trunks trunk nets on the double-spacing rule"
 
 # The port budgets follow the tree from here on: the constraints are read again, so that each port
 # delay counts from the register nearest the mean arrival of its clock.
@@ -19,43 +97,14 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_FUNC_SDC) func
 read_constraints $::env(FLOW_SHIFT_SDC) shift
 estimate_parasitics -placement
+report_clock_trees cts $out/reports/${stage}_trees_before_repair.rpt
 
 # timing repair
-# Hold is repaired in both modes at all three corners with 5 ps in hand; the cells that it adds are
-# counted against the budget of 10% of the standard-cell area.
-set block [ord::get_db_block]
+# Setup at SS, then hold in both modes at all three corners with a small margin.
 repair_timing -setup
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
-set cell_area 0.0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "cts: hold cells %.0f um2 of %.0f um2 (%.1f%%)" $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
-
-set reports $out/reports
-file delete $reports/${stage}_slack.rpt $reports/${stage}_skew.rpt $reports/${stage}_latency.rpt
-puts [format "cts: worst over the scenes: setup WNS %.1f ps, hold WNS %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-foreach scene [get_scenes {func_* shift_*}] {
-  set name [get_name $scene]
-  report_checks -scenes $name -path_delay min_max -format slack_only >> $reports/${stage}_slack.rpt
-  report_clock_skew -scenes $name -digits 1 >> $reports/${stage}_skew.rpt
-  report_clock_latency -scenes $name -digits 1 >> $reports/${stage}_latency.rpt
-}
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/${stage}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+report_scenes cts $out/reports/$stage
 save_stage 4_cts

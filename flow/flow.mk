@@ -48,8 +48,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
 # change starts the flow again from the stage that it touches.
 FLOW_LIBS = $(LIB_SS) $(MACRO_LIBS)
 FLOW_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+FINAL_REPORTS := $(foreach corner,ss tt ff,$(FLOW_DIR)/reports/final_$(corner).slack.rpt)
+HANDOFF_DIR := build/handoff
+VIEWS_SDC := $(FLOW_DIR)/views/$(DESIGN).views.sdc
+VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc \
+  $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 FLOW_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
+  VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUT=$(HANDOFF_DIR) \
   FLOW_LIBS_ss="$(LIB_SS)" FLOW_LIBS_tt="$(LIB_TT)" FLOW_LIBS_ff="$(LIB_FF)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
   FLOW_LEFS="$(FLOW_LEFS)" FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOKS)
 
@@ -58,14 +64,18 @@ define flow_stage
 	@mkdir -p $(FLOW_DIR)/logs
 	@$(FLOW_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(3) FLOW_CORNERS="$(or $(4),ss)" FLOW_ECO=$(ECO) $(PNR_RUN) $(FLOW_MK_DIR)/$(2) \
 	  > $(FLOW_DIR)/logs/$(1).log 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1)
-	@grep -h "^outline\|^data array\|^power:\|^scan:\|^place:\|^check:\|^cts:\|^route:" $(FLOW_DIR)/logs/$(1).log || true
+	@grep -h "^outline\|^data array\|^power:\|^scan:\|^place:\|^check:\|^cts:\|^route:\|^eco:\|^finish:\|^final:\|^gds:" \
+	  $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan place cts route
+.PHONY: floorplan place cts route eco finish gds
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
+finish: $(FLOW_DIR)/final.gds $(FINAL_REPORTS) $(FLOW_DIR)/reports/final_layout.png
+gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SETUP) $(addprefix $(FLOW_MK_DIR)/,floorplan.tcl power.tcl scan.tcl)
 	$(call flow_stage,1_floorplan,floorplan.tcl,$<)
@@ -76,11 +86,73 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(addprefix $(FLOW_MK_DIR)/,
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(addprefix $(FLOW_MK_DIR)/,place.tcl checks.tcl)
 	$(call flow_stage,3_place,place.tcl,$<)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_MK_DIR)/cts.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(addprefix $(FLOW_MK_DIR)/,cts.tcl clocks.tcl routed.tcl)
 	$(call flow_stage,4_cts,cts.tcl,$<,ss tt ff)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_MK_DIR)/route.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(addprefix $(FLOW_MK_DIR)/,route.tcl clocks.tcl routed.tcl)
 	$(call flow_stage,5_route,route.tcl,$<,ss tt ff)
+
+# The ECO stage repairs what still fails on extracted parasitics, and applies a file of edits if one is
+# named (make eco ECO=eco/NAME.tcl); with nothing to do it keeps the routed database.
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/5_route.odb $(addprefix $(FLOW_MK_DIR)/,eco.tcl routed.tcl) $(ECO)
+	$(call flow_stage,6_eco,eco.tcl,$<,ss tt ff)
+
+# final database, DEF, netlist and parasitics, after the checks of the routed layout
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/6_eco.odb $(addprefix $(FLOW_MK_DIR)/,finish.tcl routed.tcl)
+	$(call flow_stage,final,finish.tcl,$<,ss tt ff)
+
+# final timing, one corner a session
+$(FLOW_DIR)/reports/final_%.slack.rpt: $(FLOW_DIR)/final.def $(addprefix $(FLOW_MK_DIR)/,report.tcl routed.tcl clocks.tcl)
+	$(call flow_stage,final_$*,report.tcl,$(FLOW_DIR)/final.odb,$*)
+
+# The kit has layouts of its cells alone. The macros have none on this machine, so they stay empty
+# cells, and any other cell without a layout stops the merge.
+GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram.*|fakeregfile.*
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/gds.py
+	@klayout -zz -r $(FLOW_MK_DIR)/gds.py -rd design=$(DESIGN) -rd layout_def=$(FLOW_DIR)/final.def \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd out=$@.part > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@.part; exit 1)
+	@mv $@.part $@
+	@grep -h "^gds:" $(FLOW_DIR)/logs/gds.log
+
+$(FLOW_DIR)/reports/final_layout.png: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_DIR)/final.def \
+	  PICTURE_PREFIX=$(abspath $(FLOW_DIR))/reports/final QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(FLOW_MK_DIR)/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1)
+
+# hand-off views
+# Each timing view comes from a session with its corner alone, and from the functional constraints
+# without their driving cells. The kit has one set of extraction rules, so the three corners' SPEF files
+# hold the same extraction.
+.PHONY: views
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+$(VIEWS_SDC): $(FUNC_SDC) $(FLOW_MK_DIR)/views_sdc.tcl
+	@mkdir -p $(@D)
+	@tclsh $(FLOW_MK_DIR)/views_sdc.tcl $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.def $(VIEWS_SDC) $(FLOW_MK_DIR)/views.tcl
+	@mkdir -p $(@D)
+	$(call flow_stage,views_$*,views.tcl,$(FLOW_DIR)/final.odb,$*)
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_ss.lib
+	@test -s $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D) && cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D) && cp $(FLOW_DIR)/final.spef $@
 
 # global routing of the placement alone, for its congestion and overflow; nothing is saved
 .PHONY: congestion
@@ -131,7 +203,3 @@ early: $(FLOW_DIR)/3_place.odb
 .PHONY: ci-layout
 ci-layout: synth place lec-place check-floorplan early
 
-# an ECO on the routed database: make eco ECO=eco/NAME.tcl
-.PHONY: eco
-eco: $(FLOW_DIR)/5_route.odb
-	$(call flow_stage,6_eco,eco.tcl,$<,ss tt ff)
