@@ -14,3 +14,11 @@ rtl_final_cts,RTL,40,clock tree and hold repair,,48.9,0.0,5.4,,,6099,,placement.
 rtl_final_route,RTL,40,detailed route,39089,102.4,0.0,7.5,,0,6283,,placement.rst
 ci_layout_48,RTL,48,placement,38130,66.7,0.0,25.3,,,,55,place_48_entries.rst
 ci_congestion_48,RTL,48,global route of the placement,38130,-73.2,-83.7,25.2,20,,,,place_48_entries.rst
+cts_mux_centre,RTL,48,clock tree and hold repair,,28.4,0.0,6.6,,,6708,,clock_trees.rst
+cts_mux_at_port,RTL,48,clock tree and hold repair,,42.6,0.0,7.0,,,6740,,clock_trees.rst
+cts_macros_hung,RTL,48,clock tree and hold repair,,81.9,0.0,5.8,,,6839,,clock_trees.rst
+cts_macros_on_nets,RTL,48,clock tree and hold repair,,141.3,0.0,5.4,,,6778,,clock_trees.rst
+eco_spef_per_corner,RTL,48,ECO on extracted parasitics,,188.7,0.0,-21.3,,0,7085,,corner_parasitics.rst
+route_first_check,RTL,48,detailed route and sign-off slack electrical clocks,,152.5,0.0,8.4,24,0,6991,,routed_layout.rst
+route_final,RTL,48,detailed route and ECO stage,44321,34.5,0.0,10.7,29,0,6991,56.2,routed_layout.rst
+route_final_check,RTL,48,sign-off slack electrical clocks,,46.1,0.0,10.2,29,0,6991,56.2,routed_layout.rst
