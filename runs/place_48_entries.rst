@@ -57,3 +57,15 @@ of the clk_core period, and only two endpoints fail. These estimates come before
 repair, which the routed runs take up. The early sign-off notes two hold false paths inside one clock
 (the scan inputs in func and the data inputs of scan flops in shift); their proof is given in the
 constraints beside them. Not run here: clock trees, routing, extraction, the whole sign-off.
+
+Second placement, after the RTL timing changes
+----------------------------------------------
+
+After the CAM compare moved to cycle 1 and the scan outputs were gated by scan_mode, the same targets
+(make place check-floorplan lec-place) gave 35,301 cells at synthesis (estimate -54.0 ps, against -326.5
+ps before), 9,955 scan flops in 8 chains of 1,240 to 1,245 with 2 lockup latches, and at placement::
+
+   place: func setup WNS 113.1 ps, TNS 0.0 ps, hold WNS 27.3 ps (ideal clocks)
+   place: Design area 22707 um^2 55% utilization.
+   check_floorplan: all rules pass
+   Verdict: EQUIVALENT (exit 0)

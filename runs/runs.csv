@@ -22,3 +22,4 @@ eco_spef_per_corner,RTL,48,ECO on extracted parasitics,,188.7,0.0,-21.3,,0,7085,
 route_first_check,RTL,48,detailed route and sign-off slack electrical clocks,,152.5,0.0,8.4,24,0,6991,,routed_layout.rst
 route_final,RTL,48,detailed route and ECO stage,44321,34.5,0.0,10.7,29,0,6991,56.2,routed_layout.rst
 route_final_check,RTL,48,sign-off slack electrical clocks,,46.1,0.0,10.2,29,0,6991,56.2,routed_layout.rst
+place_48_timing,RTL,48,placement,38872,113.1,0.0,27.3,,,,55,place_48_entries.rst

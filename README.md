@@ -21,7 +21,7 @@ Figures come from commit 840ed48 and the runs that it records, unless a row says
 | a line at the host port (bench_line_host_cycles) | 4 consecutive host cycles | 4 | bench test=workload |
 | miss rate (round trips a us an entry) | at least 0.9 | 0.95 (2919 MB/s at 48 entries, server at 1.0 us) | bench test=workload |
 | hit latency to the response FIFO | within 6 core cycles | 6 | core unit smoke test, not in the committed bench |
-| placed setup at SS, 5% OCV, 30 ps uncertainty | within about 5% of 1111 ps | +113.1 ps, TNS 0, hold +27.3 ps, ideal clocks | placement of the committed RTL (lead run in runs/place_48_entries.rst is the earlier +66.7 ps) |
+| placed setup at SS, 5% OCV, 30 ps uncertainty | within about 5% of 1111 ps | +113.1 ps, TNS 0, hold +27.3 ps, ideal clocks | runs/place_48_entries.rst, second placement |
 | starting utilization, outline | 52%, 1.5:1 | 51.9%, 248.83 x 166.32 um | `make check-floorplan` |
 | scan | 8 chains, lockup latches | 8 chains of 1240 to 1245 flops, 2 lockup latches | `make check-floorplan` |
 | equivalence, placed netlist with chains against the RTL | proved | EQUIVALENT | `make lec-place` |
