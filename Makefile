@@ -20,5 +20,5 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # every check on a routed layout built from this checkout
-signoff: route
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG)

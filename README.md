@@ -12,7 +12,7 @@ The design is **not signed off**. See Status below.
 
 ## Targets and results
 
-Figures come from commit 840ed48 and the runs that it records, unless a row says otherwise. Layout runs are recorded in runs/.
+Figures come from commit 3400d21 and the runs that it records, unless a row says otherwise. Layout runs are recorded in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Figures come from commit 840ed48 and the runs that it records, unless a row says
 | equivalence, placed netlist with chains against the RTL | proved | EQUIVALENT | `make lec-place` |
 | bench, coverage, mutants | pass; 90% lines and branches; 26 of 30, 14 of 20 | pass; 100% and 100%; 26 of 30, 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
 | early sign-off on the placed DEF | pass | PARTIAL with every judged check passed | `make early` |
-| routed layout: setup at SS, hold at SS, TT, FF, both modes | met | func SS +34.5 ps, hold worst +10.7 ps (shift FF); flow's own extraction, not sign-off's | runs/routed_layout.rst |
+| routed layout: setup at SS, hold at SS, TT, FF, both modes | met | flow's extraction: func SS +34.5 ps, hold worst +10.7 ps (shift FF); sign-off's slack, electrical and clocks checks alone: setup +46.1 ps, hold +10.2 ps, electrical 13 of 13, clocks 13 of 13 | runs/routed_layout.rst |
 | skew, insertion a functional domain | 80 ps, 350 ps | clk_core 22.5 ps, 308.5 to 331.0 ps midway (358.4 ps latest late arrival with derates); clk_host 8.3 ps, 193.8 ps; clk_mac 10.6 ps, 181.5 ps | runs/routed_layout.rst |
 | hold buffers | under 10% of cell area | 4.53% (3,880 cells) | runs/routed_layout.rst |
 | SLVT | at most 28% of cells | 0% | runs/routed_layout.rst |
@@ -46,8 +46,7 @@ GDS and hand-off views built by `make finish views`.
 Open:
 
 - No whole `signoff run` has been made on the routed layout. Of its checks only lock, design, bench,
-  coverage, mutants, the early checks, and slack, electrical and clocks (on an earlier routed layout,
-  see runs/routed_layout.rst) have run. Crossings, structure, equivalence on the routed netlist, grid,
+  coverage, mutants, the early checks, and slack, electrical and clocks on the final DEF have run. Crossings, structure, equivalence on the routed netlist, grid,
   IR drop, power, DRC and LVS have not run, and signoff/marostica_fmc.toml has no [[crossing]] entries
   yet.
 - clk_core's insertion is within 350 ps by the midway figure but 358.4 ps at the latest late arrival
