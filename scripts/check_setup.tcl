@@ -103,7 +103,7 @@ proc trace_back {net where} {
     set master [[$inst getMaster] getName]
     switch -regexp -- $master {
       {^(BUF|HB)} { }
-      {^INV} { incr inversions }
+      {^(INV|CKINV)} { incr inversions }
       {^AND2} {
         if {![string match scan_out_gate* [$inst getName]]} {
           give_up "scan path behind $where through [$inst getName] ($master)"

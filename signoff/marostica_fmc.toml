@@ -74,3 +74,40 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_fifo.wr_count_gray", "u_req_fifo.rd_count_gray", "u_req_fifo.wr_state", "u_req_fifo.rd_state",
+        "u_snp_fifo.wr_count_gray", "u_snp_fifo.rd_count_gray", "u_snp_fifo.wr_state", "u_snp_fifo.rd_state",
+        "u_rsp_fifo.wr_count_gray", "u_rsp_fifo.rd_count_gray", "u_rsp_fifo.wr_state", "u_rsp_fifo.rd_state",
+        "u_tx_fifo.wr_count_gray", "u_tx_fifo.rd_count_gray", "u_tx_fifo.wr_state", "u_tx_fifo.rd_state",
+        "u_rx_fifo.wr_count_gray", "u_rx_fifo.rd_count_gray", "u_rx_fifo.wr_state", "u_rx_fifo.rd_state"]
+reason = "each FIFO end passes a Gray count of finished transfers or beats and a Gray-coded flush state, which step by one bit, through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.side_rows", "u_rx_fifo.side_rows", "u_rsp_fifo.side_rows"]
+to = ["u_tx_fifo.rd_side", "u_rx_fifo.rd_side", "u_rsp_fifo.rd_side"]
+reason = "sideband rows are written under the write pointer and read only once the synchronized write count shows the transfer complete, so the selected row is stable when rd_side samples it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_host_sync.stage1",
+      "u_core_reset_host_sync.stage2", "u_core_reset_mac_sync.stage1", "u_core_reset_mac_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two flops in the core domain and in the host and MAC domains, whose ports refuse transfers while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_host_n"]
+to = ["u_host_reset_sync.stage1", "u_host_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two flops in the host domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mac_n"]
+to = ["u_mac_reset_sync.stage1", "u_mac_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two flops in the MAC domain"
