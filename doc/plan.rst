@@ -335,7 +335,13 @@ Pins are on M4 and M6 on the west and east edges and on M5 on the north edge, si
 horizontal. Signals route on M1 to M7. A third of M7's tracks over the block is left to the top as routing
 blockage in evenly spaced vertical bands. The grid has M1 and M2 rails, M5 and M6 straps over logic and
 across the macros, whose supply pins are on M4, and an M8 and M9 mesh joined by stacked vias, with the
-block's supply pins on M9. M7 carries only the via stacks.
+block's supply pins on M9. M7 carries only the via stacks, two pairs in each gap between the bands.
+
+Every M6 strap has an M8 strap of its net above it, both at a pitch of 5.4 um with the two nets 2.7 um
+apart, and M9 straps of each net stand 10.8 um apart. The small macros (6 um tall) are crossed by a
+single M6 strap of each net, so their current must reach a via stack on that strap: with M8 only over
+every fourth M6 strap, the drop at them was 6.0% on VDD and 9.7% on VSS. The drop is judged with the
+block fed at its M9 pins, so the drop in the chip's own grid adds to it.
 
 Clock trees and scan
 --------------------
