@@ -24,3 +24,4 @@ route_final,RTL,48,detailed route and ECO stage,44321,34.5,0.0,10.7,29,0,6991,56
 route_final_check,RTL,48,sign-off slack electrical clocks,,46.1,0.0,10.2,29,0,6991,56.2,routed_layout.rst
 place_48_timing,RTL,48,placement,38872,113.1,0.0,27.3,,,,55,place_48_entries.rst
 signoff_whole_1,RTL,48,whole sign-off (FAIL: crossings; IR 6.0% VDD 9.7% VSS),44321,46.1,0.0,10.2,,0,6991,56.2,signoff_first_whole.rst
+signoff_whole_2,RTL,48,whole sign-off (PASS),44338,128.6,0.0,10.9,,0,7020,56.3,signoff_whole.rst
