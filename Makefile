@@ -19,6 +19,8 @@ ci: ci-function edge-tests ci-layout
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# every check on a routed layout built from this checkout
+# every check on a routed layout built from this checkout, then the project's own checks on it
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

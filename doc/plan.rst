@@ -410,3 +410,13 @@ of this specification:
 - An operation held at issue holds every operation below it in priority.
 - At a host port reset, requests and snoops in cycles 1 and 2 are cancelled, and a request in cycle 3
   finishes its table work without pushing a waiter or queueing a hit.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44e051d, the last change to rtl/. The whole sign-off on the layout built from
+it (runs/signoff_whole.rst) called for no change to the RTL: the bench, coverage, mutants, both
+equivalence checks, the netlist simulations and the crossing check passed. From the freeze on, a change
+to rtl/ or sim/macros/ needs a reason from a report, a review or a failing test, and its commit names
+that reason. The outline joined the sign-off goals at the freeze: a die of 253.152 by 170.640 um, 1.48
+to 1.

@@ -111,3 +111,20 @@ from = ["rst_mac_n"]
 to = ["u_mac_reset_sync.stage1", "u_mac_reset_sync.stage2"]
 modes = ["func"]
 reason = "asserted asynchronously, released through two flops in the MAC domain"
+
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 253.1
+max = 253.2
+
+[[goal]]
+figure = "die_height_um"
+min = 170.6
+max = 170.7
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
