@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 70000
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +68,19 @@ max = 4
 figure = "miss_round_trips_per_us"
 value = "bench_miss_mb_per_s / (bench_miss_entries * 64.0)"
 min = 0.9
+
+[[goal]]
+figure = "bench_miss_entries"
+min = 32
+max = 48
+
+[[goal]]
+figure = "die_area_um2"
+min = 42500
+max = 43750
+
+[[goal]]
+figure = "die_width_to_height"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
