@@ -15,9 +15,9 @@ FIFO_TEST_RUNS = 1000:1111:1 1111:1000:2 1241:1111:3 1111:1241:4 1000:3300:5 330
 HOST_PORT_TEST_RUNS = 1000:1111:1 1000:900:2 1000:2500:3 1000:1000:4
 MAC_PORT_TEST_RUNS = 1241:1111:1 1241:900:2 1241:2500:3 1000:1111:4
 
-.PHONY: edge-tests edge-lint fifo-test host-port-test mac-port-test clock-cells-test
+.PHONY: edge-tests edge-lint fifo-test host-port-test mac-port-test clock-cells-test core-test core-test-fault
 
-edge-tests: edge-lint fifo-test host-port-test mac-port-test clock-cells-test
+edge-tests: edge-lint fifo-test host-port-test mac-port-test clock-cells-test core-test
 
 # every warning counts in the project's files; the kit's cell models are waived as a whole
 EDGE_RTL ?= rtl
@@ -72,3 +72,48 @@ mac-port-test: $(EDGE_BUILD)/mac_port_tb/Vmac_port_tb
 clock-cells-test: $(EDGE_BUILD)/clock_cells_tb/Vclock_cells_tb
 	$< > $(<D)/run.log 2>&1 && grep -q 'CLOCK CELLS TEST PASS' $(<D)/run.log || { tail -20 $(<D)/run.log; exit 1; }
 	@echo "CLOCK CELLS TEST PASS"
+
+# core units between modelled FIFO ends
+CORE_TEST_RTL = fmc_pkg.sv fmc_clock_gate.sv fmc_sram_128x64.sv fmc_sram_64x28.sv fmc_sram_256x128.sv fmc_sram_64x256.sv \
+  fmc_eth_config.sv fmc_eth_framer.sv fmc_eth_parser.sv fmc_eth.sv fmc_miss_table.sv fmc_tag_pipe.sv fmc_data_array.sv
+CORE_TEST_UNITS = u_tag_pipe u_miss_table u_data_array u_eth
+
+# the harness takes the core's size, declarations and instances from the top in RTL directory $(1), so that
+# it cannot be wired differently; a missing marker or unit stops the build
+define core_tb_build
+	@mkdir -p $(2)
+	sed -n 's/^  parameter int MISS_ENTRIES = \([0-9]*\)$$/  localparam int MISS_ENTRIES = \1;/p' $(1)/marostica_fmc.sv > $(2)/core_units.svh
+	sed -n '/^  \/\/ clocks and resets$$/,/^  \/\/ chains are stitched/p' $(1)/marostica_fmc.sv >> $(2)/core_units.svh
+	sed -n '/^  \/\/ core$$/,/^endmodule$$/p' $(1)/marostica_fmc.sv | sed '$$d' >> $(2)/core_units.svh
+	@for name in MISS_ENTRIES $(CORE_TEST_UNITS); do \
+	  grep -q " $$name[ =]" $(2)/core_units.svh || { echo "$$name not found in $(1)/marostica_fmc.sv"; rm -f $(2)/core_units.svh; exit 1; }; \
+	done
+	$(EDGE_VERILATE) --top-module core_tb --Mdir $(2) -o Vcore_tb -I$(2) $(wildcard sim/macros/*.sv) \
+	  $(addprefix $(1)/,$(CORE_TEST_RTL)) tests/core_tb.sv $(EDGE_CELL_MODELS)
+endef
+
+$(EDGE_BUILD)/core_tb/Vcore_tb: $(addprefix rtl/,$(CORE_TEST_RTL) marostica_fmc.sv) $(wildcard sim/macros/*.sv) tests/core_tb.sv
+	$(call core_tb_build,rtl,$(@D))
+
+core-test: $(EDGE_BUILD)/core_tb/Vcore_tb
+	@$< > $(<D)/run.log 2>&1 && grep -q 'CORE TEST PASS' $(<D)/run.log || { tail -30 $(<D)/run.log; exit 1; }
+	@grep -v '^- ' $(<D)/run.log
+
+# the same test on a copy of the RTL with one more register in the hit path; it passes only if the test
+# fails there on the hit latency
+CORE_FAULT = tests/faults/hit_latency_stage.patch
+CORE_FAULT_BUILD = $(EDGE_BUILD)/core_fault
+
+core-test-fault:
+	rm -rf $(CORE_FAULT_BUILD)
+	mkdir -p $(CORE_FAULT_BUILD)
+	cp -r rtl $(CORE_FAULT_BUILD)/rtl
+	patch -p1 -d $(CORE_FAULT_BUILD) < $(CORE_FAULT)
+	$(call core_tb_build,$(CORE_FAULT_BUILD)/rtl,$(CORE_FAULT_BUILD))
+	@if $(CORE_FAULT_BUILD)/Vcore_tb > $(CORE_FAULT_BUILD)/run.log 2>&1; then \
+	  grep -v '^- ' $(CORE_FAULT_BUILD)/run.log; echo "core test passed on $(CORE_FAULT)"; exit 1; \
+	fi
+	@grep -v '^- ' $(CORE_FAULT_BUILD)/run.log
+	@grep -q 'CORE TEST FAIL' $(CORE_FAULT_BUILD)/run.log && grep -q 'hit latency [0-9]* core cycles, limit' $(CORE_FAULT_BUILD)/run.log \
+	  || { echo "core test did not fail on the hit latency"; exit 1; }
+	@echo "CORE TEST FAILS ON $(CORE_FAULT)"
