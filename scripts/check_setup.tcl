@@ -42,6 +42,7 @@ proc physical_only {master} {
 # its extracted parasitics (CHECK_SPEF), an earlier stage on placement estimates.
 proc read_modes {modes} {
   set ::clock_tree_built 1
+  set ::parasitic_misses 0
   foreach mode $modes {
     set sdc $::env(CHECK_[string toupper $mode]_SDC)
     if {[catch {read_sdc -mode $mode $sdc} message]} {
@@ -59,11 +60,7 @@ proc read_modes {modes} {
   }
   if {[info exists ::env(CHECK_SPEF)] && [file readable $::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated} $annotation -> missing]} {
-      give_up "report_parasitic_annotation said: $annotation"
-    }
-    set ::parasitics "extracted ([file tail $::env(CHECK_SPEF)], $missing drivers without parasitics)"
+    check_annotation [file tail $::env(CHECK_SPEF)]
   } elseif {$routed} {
     give_up "the layout is routed, but there are no extracted parasitics"
   } else {
@@ -72,6 +69,86 @@ proc read_modes {modes} {
     estimate_parasitics -placement
     set ::parasitics "estimated from the placement"
   }
+}
+
+# drivers without parasitics
+# A net without a load gets no wire, so the extraction leaves it out (read-data bits of a macro and adder
+# carries that no logic uses); such drivers are counted by class and are no miss. A loaded driver without
+# parasitics, or with parasitics that leave out one of its loads, would be timed on its pin loads alone,
+# so each kind is a miss, which the scripts count through parasitic_misses.
+proc check_annotation {spef} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set found [dict create]
+  set listed [dict create]
+  set kind ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      dict set found $kind $count
+      dict set listed $kind {}
+    } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+      dict lappend listed $kind $name
+    } elseif {[string trim $line] ne ""} {
+      give_up "report_parasitic_annotation printed '$line'"
+    }
+  }
+  foreach kind {unannotated {partially unannotated}} {
+    if {![dict exists $found $kind] || [llength [dict get $listed $kind]] != [dict get $found $kind]} {
+      give_up "report_parasitic_annotation gave no full list of $kind drivers"
+    }
+  }
+
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [[$inst getMaster] getName] 1
+    }
+  }
+  set unloaded [dict create macro 0 cell 0 port 0]
+  set loaded {}
+  foreach name [dict get $listed unannotated] {
+    set driver [get_pins -quiet [list $name]]
+    set class port
+    if {[llength $driver]} {
+      set class cell
+      if {[dict exists $macros [get_property [get_property $driver instance] ref_name]]} {
+        set class macro
+      }
+    } else {
+      set driver [get_ports -quiet [list $name]]
+    }
+    if {[llength $driver] != 1} {
+      give_up "the timer has no pin or port $name"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads 0
+    if {[llength $net]} {
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      lappend loaded $name
+    } else {
+      dict incr unloaded $class
+    }
+  }
+  set partial [dict get $listed {partially unannotated}]
+
+  if {[llength $loaded]} {
+    foreach name $loaded { puts "unannotated loaded driver $name" }
+    puts "$::check_key  [llength $loaded] loaded drivers have no parasitics in $spef (first [lindex $loaded 0])"
+    incr ::parasitic_misses
+  }
+  if {[llength $partial]} {
+    foreach name $partial { puts "partly annotated driver $name" }
+    puts "$::check_key  [llength $partial] drivers have parasitics in $spef that leave out loads\
+      (first [lindex $partial 0])"
+    incr ::parasitic_misses
+  }
+  set ::parasitics [format "extracted (%s), %d loaded drivers without parasitics and %d with loads left out" \
+    $spef [llength $loaded] [llength $partial]]
+  append ::parasitics [format ", %d unloaded drivers without wires (%d macro pins, %d cell pins, %d ports)" \
+    [tcl::mathop::+ {*}[dict values $unloaded]] [dict get $unloaded macro] [dict get $unloaded cell] \
+    [dict get $unloaded port]]
 }
 
 # scan paths

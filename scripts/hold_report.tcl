@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] check_setup.tcl]
 set corner $::env(CHECK_CORNER)
 set misses 0
 read_modes {func shift}
+incr misses $parasitic_misses
 
 # hold cells
 # Hold repair names every cell that it adds hold<N>, and later repairs keep the name when they resize

@@ -47,14 +47,16 @@ own-checks:
 
 # netlist and parasitics of the layout
 # The layout is never a prerequisite that make could remake: a check must not start the flow. The views
-# are written again whenever the layout or the script is newer than they are.
+# are written again whenever the layout or the script is newer than they are. The session reads the SS
+# libraries only for their units, in which the layer resistances are given.
 define check_views
 	@test -n "$(CHECK_DEF)" && test -f "$(CHECK_DEF)" || { echo "no layout to check: '$(CHECK_DEF)'"; exit 2; }
 	@mkdir -p $(dir $(CHECK_VIEWS))
 	@if [ ! -f $(CHECK_VIEWS).v ] || [ $(CHECK_DEF) -nt $(CHECK_VIEWS).v ] || [ scripts/design_views.tcl -nt $(CHECK_VIEWS).v ] \
 	    || [ scripts/check_setup.tcl -nt $(CHECK_VIEWS).v ]; then \
 	  rm -f $(CHECK_VIEWS).v $(CHECK_VIEWS).spef; \
-	  $(CHECK_ENV) CHECK_VIEWS=$(CHECK_VIEWS) $(PNR_RUN) scripts/design_views.tcl > $(CHECK_VIEWS).log 2>&1 \
+	  $(CHECK_ENV) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_LIBS="$(call check_cell_libs,SS) $(MACRO_LIBS)" \
+	    $(PNR_RUN) scripts/design_views.tcl > $(CHECK_VIEWS).log 2>&1 \
 	    && grep "^design_views" $(CHECK_VIEWS).log \
 	    || { tail -15 $(CHECK_VIEWS).log; rm -f $(CHECK_VIEWS).v $(CHECK_VIEWS).spef; exit 2; }; \
 	fi
@@ -78,10 +80,21 @@ hold-report-ss hold-report-tt hold-report-ff: hold-report-%:
 	  CHECK_LIBS="$(call check_cell_libs,$(shell echo $* | tr a-z A-Z)) $(MACRO_LIBS)" \
 	  CHECK_HOLD_CELLS=$(if $(filter ss,$*),1,0) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF))
 
+# the trees at every corner, the limits at SS
 clock-report:
 	$(check_views)
-	$(call check_session,clock_report,scripts/clock_report.tcl,$(CHECK_DIR)/clock.log,\
-	  CHECK_LIBS="$(call check_cell_libs,SS) $(MACRO_LIBS)")
+	@status=0; \
+	for corner in ss tt ff; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report-$$corner CHECK_DEF=$(CHECK_DEF) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; \
+	echo "clock_report: PASS"
+
+.PHONY: clock-report-ss clock-report-tt clock-report-ff
+clock-report-ss clock-report-tt clock-report-ff: clock-report-%:
+	$(check_views)
+	$(call check_session,clock_report,scripts/clock_report.tcl,$(CHECK_DIR)/clock_$*.log,CHECK_CORNER=$* \
+	  CHECK_LIBS="$(call check_cell_libs,$(shell echo $* | tr a-z A-Z)) $(MACRO_LIBS)")
 
 cell-report:
 	@test -n "$(CHECK_DEF)" && test -f "$(CHECK_DEF)" || { echo "no layout to check: '$(CHECK_DEF)'"; exit 2; }
