@@ -30,6 +30,14 @@
       fail($sformatf("case %s: stale count went from %0d to %0d, expected %0d more", name, previous, stale, step));
   endtask
 
+  task automatic check_bad_step(int previous, int step, string name);
+    int stale;
+    int bad;
+    read_counts(stale, bad);
+    if (bad != previous + step)
+      fail($sformatf("case %s: bad frame count went from %0d to %0d, expected %0d more", name, previous, bad, step));
+  endtask
+
   task automatic wait_write(line_addr_t line, longint limit = 20_000_000);
     longint start = $time;
     while (!u_server.write_frame_ps.exists(line)) begin
@@ -795,6 +803,153 @@
     if (tried.size() < u_server.miss_entries)
       fail($sformatf("only %0d of %0d entries had an answer sent twice", tried.size(), u_server.miss_entries));
     case_end("duplicates on every entry");
+  endtask
+
+  // every entry holds a load whose answer the server sends twice in a row while host_rsp_ready
+  // is seldom high. Once the response FIFO is full the fills wait at issue, so each duplicate is
+  // checked while the answer before it still waits in the fill queue, and must be counted stale.
+  task automatic duplicates_behind_fills();
+    line_addr_t lines[$];
+    host_request items[$];
+    frame answers[$];
+    bit tried[int];
+    int stale_before;
+    int bad_before;
+    int held_before;
+    case_begin();
+    wait_quiet();
+    read_counts(stale_before, bad_before);
+    held_before = u_server.held.size();
+    u_server.request_log.delete();
+    u_server.log_requests = 1;
+    for (int i = 0; i < u_server.miss_entries; i++) begin
+      lines.push_back(fresh_line());
+      u_server.line_fate[lines[i]] = FATE_HOLD;
+      items.push_back(load_line(lines[i], 1));
+    end
+    wait_held(held_before + lines.size());
+    u_server.log_requests = 0;
+    foreach (u_server.request_log[i])
+      tried[u_server.request_log[i].entry_index()] = 1;
+    if (tried.size() != u_server.miss_entries)
+      fail($sformatf("case duplicates behind fills: the loads took %0d of %0d entries", tried.size(), u_server.miss_entries));
+
+    // answers in the order of the requests, each followed by its copy
+    u_host.ready_percent = 5;
+    for (int i = held_before; i < u_server.held.size(); i++)
+      answers.push_back(u_server.held[i]);
+    foreach (lines[i])
+      u_server.line_fate.delete(lines[i]);
+    foreach (answers[i]) begin
+      u_server.release_held_frame(answers[i]);
+      u_server.insert(answers[i].duplicate());
+    end
+    foreach (items[i])
+      wait_answered(items[i], 30_000_000);
+    u_host.ready_percent = 100;
+    wait_quiet();
+    check_stale_step(stale_before, answers.size(), "duplicates behind fills");
+    case_end("duplicates behind fills");
+  endtask
+
+  // the parser is held on a configuration frame while the reply to the one before it waits for
+  // the tx FIFO, which tready low keeps full of read frames. The MAC port must still start a frame
+  // whenever the rx FIFO has room for a longest frame, so of 64 rows it fills 32 with four-beat
+  // frames and then starts one more. The frames come apart, so that each start is decided with
+  // the port idle.
+  task automatic rx_room_parser_held();
+    frame item;
+    frame bad_frames[$];
+    host_request items[$];
+    int replies_before;
+    int stale_before;
+    int bad_before;
+    int taken = 0;
+    case_begin();
+    wait_quiet();
+    read_counts(stale_before, bad_before);
+    replies_before = u_server.replies.size();
+    u_server.tx_ready_hold_low = 1;
+    for (int i = 0; i < 24; i++)
+      items.push_back(load_line(fresh_line(), 1));
+    host_cycles(600);
+
+    // two refused configurations, then frames of an unknown kind
+    for (int i = 0; i < 2; i++) begin
+      item = u_server.config_frame(16'h0000, 1, tick_cycles, timeout_ticks, u_server.slice_mac, u_server.server_mac,
+                                   u_server.ethertype);
+      u_server.send(item);
+    end
+    for (int i = 0; i < 16; i++) begin
+      item = raw_frame(8'd7, 4, u_server.session);
+      item.bad = 1;
+      bad_frames.push_back(item);
+      u_server.send(item, $time + i * 20_000);
+    end
+    host_cycles(3000);
+    foreach (bad_frames[i])
+      if (bad_frames[i].delivered)
+        taken++;
+    $display("[%0t ps] case rx room: %0d of %0d frames taken with the parser held", $time, taken, bad_frames.size());
+    if (taken < 9)
+      fail($sformatf("case rx room: the MAC port took %0d four-beat frames with the parser held, expected at least 9",
+                     taken));
+
+    u_server.tx_ready_hold_low = 0;
+    wait_quiet();
+    if (u_server.replies.size() != replies_before + 2)
+      fail($sformatf("case rx room: %0d replies to two refused configurations", u_server.replies.size() - replies_before));
+    for (int i = replies_before; i < u_server.replies.size(); i++)
+      if (u_server.replies[i].status != 8'd1)
+        fail($sformatf("case rx room: a refused configuration got reply status %0d", u_server.replies[i].status));
+    check_bad_step(bad_before, bad_frames.size(), "rx room");
+    case_end("rx room");
+  endtask
+
+  // write done notices wait behind a response FIFO and a one-beat queue full of snoop answers,
+  // then host_rsp_ready takes a few beats, so that the one-beat answers issue back to back into
+  // the little room there is. No answer may be lost or given twice.
+  task automatic single_beats_after_stall();
+    case_begin();
+    for (int round = 0; round < 6; round++) begin
+      line_addr_t lines[$];
+      host_request stores[$];
+      frame dones[$];
+      int held_before;
+      wait_quiet();
+      held_before = u_server.held.size();
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(fresh_line());
+        u_server.line_fate[lines[i]] = FATE_HOLD;
+        stores.push_back(store_line(lines[i], 1));
+      end
+      wait_held(held_before + 4);
+      for (int i = held_before; i < u_server.held.size(); i++)
+        dones.push_back(u_server.held[i]);
+      foreach (lines[i])
+        u_server.line_fate.delete(lines[i]);
+
+      u_host.ready_hold_low = 1;
+      for (int i = 0; i < 80; i++)
+        void'(u_host.snoop(line_to_address(fresh_line())));
+      host_cycles(800);
+      foreach (dones[i])
+        u_server.release_held_frame(dones[i]);
+      host_cycles(300);
+
+      // the host takes round + 1 beats, then none for a while
+      @(posedge clk_host);
+      u_host.ready_hold_low = 0;
+      repeat (round + 1)
+        @(posedge clk_host);
+      u_host.ready_hold_low = 1;
+      host_cycles(300);
+      u_host.ready_hold_low = 0;
+      foreach (stores[i])
+        wait_answered(stores[i]);
+    end
+    wait_quiet();
+    case_end("single beats after a stall");
   endtask
 
   // error refusals and snoop answers are single beats; with host_rsp_ready low they fill the

@@ -314,6 +314,7 @@
     wait_quiet();
 
     case_m7();
+    single_beats_after_stall();
   endtask
 
   // snoops of cached lines and of lines in flight, and a snoop overtaking a queued load
@@ -760,6 +761,7 @@
       void'(store_line(fresh_line(), 1));
     end
     wait_quiet();
+    rx_room_parser_held();
     scan_freeze();
   endtask
 
@@ -824,6 +826,7 @@
     wait_quiet();
 
     duplicates_every_entry();
+    duplicates_behind_fills();
     case_p3();
   endtask
 
