@@ -23,6 +23,21 @@ foreach scene [get_scenes {func_* shift_*}] {
     set failing 1
   }
 }
+# limits of slew, capacitance and fanout, with the test controls free, as the final report reads them
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+set_mode func
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set over [regexp -all {VIOLATED} $limits]
+read_constraints $::env(FLOW_FUNC_SDC) func
+read_constraints $::env(FLOW_SHIFT_SDC) shift
+if {$over} {
+  puts "eco: $over pins over a limit of slew, capacitance or fanout"
+  set failing 1
+}
+
 set edits [expr {[info exists ::env(FLOW_ECO)] && $::env(FLOW_ECO) ne ""}]
 if {!$failing && !$edits} {
   puts "eco: every scene meets setup, and hold with $hold_margin ps in hand; the routed database stands"
@@ -61,6 +76,22 @@ if {$edits} {
 }
 if {$failing} {
   run_hook eco
+
+  # The scan_en tree is freed, and its case lifted, for one repair of the limits, as at the tree stage.
+  if {$over} {
+    unset_dont_touch [get_cells scan_enable_*]
+    unset_dont_touch [get_nets scan_enable_*]
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    repair_design -slew_margin 10
+    read_constraints $::env(FLOW_FUNC_SDC) func
+    read_constraints $::env(FLOW_SHIFT_SDC) shift
+    set_mode func
+    set_dont_touch [get_cells scan_enable_*]
+    set_dont_touch [get_nets scan_enable_*]
+  }
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
 }

@@ -7,9 +7,11 @@ proc snap {value step} { expr {round(ceil($value / $step - 1e-9)) * $step} }
 proc snap_down {value step} { expr {round(floor($value / $step + 1e-9)) * $step} }
 
 # outline
-# The core holds the synthesized cells and the macros at 52%, as a 1.5:1 rectangle with the long sides
-# north and south. Its sides are whole rows and groups of eight sites, and its lower left corner sits on a
-# common multiple of the row height and the M4 pitch, so that macro pins land on tracks.
+# The core holds the synthesized cells and the macros at 52%. Its sides are whole rows and groups of eight
+# sites, and its corners sit on common multiples of the row height and the M4 pitch, so that macro pins
+# land on tracks. Of the heights on that grid, the one whose core comes nearest 52% is taken, and the die
+# is then made 1.5:1 with the long sides north and south by widening the north margin or the east one
+# beyond the 2.16 um that every side has.
 set utilization 0.52
 set aspect 1.5
 set margin 2.16
@@ -25,19 +27,39 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] 0.432]
-set core_height [snap [expr {$core_area / $core_width}] 2.16]
+set middle [snap [expr {sqrt($core_area / $aspect)}] 2.16]
+set best {}
+foreach height [list [expr {$middle - 4.32}] [expr {$middle - 2.16}] $middle [expr {$middle + 2.16}]] {
+  set width [snap [expr {$core_area / $height}] 0.432]
+  foreach candidate [list $width [expr {$width - 0.432}]] {
+    set error [expr {abs($candidate * $height - $core_area)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $candidate $height]
+    }
+  }
+}
+lassign $best -> core_width core_height
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set die_right [expr {$core_right + $margin}]
+set die_top [expr {$core_top + $margin}]
+if {$die_right > $aspect * $die_top} {
+  set die_top [expr {round($die_right / $aspect * $dbu) / double($dbu)}]
+} else {
+  set die_right [expr {round($die_top * $aspect * $dbu) / double($dbu)}]
+}
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.2f%%), die %.3f x %.3f um (%.4f:1)" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $die_right $die_top [expr {$die_right / $die_top}]]
 set record [open $out/reports/1_floorplan_outline.txt w]
 puts $record "cell_area $cell_area\nmacro_area $macro_area\ncore_width $core_width\ncore_height $core_height\nutilization $utilization\naspect $aspect"
+puts $record "die_width $die_right\ndie_height $die_top"
 close $record
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+  -die_area [list 0 0 $die_right $die_top] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
@@ -155,6 +177,18 @@ foreach fifo {u_tx_fifo u_rx_fifo} {
 set fill_width [macro_width *u_fill_ram*]
 put_macro *u_fill_ram* [expr {$x + $fifo_width - $fill_width}] [expr {$core_top - [macro_height *u_fill_ram*]}] R0
 
+# channel floors
+# The lowest pins of both banks of a word face each other across the channel, and the placer packed their
+# registers and hold buffers into its floor, whose gcells at the pin edges then overflowed. The lowest
+# 10 um of every channel is a soft blockage, kept free of cells in global placement.
+set floor_height 10.0
+for {set word 0} {$word < 4} {incr word} {
+  set west [[[$block findInst [data_macro 0 $word]] getBBox] xMax]
+  set east [[[$block findInst [data_macro 1 $word]] getBBox] xMin]
+  set floor [odb::dbBlockage_create $block $west [um $core_bottom] $east [um [expr {$core_bottom + $floor_height}]]]
+  $floor setSoft
+}
+
 # Every macro must lie in the core and clear of the others by its halo.
 set halo 2.0
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
@@ -204,7 +238,7 @@ set north [port_order {scan_in* scan_en scan_mode scan_clk clk_core rst_core_n s
 set north_pitch 0.96
 set x [expr {$centre - ([llength $north] - 1) * $north_pitch / 2}]
 foreach name $north {
-  place_pin -pin_name $name -layer M5 -location [list [snap_track $x 0.012 0.048] [expr {$core_top + $margin}]] -force_to_die_boundary
+  place_pin -pin_name $name -layer M5 -location [list [snap_track $x 0.012 0.048] $die_top] -force_to_die_boundary
   set x [expr {$x + $north_pitch}]
 }
 
@@ -226,7 +260,7 @@ side_pins [port_order {host_snp_valid host_snp_ready host_snp_data* host_req_val
   clk_host rst_host_n host_rsp_valid host_rsp_ready host_rsp_tag* host_rsp_kind* host_rsp_error host_rsp_last
   host_rsp_data*}] 0 $core_bottom $core_top
 side_pins [port_order {mac_tx_tvalid mac_tx_tready mac_tx_tlast mac_tx_tdata* clk_mac rst_mac_n mac_rx_tvalid
-  mac_rx_tready mac_rx_tlast mac_rx_tkeep* mac_rx_tdata*}] [expr {$core_right + $margin}] $core_bottom $core_top
+  mac_rx_tready mac_rx_tlast mac_rx_tkeep* mac_rx_tdata*}] $die_right $core_bottom $core_top
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [llength [$bterm getBPins]] == 0} {
@@ -242,8 +276,6 @@ foreach bterm [$block getBTerms] {
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch 0.064
 set m7_offset 0.016
-set die_right [expr {$core_right + $margin}]
-set die_top [expr {$core_top + $margin}]
 for {set track 63} {$m7_offset + $track * $m7_pitch < $die_right - 1.0} {incr track 189} {
   set x0 [expr {$m7_offset + $track * $m7_pitch - 0.016}]
   set x1 [expr {min($m7_offset + ($track + 62) * $m7_pitch + 0.016, $die_right)}]
@@ -255,6 +287,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 source [file join [file dirname [info script]] power.tcl]
+
+# south margin
+# The data macros stand on the core's south edge with pins from their lowest corner up. Routes that ran
+# from one channel to the next through the 2.16 um strip below them overflowed the gcells at the macros'
+# pin edges, so the strip is closed to signal routing, 0.2 um short of the core to keep the spacing of
+# the lowest pins; the south edge has no pins. The grid is built
+# first, so that the bottom rail keeps its vias.
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 [um $die_right] [um [expr {$core_bottom - 0.2}]]
+}
 
 # scan flops in place of plain ones
 source [file join [file dirname [info script]] scan.tcl]

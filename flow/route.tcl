@@ -42,7 +42,8 @@ global_connect
 check_placement
 
 # global routing of the repaired placement, then detailed routing
-global_route -allow_congestion -congestion_report_file $reports/${stage}_congestion_final.rpt
+global_route -allow_congestion -congestion_report_file $reports/${stage}_congestion_final.rpt \
+  -guide_file $reports/${stage}.guide
 detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64
 puts "route: [router_violations $reports/${stage}_drc.rpt] router violations after detailed routing"
 

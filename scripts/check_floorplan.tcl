@@ -22,10 +22,12 @@ proc read_words {file} {
 
 # outline and utilization
 set outline [dict create {*}[read_words $::env(CHECK_OUTLINE)]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+rule outline [expr {$die_width > $die_height && abs($die_width / $die_height - 1.5) < 0.001}] \
+  [format "die %.3f x %.3f um, %.4f:1, long sides north and south" $die_width $die_height [expr {$die_width / $die_height}]]
 set width [um [$core dx]]
 set height [um [$core dy]]
-rule outline [expr {$width > $height && abs($width / $height - 1.5) < 0.015}] \
-  [format "core %.2f x %.2f um, %.3f:1, long sides north and south" $width $height [expr {$width / $height}]]
 set start [expr {([dict get $outline cell_area] + [dict get $outline macro_area]) / ($width * $height)}]
 rule start_utilization [expr {abs($start - 0.52) < 0.005 && abs([dict get $outline core_width] - $width) < 0.01}] \
   [format "%.1f%% of the core for the synthesized cells and the macros (52%%)" [expr {100 * $start}]]

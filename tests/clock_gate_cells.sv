@@ -47,3 +47,48 @@ module ICGx1_ASAP7_75t_SL (
 
   assign GCLK = CLK & enable;
 endmodule
+
+module ICGx4_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_SL (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
