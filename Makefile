@@ -19,8 +19,10 @@ ci: ci-function edge-tests ci-layout
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# every check on a routed layout built from this checkout, then the project's own checks on it
+# every check on a routed layout built from this checkout, then the project's own checks on it; a release
+# is make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 signoff: finish views
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

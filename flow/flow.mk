@@ -51,7 +51,7 @@ FLOW_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 FINAL_REPORTS := $(foreach corner,ss tt ff,$(FLOW_DIR)/reports/final_$(corner).slack.rpt)
 HANDOFF_DIR := build/handoff
 VIEWS_SDC := $(FLOW_DIR)/views/$(DESIGN).views.sdc
-VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc \
+VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .v.gz .func.sdc .shift.sdc \
   $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 FLOW_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
@@ -123,24 +123,40 @@ $(FLOW_DIR)/reports/final_layout.png: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/pictu
 	  openroad -exit $(FLOW_MK_DIR)/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1)
 
+# the five worst setup and hold endpoints of each mode, one corner a session
+.PHONY: worst-paths
+worst-paths: $(FLOW_DIR)/final.def
+	@for corner in ss ff; do \
+	  $(FLOW_ENV) FLOW_STAGE=paths_$$corner FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_CORNERS=$$corner $(PNR_RUN) $(FLOW_MK_DIR)/paths.tcl \
+	    > $(FLOW_DIR)/logs/paths_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(FLOW_DIR)/reports/final_ss.worst.rpt $(FLOW_DIR)/reports/final_ff.worst.rpt
+
 # hand-off views
 # Each timing view comes from a session with its corner alone, and from the functional constraints
 # without their driving cells. The kit has one set of extraction rules, so the three corners' SPEF files
-# hold the same extraction.
+# hold the same extraction. The handed-off constraints carry the port budgets as numbers, from the clock
+# arrival that those sessions measure.
 .PHONY: views
 views: $(VIEWS)
 	@ls -l $(VIEWS)
 
+VIEWS_ARRIVALS = $(foreach corner,ss tt ff,$(dir $(VIEWS_SDC))arrival_$(corner).txt)
+
 $(VIEWS_SDC): $(FUNC_SDC) $(FLOW_MK_DIR)/views_sdc.tcl
 	@mkdir -p $(@D)
-	@tclsh $(FLOW_MK_DIR)/views_sdc.tcl $< $@
+	@tclsh $(FLOW_MK_DIR)/views_sdc.tcl timing $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.def $(VIEWS_SDC) $(FLOW_MK_DIR)/views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.def $(VIEWS_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_MK_DIR)/views.tcl
 	@mkdir -p $(@D)
 	$(call flow_stage,views_$*,views.tcl,$(FLOW_DIR)/final.odb,$*)
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_ss.lib
+$(dir $(VIEWS_SDC))arrival_%.txt: $(HANDOFF_DIR)/$(DESIGN)_%.lib
 	@test -s $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/abstract.tcl
+	@mkdir -p $(@D)
+	$(call flow_stage,views_lef,abstract.tcl,$(FLOW_DIR)/final.odb)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D) && cp $< $@
@@ -148,11 +164,27 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.def
 	@mkdir -p $(@D) && cp $(FLOW_DIR)/final.v $@
 
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(VIEWS_ARRIVALS) $(FLOW_MK_DIR)/views_sdc.tcl
+	@mkdir -p $(@D)
+	@tclsh $(FLOW_MK_DIR)/views_sdc.tcl handoff $< $@ $(VIEWS_ARRIVALS)
 
 $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/final.def
 	@mkdir -p $(@D) && cp $(FLOW_DIR)/final.spef $@
+
+# committed copies
+# The abstract, the timing views, the constraints and the compressed netlist are small enough to keep in
+# views/; the GDS and the parasitics, over 10 MB each compressed, are rebuilt from the committed scripts.
+VIEWS_COMMITTED := $(DESIGN).lef $(DESIGN).func.sdc $(DESIGN).shift.sdc $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib) \
+  $(DESIGN).v.gz
+
+# no time stamp or name in the header, so that a rebuilt copy compares equal
+$(HANDOFF_DIR)/$(DESIGN).v.gz: $(HANDOFF_DIR)/$(DESIGN).v
+	@gzip -n -9 -c $< > $@
+
+.PHONY: views-commit
+views-commit: $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED))
+	@mkdir -p views && cp $^ views/
+	@ls -l $(addprefix views/,$(VIEWS_COMMITTED))
 
 # global routing of the placement alone, for its congestion and overflow; nothing is saved
 .PHONY: congestion

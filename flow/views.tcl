@@ -6,9 +6,37 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner [lindex $corners 0]
 set ::clock_tree_built 1
 read_constraints $::env(VIEWS_SDC) func
+set_propagated_clock [all_clocks]
+
+# Both modes are read whole as well, to measure the clock arrival that the port budgets count from. The
+# parasitics are read after every mode, since a scene made later has none.
+read_constraints $::env(FLOW_FUNC_SDC) budget_func
+read_constraints $::env(FLOW_SHIFT_SDC) budget_shift
 read_spef $out/final.spef
+
 set views $::env(VIEWS_OUT)
-write_timing_model -scene func_$corner -library_name ${design}_$corner $views/${design}_$corner.lib
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+set library $views/${design}_$corner.lib
+write_timing_model -scene func_$corner -library_name ${design}_$corner $library
+
+# The writer's first line names the program and its version. It is dropped, so that a view rebuilt by
+# another version still compares equal with the committed one.
+set channel [open $library]
+set text [read $channel]
+close $channel
+if {[regexp {^/\*[^\n]*\*/\n} $text banner]} {
+  set channel [open $library w]
+  puts -nonewline $channel [string range $text [string length $banner] end]
+  close $channel
 }
+
+# mean clock arrival at the port registers, in ps
+set arrival [open [file dirname $::env(VIEWS_SDC)]/arrival_$corner.txt w]
+foreach mode {budget_func budget_shift} {
+  set_mode $mode
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $arrival [format "%s %.1f" $name [mean_clock_arrival $name ${mode}_$corner]]
+  }
+}
+close $arrival
+puts "views: [file tail $library] and the clock arrival at $corner"

@@ -1,10 +1,13 @@
 include = "signoff/marostica_fmc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/marostica_fmc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -112,19 +115,36 @@ to = ["u_mac_reset_sync.stage1", "u_mac_reset_sync.stage2"]
 modes = ["func"]
 reason = "asserted asynchronously, released through two flops in the MAC domain"
 
-# outline, fixed at RTL freeze
+# outline, fixed at RTL freeze and made 1.5:1 on the row and site grid
 [[goal]]
 figure = "die_width_um"
-min = 253.1
-max = 253.2
+min = 255.7
+max = 255.8
 
 [[goal]]
 figure = "die_height_um"
-min = 170.6
-max = 170.7
+min = 170.45
+max = 170.55
 
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
-min = 1.45
-max = 1.55
+min = 1.499
+max = 1.501
+
+# hand-off views, committed under views/
+[[rebuilt]]
+committed = "views/marostica_fmc.lef"
+built = "build/handoff/marostica_fmc.lef"
+
+[[rebuilt]]
+committed = "views/marostica_fmc_*.lib"
+built = "build/handoff/marostica_fmc_*.lib"
+
+[[rebuilt]]
+committed = "views/marostica_fmc.*.sdc"
+built = "build/handoff/marostica_fmc.*.sdc"
+
+[[rebuilt]]
+committed = "views/marostica_fmc.v.gz"
+built = "build/handoff/marostica_fmc.v.gz"
