@@ -177,3 +177,136 @@ xcheck: $(CHECK_SIM_CELLS)
 	done; \
 	if [ -n "$$failed" ]; then echo "xcheck: FAIL"; exit 1; fi; \
 	echo "xcheck: PASS"
+
+# hand-off views read back
+# Each view in the hand-off folder is read again: the abstract against the final DEF, each timing view
+# against the flat netlist and parasitics at its corner, and each mode's constraints alone.
+VIEW_CHECK_DIR ?= $(CHECK_DIR)/handoff
+VIEW_DEF ?= $(FLOW_DIR)/final.def
+VIEW_CHECK_LINES := ^(pass |FAIL |corner |ss |tt |ff |func |shift |note:|check_lef|check_liberty|check_views_sdc)
+
+# name, log, status variable: shows the script's own lines, and fails a session that ended without its verdict
+define view_verdict
+	grep -E "$(VIEW_CHECK_LINES)" $(2); \
+	if ! grep -qE "^$(1): (PASS|FAIL)" $(2); then tail -15 $(2); echo "$(1): FAIL, see $(2)"; $(3)=2; fi
+endef
+
+.PHONY: check-views check-lef check-liberty check-views-sdc
+check-views:
+	@failed=""; \
+	for check in check-lef check-liberty check-views-sdc; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi; \
+	echo "view checks passed"
+
+check-lef:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN).lef CHECK_DEF=$(VIEW_DEF) \
+	  $(PNR_RUN) scripts/check_lef.tcl > $(VIEW_CHECK_DIR)/lef.log 2>&1; status=$$?; \
+	$(call view_verdict,check_lef,$(VIEW_CHECK_DIR)/lef.log,status); \
+	exit $$status
+
+check-liberty check-views-sdc:
+	@status=0; \
+	for corner in ss tt ff; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $@-$$corner || status=1; \
+	done; \
+	exit $$status
+
+# corner
+view_env = CHECK_CORNER=$(1) CHECK_LIBS="$(call check_cell_libs,$(shell echo $(1) | tr a-z A-Z)) $(MACRO_LIBS)" \
+  CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(1).spef
+
+.PHONY: check-liberty-ss check-liberty-tt check-liberty-ff
+check-liberty-ss check-liberty-tt check-liberty-ff: check-liberty-%:
+	@mkdir -p $(VIEW_CHECK_DIR) && rm -f $(VIEW_CHECK_DIR)/liberty_$*.txt
+	@for side in flat model; do \
+	  log=$(VIEW_CHECK_DIR)/liberty_$*_$$side.log; \
+	  $(call view_env,$*) CHECK_SIDE=$$side CHECK_RESULT=$(VIEW_CHECK_DIR)/liberty_$*.txt \
+	    CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN).func.sdc CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
+	    $(PNR_RUN) scripts/check_liberty.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$side = flat ]; then \
+	    grep -q "^check_liberty: flat netlist timed" $$log && [ $$status -eq 0 ] \
+	      || { grep "^check_liberty" $$log || tail -15 $$log; echo "check_liberty: FAIL at $*, see $$log"; exit 2; }; \
+	  else \
+	    $(call view_verdict,check_liberty,$$log,status); \
+	    exit $$status; \
+	  fi; \
+	done
+
+.PHONY: check-views-sdc-ss check-views-sdc-tt check-views-sdc-ff
+check-views-sdc-ss check-views-sdc-tt check-views-sdc-ff: check-views-sdc-%:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  result=$(VIEW_CHECK_DIR)/sdc_$${mode}_$*.txt; rm -f $$result; \
+	  for side in handoff project; do \
+	    log=$(VIEW_CHECK_DIR)/sdc_$${mode}_$*_$$side.log; \
+	    if [ $$side = handoff ]; then sdc=$(HANDOFF_DIR)/$(DESIGN).$$mode.sdc; else sdc=constraints/$(DESIGN).$$mode.sdc; fi; \
+	    $(call view_env,$*) CHECK_MODE=$$mode CHECK_SIDE=$$side CHECK_SDC=$$sdc CHECK_RESULT=$$result \
+	      $(PNR_RUN) scripts/check_views_sdc.tcl > $$log 2>&1; status=$$?; \
+	    if [ $$side = handoff ]; then \
+	      grep -E "$(VIEW_CHECK_LINES)" $$log; \
+	      if [ $$status -ne 0 ] || ! [ -s $$result ]; then \
+	        grep -q "^check_views_sdc: FAIL" $$log || { tail -15 $$log; echo "check_views_sdc: FAIL at $$mode $*, see $$log"; }; \
+	        failed=1; break; \
+	      fi; \
+	    else \
+	      $(call view_verdict,check_views_sdc,$$log,status); \
+	      [ $$status -eq 0 ] || failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# timing exceptions
+# Every exception of each mode is listed with the endpoints that it covers, which must be those that
+# its comment names. The script reads the timer's own path objects, which the layout tool lacks, so
+# it runs in OpenROAD itself, one session for each mode, side by side with a thread each.
+EXCEPTION_DIR ?= $(CHECK_DIR)/exceptions
+EXCEPTION_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+EXCEPTION_FUNC_SDC ?= $(FUNC_SDC)
+EXCEPTION_SHIFT_SDC ?= $(SHIFT_SDC)
+STA_RUN ?= openroad -no_splash -exit
+EXCEPTION_LINES := ^(exception_report|[^ ]+\.sdc:[0-9]+ |     *[0-9]+  )
+
+.PHONY: exception-report
+exception-report:
+	@test -n "$(CHECK_DEF)" && test -f "$(CHECK_DEF)" || { echo "no layout to check: '$(CHECK_DEF)'"; exit 2; }
+	@mkdir -p $(EXCEPTION_DIR)
+	@rm -f $(EXCEPTION_DIR)/func.* $(EXCEPTION_DIR)/shift.*
+	@for mode in func shift; do \
+	  if [ $$mode = func ]; then sdc=$(EXCEPTION_FUNC_SDC); else sdc=$(EXCEPTION_SHIFT_SDC); fi; \
+	  ( $(CHECK_ENV) CHECK_THREADS=1 CHECK_SPEF="$(EXCEPTION_SPEF)" \
+	    CHECK_LIBS="$(call check_cell_libs,SS) $(MACRO_LIBS)" CHECK_MODE=$$mode CHECK_SDC=$$sdc \
+	    CHECK_ENDPOINTS=$(EXCEPTION_DIR)/$$mode.tsv $(STA_RUN) scripts/exceptions_report.tcl \
+	    > $(EXCEPTION_DIR)/$$mode.log 2>&1; echo $$? > $(EXCEPTION_DIR)/$$mode.status ) & \
+	done; wait
+	@status=0; total=0; \
+	for mode in func shift; do \
+	  log=$(EXCEPTION_DIR)/$$mode.log; \
+	  grep -E "$(EXCEPTION_LINES)" $$log; \
+	  if ! grep -qE "^exception_report(: (PASS|FAIL) in mode $$mode|  cannot run)" $$log; then \
+	    tail -15 $$log; echo "exception_report: FAIL, see $$log"; status=2; \
+	  elif [ "$$(cat $(EXCEPTION_DIR)/$$mode.status)" != 0 ]; then status=1; fi; \
+	  count=$$(sed -n "s/^exception_report: mode $$mode, \([0-9]*\) endpoints.*/\1/p" $$log); \
+	  total=$$((total + $${count:-0})); \
+	done; \
+	echo "exception_report: $$total endpoints under exceptions in both modes"; \
+	if [ $$status -ne 0 ]; then echo "exception_report: FAIL"; exit $$status; fi; \
+	echo "exception_report: PASS"
+
+# congestion map of the last global route before detailed routing, with its overflowed gcell edges
+.PHONY: congestion-map
+congestion-map:
+	@test -f $(FLOW_DIR)/reports/5_route.guide || { echo "no route guides in $(FLOW_DIR)/reports"; exit 2; }
+	@python3 scripts/congestion_map.py def=$(FLOW_DIR)/4_cts.def lefs="$(MACRO_LEFS)" \
+	  guides=$(FLOW_DIR)/reports/5_route.guide report=$(FLOW_DIR)/reports/5_route_congestion_final.rpt \
+	  out=$(FLOW_DIR)/reports/5_route_congestion.png
+
+# windows that the drc runs of sign-off have checked, from the folders of the runs named in DRC_RUNS
+DRC_RUNS ?= build/signoff/$(DESIGN)
+.PHONY: drc-windows
+drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(shell awk '/^DIEAREA/ {printf "%g,%g,%g,%g", $$3/1000, $$4/1000, $$7/1000, $$8/1000}' $(CHECK_DEF)) $(DRC_RUNS)
