@@ -69,3 +69,111 @@ Test
 
 scan_mode and scan_en are held at 0 in functional use. In mode shift every flip-flop is clocked by scan_clk
 through eight chains from scan_in[7:0] to scan_out[7:0].
+
+Physical integration
+--------------------
+
+The block is one flat level, ``marostica_fmc``, of 255.744 x 170.496 um (1.5 to 1) with its origin at the
+lower left corner and its long sides north and south. The abstract (views/marostica_fmc.lef) gives the
+outline, the pins and the obstructions. Figures below come from the closure record
+(runs/closure.rst) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+   * - west
+     - M4 and M6 in turn, north to south, each bus from its top bit down
+     - host_snp_*, host_req_*, clk_host, rst_host_n, host_rsp_*
+   * - east
+     - M4 and M6 in turn, north to south
+     - mac_tx_*, clk_mac, rst_mac_n, mac_rx_*
+   * - north
+     - M5, 0.96 um apart, centred on the block
+     - scan_in[7:0], scan_en, scan_mode, scan_clk, clk_core, rst_core_n, scan_out[7:0]
+
+Routing over the block. A third of the M7 tracks over the block is left to the top in 21 vertical bands
+of 63 tracks, one every 189 tracks (12.096 um), the first starting 4.032 um from the west edge; the
+abstract obstructs M7 only between the bands. M1 to M6 are obstructed over the whole block but for a notch
+at each pin. M8 carries the block's straps and is obstructed strap by strap; the top may route M8 between
+them. M9 holds the block's supply pins and nothing else of the block, so the top may route M9 between them
+and must join them.
+
+Supply. VDD and VSS are M9 straps 1.6 um wide, each net at a pitch of 10.8 um, the two nets 5.4 um apart.
+Below them the block has an M8 strap over every M6 strap (pitch 5.4 um), via stacks from M6 to M8 in the
+gaps between the M7 bands, M5 and M6 straps, and M1 and M2 rails. The top must feed every M9 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - power at the workload, TT
+     - 127.2 mW in all, of which 115.3 mW in the macros (whole sign-off, power)
+   * - static drop, fed at the M9 pins
+     - 1.61% (11.3 mV) on the worse rail (whole sign-off, ir)
+
+The macro power behind the drop is the sign-off command's: it adds the specification's 2.0, 1.5 and 1.0
+mW a macro to each macro's Liberty figure, so the grid was judged at 115 mW of macros where the
+specification takes 31.5 mW. A static drop grows with every current it carries, so the drop at the
+specification's load is smaller than the one given. The drop in the chip's own grid adds to it.
+
+Clocks. Each functional clock enters at its pin and passes a clock mux beside it (scan_clk in mode shift)
+before its own tree. Insertion from the pin to the registers and macro clock pins, for the top's balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean SS
+     - mean TT
+     - mean FF
+     - latest at SS, with the 5% late derate
+     - skew at SS
+   * - clk_core
+     - 305.4 ps
+     - 231.0 ps
+     - 188.7 ps
+     - 336.4 ps
+     - 35.3 ps
+   * - clk_host
+     - 210.7 ps
+     - 157.1 ps
+     - 126.9 ps
+     - 224.0 ps
+     - 17.4 ps
+   * - clk_mac
+     - 204.2 ps
+     - 152.0 ps
+     - 122.3 ps
+     - 219.2 ps
+     - 8.8 ps
+
+Resets. rst_core_n, rst_host_n and rst_mac_n are asserted asynchronously and released through two
+flip-flops in their domains, so each must be held low for at least two cycles of its own clock. Their
+release may come at any time.
+
+Port budgets. The handed-off constraints of each mode state the port budgets as numbers, counted from the
+mean clock arrival at the block's port registers, and not from the edge at the clock pin. A table at
+their head gives that arrival at each corner, and the variable corner must be set to ss, tt or ff before
+they are read. For example, a host input due 450 ps after the edge at the port registers is due 654.3 ps
+after the edge at the clk_host pin at SS (mean arrival 204.3 ps). The timing views (views/*.lib) carry
+the block's insertion in their clock arcs, so a top timed with them and propagated clocks needs no such
+numbers once its tree allows for that latency. Against the project's own constraints, which count from
+the port register's own clock pin with derates and common-clock credit, the handed-off ones time clocked
+data inputs up to 15 ps more leniently at SS, scan ports in shift up to 27 ps, and paths from rst_core_n to
+outputs by the whole mean arrival; the link controller and the MAC must therefore meet the budgets of the
+Link controller and MAC sections above as stated there.
+
+Scan. Eight chains, scan_in[7:0] to scan_out[7:0], of 1,240 to 1,245 flip-flops each, with two lockup
+latches where a chain passes from one clock tree to another. scan_mode selects scan_clk for every tree and
+must be held for the whole test; scan_en selects shift. Shift runs at 100 MHz on scan_clk. The scan
+outputs are gated by scan_mode, so they are 0 in functional use.
+
+Limits of the hand-off. The fakeram and fakeregfile macros have no layout on this kit: the GDS holds their
+pins only, DRC and LVS see no more of them, and timing, power and drop at them are estimates from their
+typical-only views. The GDS and the parasitics are rebuilt by make views from the committed scripts, and
+the views in views/ are held equal to that build by the sign-off. The hold report (make hold-report) gives
+the hold-buffer share and the worst hold slack per corner, mode and endpoint class (runs/closure.rst).

@@ -303,7 +303,7 @@ The first synthesis of the full RTL counted 29,214, 31,523 and 33,597 cells at 3
 entries, about 275 cells an entry. The largest accepted size, 48, comes nearest the estimate of 50,000
 cells and still leaves it about 15,000 short, so the planned size is corrected to about 35,000 cells at
 synthesis. After the later timing changes the count at 48 entries is 35,301 with 9,965 registers. No
-logic is added to reach a size. With the macros' 16,031 um2 the 52% outline comes to about 249 x 166 um.
+logic is added to reach a size. With the macros' 16,031 um2 a core at 52% comes to about 251 x 164 um.
 
 Throughput
 ----------
@@ -321,8 +321,11 @@ filling may add at most about 110 ns to the server's delay. At 40 entries that i
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle, long sides north and south, sized so that cells and macros fill 52% of
-the core. The data array lies along the south edge as four facing pairs, bank 0 word k mirrored against bank
+The die is a 1.5:1 rectangle, long sides north and south. The core is sized so that cells and macros fill
+52% of it, its sides are whole rows and groups of eight sites, and its corners sit on common multiples of
+the row height and the M4 pitch (2.16 um). Every side of the die has a margin of at least 2.16 um, and the
+north margin is widened until the die is 1.5:1, which gives a core of 251.424 x 164.160 um (52.0%) in a
+die of 255.744 x 170.496 um. No signal routes in the south margin, below the data array. The data array lies along the south edge as four facing pairs, bank 0 word k mirrored against bank
 1 word k across a channel that holds word k's bank select, read register and write drivers, so that only
 128 bits leave a channel. The serializer sits at the west end of the array, next to the response FIFO. The
 host FIFOs stand in the west above the data array with their pins facing east, and the host port registers
@@ -347,8 +350,10 @@ Clock trees and scan
 --------------------
 
 Each functional clock has its own tree from its port through its mux. Clock buffers and gates are LVT, and
-clock wiring uses M5 and M6 with a non-default rule, to keep insertion within 350 ps at SS and skew within
-80 ps with the macro clock pins counted. Macro clock pins are balanced with the flip-flops that drive them.
+clock wiring uses M5 and M6 with a non-default rule. The insertion target of 350 ps binds the latest sink of
+each functional clock at SS with the 5% late derate of the setup analysis, and skew stays within 80 ps
+with the macro clock pins counted. Each clock gate is an ICGx4, and the trunks use buffers up to BUFx24,
+since the far corners of the data array lie 250 to 300 um of wire from the north edge. Macro clock pins are balanced with the flip-flops that drive them.
 A macro needs 50 ps of hold, 63 ps with derate and uncertainty, about 10 ps more than a flip-flop's
 clock-to-output at FF, so each of the roughly 2,400 macro inputs may need one delay cell, about 5% of cell
 area within the 10% hold-buffer budget. A FIFO macro has both of its trees at one pin edge.
@@ -418,5 +423,5 @@ The RTL is frozen at commit 44e051d, the last change to rtl/. The whole sign-off
 it (runs/signoff_whole.rst) called for no change to the RTL: the bench, coverage, mutants, both
 equivalence checks, the netlist simulations and the crossing check passed. From the freeze on, a change
 to rtl/ or sim/macros/ needs a reason from a report, a review or a failing test, and its commit names
-that reason. The outline joined the sign-off goals at the freeze: a die of 253.152 by 170.640 um, 1.48
-to 1.
+that reason. The outline joined the sign-off goals at the freeze. It was later made 1.5:1 by the floorplan
+alone: a die of 255.744 by 170.496 um in place of 253.152 by 170.640 um (1.48 to 1).

@@ -3,18 +3,19 @@ marostica_fmc,bench_hit_interval_ps,4443
 marostica_fmc,bench_line_host_cycles,4
 marostica_fmc,bench_miss_entries,48
 marostica_fmc,bench_miss_mb_per_s,2919
-marostica_fmc,cell_area_um2,7020.11
-marostica_fmc,core_area_um2,41385.7
-marostica_fmc,die_area_um2,43197.9
-marostica_fmc,die_aspect_ratio,1.48354
+marostica_fmc,cell_area_um2,6982.41
+marostica_fmc,core_area_um2,41273.8
+marostica_fmc,die_area_um2,43603.3
+marostica_fmc,die_aspect_ratio,1.5
+marostica_fmc,die_width_to_height,1.5
 marostica_fmc,excepted_endpoints,41585
 marostica_fmc,exceptions,41
-marostica_fmc,hold_slack_ns,0.010949
+marostica_fmc,hold_slack_ns,0.012167
 marostica_fmc,max_delays_ns,20.352
 marostica_fmc,miss_round_trips_per_us,0.950195
 marostica_fmc,period_ns,1.111
-marostica_fmc,power_mw,127.223
-marostica_fmc,setup_slack_ns,0.128569
+marostica_fmc,power_mw,127.237
+marostica_fmc,setup_slack_ns,0.077904
 marostica_fmc,synth_cells,35278
 marostica_fmc,timed_endpoints,45207
-marostica_fmc,wire_length_um,560745
+marostica_fmc,wire_length_um,551583
