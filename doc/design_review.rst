@@ -2,7 +2,8 @@ Marostica-FMC design review
 ===========================
 
 The plan was read against the requirements by readers who had no part in it, who worked concrete cases
-through it. A second reading of the plan added cases S1 to S6. Each finding is listed with its failing
+through it. A second reading of the plan added cases S1 to S6, and a reading of the first signed-off
+layout, its records and reports added cases L1 to L11. Each finding is listed with its failing
 case, severity, the fix taken or the reason for none, and the test or run that covers it. Bench runs are
 named by their plusargs, the protocol models by their name in protocol/, and layout checks by their make
 target. The Status column says what has been run.
@@ -81,14 +82,13 @@ target. The Status column says what has been run.
      - serious
      - Macro clock pins are balanced with their flip-flops and counted in the skew; macro hold is paid by
        delay cells.
-     - make clock-report and make hold-report after the first clock tree; the routed run record gives
-       clk_core skew 22.5 ps and hold cells at 4.5% of cell area
+     - make clock-report and make hold-report; on the closed layout clk_core skew 35.3 ps at SS and hold
+       cells at 4.29% of cell area (closure run record)
    * - R12
      - The clk_core tree to the far corner reaches about 380 ps with RVT cells.
      - minor
      - LVT clock cells, M5 and M6 with a non-default rule.
-     - make clock-report after the first clock tree; clk_core insertion 331 ps midway between early and
-       late arrival, 358 ps at the latest late arrival, so still open under the second reading
+     - make clock-report; see L2
    * - R13
      - North-edge pins on horizontal layers M4 and M6.
      - minor
@@ -145,3 +145,61 @@ target. The Status column says what has been run.
      - serious
      - Two empty issue slots after an operation that may write the tags.
      - pipeline model (tag port assertion); test=hits, test=snoops
+   * - L1
+     - The die is 253.152 x 170.640 um, 1.48:1, since equal margins were added to a 1.5:1 core.
+     - minor
+     - The north margin is widened until the die is 1.5:1, the core still at 52%.
+     - make check-floorplan (outline of the die); sign-off goals die_width_to_height and die_area_um2
+   * - L2
+     - clk_core's latest sink at SS with the 5% late derate is 359.6 ps, over 350 ps, behind clock gates.
+     - serious
+     - ICGx4 gates and BUFx16f and BUFx24 trunks; the target binds the derated latest sink at SS.
+     - make clock-report: 336.4 ps, skew 35.3 ps (closure run record)
+   * - L3
+     - Detailed routing starts with 23 gcell edges over their adjusted capacity.
+     - minor
+     - The south margin closed to signal routing and the channel floors kept free of cells; 21 edges
+       remain, at the data macros' pin edges and in the centre logic.
+     - make congestion-map; flow log 5_route; open
+   * - L4
+     - The grid's via stacks add 73,923 V7.M8.AUX.2 and 13,993 V6.M7.AUX.2 markers.
+     - minor
+     - Stacks drawn as cut-wide M7 fingers and slotted M8, each cut beside a vertical edge.
+     - whole sign-off, drc (39,914 stock markers, none of either rule); grid_drc run record
+   * - L5
+     - DRC is judged on 94 of the die's 468 windows.
+     - minor
+     - Further draws with --seed, each with its own folder.
+     - make drc-windows over the seed runs; windows not reached are listed in the closure record
+   * - L6
+     - The own checks' extraction leaves 126 drivers without parasitics.
+     - minor
+     - All drive no load; the extraction takes the layer resistances, and a loaded net without
+       parasitics fails the checks.
+     - make hold-report, make clock-report (seen to fail on a SPEF with one net removed)
+   * - L7
+     - The bench cannot see the core's hit latency, one lookup a cycle or the tag compare cycle.
+     - minor
+     - A unit test of the core between modelled FIFO ends.
+     - make core-test in make edge-tests; make core-test-fault fails it at 7 cycles
+   * - L8
+     - Seven mutants survive.
+     - minor
+     - New bench cases; mutant 19 is equivalent (at most four fill-buffer slots are ever in use).
+     - whole sign-off, mutants: 29 of 30 and 20 of 20
+   * - L9
+     - 41,585 excepted endpoints are not accounted for.
+     - minor
+     - A report by exception and mode that holds each exception to its comment.
+     - make exception-report (exceptions run record); fails on four comments that name too little, open
+   * - L10
+     - The abstract obstructs M7 everywhere, closing the top's bands.
+     - serious
+     - The abstract is written from the database with M7 obstructed only between the bands.
+     - make check-views (21 bands, 33.1% of M7 tracks open)
+   * - L11
+     - The own hold report may leave scan inputs behind clock gates untimed in shift mode, where the
+       kit's gate passes no edge with SE held at 1.
+     - minor
+     - None yet; the sign-off's slack check times them.
+     - open
