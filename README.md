@@ -12,6 +12,17 @@ The whole sign-off gives **SIGNOFF PASS** on the 1.5:1 layout of commit 4867bc2 
 the project's own checks pass on it. The figures at the macros rest on their typical-only views and are
 estimates, and the items under Status are still open. The RTL is frozen at commit 44e051d.
 
+## Release 1.0
+
+Release 1.0 is commit 4867bc2 (runs/release.rst). A fresh clone of it ran `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` in 45 minutes 44 seconds: SIGNOFF PASS under the release bars, the own
+checks passed, and every figure of runs/signoff.csv came out equal. Later commits add records and
+documents only. The hand-off views are in views/ (abstract, timing views at SS, TT and FF, per-mode
+constraints, compressed netlist, checksums in runs/release.rst); the GDS and the SPEF of each corner are
+rebuilt with `make views` into build/handoff. To rebuild every result from a clean checkout, run
+`make signoff`. Closed and open items are under Status; the block is signed off with those open items
+listed.
+
 ## Targets and results
 
 Figures come from the whole sign-off and the own checks of runs/closure.rst unless a row names another
