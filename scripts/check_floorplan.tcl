@@ -165,10 +165,11 @@ foreach bterm [$block getBTerms] {
 rule pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "[llength $misplaced] wrong, first [lindex $misplaced 0]" : "host west and MAC east on M4/M6, test and core middle north on M5, supplies on M9"}]
 
 # M7 bands for the top: vertical, full height, a third of the width, evenly spaced, free of the grid
+# The blockage of the south margin, below the core, keeps the block's own signals out and is no band.
 set bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
+  if {[[$box getTechLayer] getName] eq "M7" && [$box yMax] > [$core yMin]} {
     lappend bands [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
