@@ -1,7 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of Marostica-FMC is commit 4867bc2. A fresh clone of that commit, with an empty build
+Release 1.0 of Marostica-FMC is the layout, views and sign-off of commit 4867bc2. Later commits change
+records, documents and the floorplan check of CI (163dbcf: its M7 band rule had counted the south margin's
+blockage as a band), and no input of ``make signoff``. A fresh clone of that commit, with an empty build
 folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8``: synthesis, the layout from floorplan to
 GDS, the hand-off views, ``signoff run signoff/marostica_fmc.toml --release`` and the project's own
 checks, in 45 minutes 44 seconds on this machine. The sign-off gave SIGNOFF PASS under the release bars,
