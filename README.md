@@ -15,11 +15,11 @@ estimates, and the items under Status are still open. The RTL is frozen at commi
 ## Release 1.0
 
 Release 1.0 is the layout, views and sign-off of commit 4867bc2 (runs/release.rst); the later commits
-up to the tagged landing change records, documents and the floorplan check script (163dbcf), none of which
+change records, documents and the floorplan check script (163dbcf), none of which
 is an input of `make signoff`. A fresh clone of 4867bc2 ran `make signoff
 SIGNOFF_FLAGS=--release THREADS=8` in 45 minutes 44 seconds: SIGNOFF PASS under the release bars, the own
-checks passed, and every figure of runs/signoff.csv came out equal. Later commits add records and
-documents only. The hand-off views are in views/ (abstract, timing views at SS, TT and FF, per-mode
+checks passed, and every figure of runs/signoff.csv came out equal.
+The hand-off views are in views/ (abstract, timing views at SS, TT and FF, per-mode
 constraints, compressed netlist, checksums in runs/release.rst); the GDS and the SPEF of each corner are
 rebuilt with `make views` into build/handoff. To rebuild every result from a clean checkout, run
 `make signoff`. Closed and open items are under Status; the block is signed off with those open items
