@@ -11,18 +11,20 @@ include flow/flow.mk
 include scripts/scripts.mk
 include tb/bench.mk
 include tests/tests.mk
+include eco/eco.mk
 -include protocol/protocol.mk
 
-# bench and mutants in sign-off, the crossing unit tests, and the layout through global placement
-ci: ci-function edge-tests ci-layout
+# Release 1.1 is the ECO of eco/1.1 on the 1.0 layout (eco/eco.mk). CI runs the bench, coverage and
+# mutants in sign-off and the unit tests on the 1.1 sources, and the 1.0 flow through global placement.
+ci: ci-function eco-edge-tests ci-layout
 
-ci-function:
+ci-function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# every check on a routed layout built from this checkout, then the project's own checks on it; a release
-# is make signoff SIGNOFF_FLAGS=--release
+# the 1.0 layout, the ECO on it, the views, every check on the ECO's layout and the project's own checks;
+# a release is make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
-signoff: finish views
+signoff: eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

@@ -49,7 +49,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
 FLOW_LIBS = $(LIB_SS) $(MACRO_LIBS)
 FLOW_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 FINAL_REPORTS := $(foreach corner,ss tt ff,$(FLOW_DIR)/reports/final_$(corner).slack.rpt)
-HANDOFF_DIR := build/handoff
+# The worst paths and the views are taken from the layout in LAYOUT_DIR, the flow's own unless an ECO's
+# layout is named.
+LAYOUT_DIR ?= $(FLOW_DIR)
+HANDOFF_DIR ?= build/handoff
 VIEWS_SDC := $(FLOW_DIR)/views/$(DESIGN).views.sdc
 VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .v.gz .func.sdc .shift.sdc \
   $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
@@ -109,25 +112,35 @@ $(FLOW_DIR)/reports/final_%.slack.rpt: $(FLOW_DIR)/final.def $(addprefix $(FLOW_
 # cells, and any other cell without a layout stops the merge.
 GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY := fakeram.*|fakeregfile.*
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/gds.py
-	@klayout -zz -r $(FLOW_MK_DIR)/gds.py -rd design=$(DESIGN) -rd layout_def=$(FLOW_DIR)/final.def \
+# layout folder; the GDS is the target
+define gds_merge
+	@klayout -zz -r $(FLOW_MK_DIR)/gds.py -rd design=$(DESIGN) -rd layout_def=$(1)/final.def \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
-	  -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd out=$@.part > $(FLOW_DIR)/logs/gds.log 2>&1 \
-	  || (tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@.part; exit 1)
+	  -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd out=$@.part > $(1)/logs/gds.log 2>&1 \
+	  || (tail -20 $(1)/logs/gds.log; rm -f $@.part; exit 1)
 	@mv $@.part $@
-	@grep -h "^gds:" $(FLOW_DIR)/logs/gds.log
+	@grep -h "^gds:" $(1)/logs/gds.log
+endef
+
+# layout folder
+define layout_picture
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(1)/final.def \
+	  PICTURE_PREFIX=$(abspath $(1))/reports/final QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(FLOW_MK_DIR)/picture.tcl > $(1)/logs/picture_final.log 2>&1 \
+	  || (tail -20 $(1)/logs/picture_final.log; exit 1)
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/gds.py
+	$(call gds_merge,$(FLOW_DIR))
 
 $(FLOW_DIR)/reports/final_layout.png: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/picture.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_DIR)/final.def \
-	  PICTURE_PREFIX=$(abspath $(FLOW_DIR))/reports/final QT_QPA_PLATFORM=offscreen \
-	  openroad -exit $(FLOW_MK_DIR)/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
-	  || (tail -20 $(FLOW_DIR)/logs/picture_final.log; exit 1)
+	$(call layout_picture,$(FLOW_DIR))
 
 # the five worst setup and hold endpoints of each mode, one corner a session
 .PHONY: worst-paths
-worst-paths: $(FLOW_DIR)/final.def
+worst-paths: $(LAYOUT_DIR)/final.def
 	@for corner in ss ff; do \
-	  $(FLOW_ENV) FLOW_STAGE=paths_$$corner FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_CORNERS=$$corner $(PNR_RUN) $(FLOW_MK_DIR)/paths.tcl \
+	  $(FLOW_ENV) FLOW_STAGE=paths_$$corner FLOW_INPUT=$(LAYOUT_DIR)/final.odb FLOW_CORNERS=$$corner $(PNR_RUN) $(FLOW_MK_DIR)/paths.tcl \
 	    > $(FLOW_DIR)/logs/paths_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/paths_$$corner.log; exit 1; }; \
 	done
 	@cat $(FLOW_DIR)/reports/final_ss.worst.rpt $(FLOW_DIR)/reports/final_ff.worst.rpt
@@ -147,29 +160,29 @@ $(VIEWS_SDC): $(FUNC_SDC) $(FLOW_MK_DIR)/views_sdc.tcl
 	@mkdir -p $(@D)
 	@tclsh $(FLOW_MK_DIR)/views_sdc.tcl timing $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.def $(VIEWS_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_MK_DIR)/views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.def $(VIEWS_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_MK_DIR)/views.tcl
 	@mkdir -p $(@D)
-	$(call flow_stage,views_$*,views.tcl,$(FLOW_DIR)/final.odb,$*)
+	$(call flow_stage,views_$*,views.tcl,$(LAYOUT_DIR)/final.odb,$*)
 
 $(dir $(VIEWS_SDC))arrival_%.txt: $(HANDOFF_DIR)/$(DESIGN)_%.lib
 	@test -s $@
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(FLOW_DIR)/final.def $(FLOW_MK_DIR)/abstract.tcl
+$(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.def $(FLOW_MK_DIR)/abstract.tcl
 	@mkdir -p $(@D)
-	$(call flow_stage,views_lef,abstract.tcl,$(FLOW_DIR)/final.odb)
+	$(call flow_stage,views_lef,abstract.tcl,$(LAYOUT_DIR)/final.odb)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.def
-	@mkdir -p $(@D) && cp $(FLOW_DIR)/final.v $@
+$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/final.v $@
 
 $(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(VIEWS_ARRIVALS) $(FLOW_MK_DIR)/views_sdc.tcl
 	@mkdir -p $(@D)
 	@tclsh $(FLOW_MK_DIR)/views_sdc.tcl handoff $< $@ $(VIEWS_ARRIVALS)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/final.def
-	@mkdir -p $(@D) && cp $(FLOW_DIR)/final.spef $@
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/final.spef $@
 
 # committed copies
 # The abstract, the timing views, the constraints and the compressed netlist are small enough to keep in
@@ -225,10 +238,12 @@ check-floorplan: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl
 	  > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL) |^check_floorplan" $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
-# early sign-off of the placed layout: constraints, exceptions and taps in both modes
+# early sign-off of the placed layout: constraints, exceptions and taps in both modes, with this flow's
+# own sources in place of an ECO's
 .PHONY: early
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -D design_file=design.json -D source=. \
+	  -D layout=$(FLOW_DIR)
 
 # what CI runs of the layout: synthesis, the flow through placement with its checks, the equivalence of
 # the placed netlist, the floorplan check and the early sign-off

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # parasitics are read after every mode, since a scene made later has none.
 read_constraints $::env(FLOW_FUNC_SDC) budget_func
 read_constraints $::env(FLOW_SHIFT_SDC) budget_shift
-read_spef $out/final.spef
+read_spef [file rootname $input].spef
 
 set views $::env(VIEWS_OUT)
 set library $views/${design}_$corner.lib

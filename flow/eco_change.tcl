@@ -1,0 +1,379 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_FUNC_SDC) func
+read_constraints $::env(FLOW_SHIFT_SDC) shift
+set_routing_layers -signal M2-M7 -clock M5-M6
+set block [ord::get_db_block]
+set reports $out/reports
+
+# A functional ECO on the routed database. The changed registers and their new input cones come from
+# the resynthesized netlist; every other cell keeps its master and place, and only the nets whose pins
+# change are routed again.
+source $::env(ECO_CONES)
+
+proc base_name {name} {
+  regsub {\$_[A-Za-z0-9_]+_$} $name {} base
+  return $base
+}
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}
+}
+proc is_fill {inst} {
+  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
+}
+proc output_iterms {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    dict set registers [base_name [$inst getName]] $inst
+  }
+}
+
+# A cone input may be taken from the net itself or from any buffered copy of it, whichever has its
+# driver nearest to the cell that reads it.
+proc copies {net} {
+  set found [list $net]
+  set index 0
+  while {$index < [llength $found]} {
+    set current [lindex $found $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [output_iterms [$iterm getInst]] {
+          if {[$output getNet] ne "NULL"} {
+            lappend found [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  set best_distance inf
+  foreach copy [copies $net] {
+    set driver ""
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [centre [$iterm getInst]]
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$copy getBTerms] {
+        set box [$bterm getBBox]
+        set driver [list [$box xMin] [$box yMin]]
+      }
+    }
+    if {$driver eq ""} continue
+    set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# state before the change, to find what moved and which nets changed
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set pins_before [net_pins]
+set places_before [cell_places]
+global_route -start_incremental
+
+# changed registers, in the place of the old ones
+set db [ord::get_db]
+set sweep {}
+set new_insts {}
+set anchor [dict create]
+foreach entry $eco_registers {
+  lassign $entry base name master pins
+  if {![dict exists $registers $base]} {
+    puts "Error: no register $base in the database"
+    exit 1
+  }
+  set old [dict get $registers $base]
+  set location [$old getLocation]
+  set outputs {}
+  foreach iterm [output_iterms $old] {
+    lappend outputs [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+  set clock [[$old findITerm CLK] getNet]
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend sweep [[$iterm getNet] getName]
+    }
+  }
+  puts "eco: $base [[$old getMaster] getName] [$old getName] -> $master $name"
+  odb::dbInst_destroy $old
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm CLK] connect $clock
+  foreach {pin net} $outputs {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  dict set registers $base $inst
+  lappend new_insts $inst
+  dict set anchor $inst [centre $inst]
+}
+
+# cone cells, each first placed beside the registers that it serves
+set cone_nets [dict create]
+proc cone_net {name} {
+  global cone_nets block
+  if {![dict exists $cone_nets $name]} {
+    dict set cone_nets $name [odb::dbNet_create $block $name]
+  }
+  dict get $cone_nets $name
+}
+set cells [dict create]
+foreach entry $eco_cells {
+  lassign $entry name master source pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  dict set cells $name [list $inst $pins]
+  lappend new_insts $inst
+}
+foreach entry $eco_registers {
+  lassign $entry base name master pins
+  foreach {pin conn} $pins {
+    if {[lindex $conn 0] eq "net"} {
+      [[dict get $registers $base] findITerm $pin] connect [cone_net [lindex $conn 1]]
+    }
+  }
+}
+
+# Each cell goes to the mean place of the registers whose cones it is in, found from its loads.
+proc cone_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+dict for {name record} $cells {
+  lassign $record inst pins
+  foreach {pin conn} $pins {
+    if {[lindex $conn 0] eq "net"} {
+      [$inst findITerm $pin] connect [cone_net [lindex $conn 1]]
+    }
+  }
+}
+set pending [dict keys $cells]
+while {[llength $pending]} {
+  set left {}
+  foreach name $pending {
+    lassign [dict get $cells $name] inst pins
+    set points {}
+    foreach iterm [output_iterms $inst] {
+      if {[$iterm getNet] eq "NULL"} continue
+      foreach load [cone_loads [$iterm getNet]] {
+        if {[dict exists $anchor $load]} {
+          lappend points [dict get $anchor $load]
+        }
+      }
+    }
+    if {![llength $points]} {
+      lappend left $name
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set anchor $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  if {[llength $left] == [llength $pending]} {
+    puts "Error: cone cells that serve no changed register: $left"
+    exit 1
+  }
+  set pending $left
+}
+dict for {name record} $cells {
+  lassign $record inst pins
+  lassign [dict get $anchor $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin conn} $pins {
+    set kind [lindex $conn 0]
+    if {$kind eq "net"} {
+      continue
+    } elseif {$kind eq "reg"} {
+      lassign $conn kind base driver_pin
+      if {![dict exists $registers $base]} {
+        puts "Error: no register $base in the database"
+        exit 1
+      }
+      set net [[[dict get $registers $base] findITerm $driver_pin] getNet]
+      [$inst findITerm $pin] connect [nearest_copy $net [list $x $y]]
+    } elseif {$kind eq "port"} {
+      set bterm [$block findBTerm [lindex $conn 1]]
+      if {$bterm eq "NULL"} {
+        puts "Error: no port [lindex $conn 1]"
+        exit 1
+      }
+      [$inst findITerm $pin] connect [nearest_copy [$bterm getNet] [list $x $y]]
+    } else {
+      puts "Error: cannot connect $name/$pin to $conn"
+      exit 1
+    }
+  }
+}
+puts "eco: [llength $eco_registers] registers replaced, [dict size $cells] cone cells added"
+
+# Cells of the old cones that now drive nothing are removed, back to registers and ports.
+set removed 0
+while {[llength $sweep]} {
+  set next {}
+  foreach name $sweep {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq "" || [is_register $driver]} continue
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [[$iterm getNet] getName]
+      }
+    }
+    puts "eco: removed [[$driver getMaster] getName] [$driver getName]"
+    odb::dbInst_destroy $driver
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set sweep [lsort -unique $next]
+}
+puts "eco: $removed cells of the old cones removed"
+
+# Fill beside each new cell is taken out, and only the new cells are legalized.
+set windows {}
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lappend windows [list [expr {$x - 2000}] [expr {$y - $height}] [expr {$x + $width + 2000}] [expr {$y + 2 * $height}]]
+}
+set fill_removed 0
+foreach other [$block getInsts] {
+  if {![is_fill $other]} continue
+  set box [$other getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $other
+      incr fill_removed
+      break
+    }
+  }
+}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: $fill_removed fill cells taken out beside the new cells"
+
+# Wires go from every net whose pins changed or whose cells moved or changed master.
+set places_after [cell_places]
+set moved [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+set moved_cells 0
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place
+      && ![is_fill [$block findInst $name]]} {
+    puts "eco: moved or resized $name"
+    incr moved_cells
+  }
+}
+dict for {name names} [net_pins] {
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
+  foreach pin $names {
+    if {[dict exists $moved [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+      set touched 1
+    }
+  }
+  set net [$block findNet $name]
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: routed again $name"
+    incr rerouted
+  }
+}
+puts "eco: $moved_cells start cells moved or resized; $rerouted nets routed again"
+global_route -end_incremental
+
+filler_placement [fill_cells]
+global_connect
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64
+puts "eco: [router_violations $reports/${stage}_drc.rpt] router violations after detailed routing"
+save_stage $stage
+extract_and_report eco $reports/${stage}
