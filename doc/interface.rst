@@ -405,26 +405,50 @@ their pointers. No port accepts a transfer while the logic behind it is in reset
        frames were lost end by timeout with error beats.
    * - rst_core_n
      - The whole slice restarts. All five FIFOs are flushed, a 128-cycle sweep invalidates every tag, and
-       the configuration returns to its reset values (not active, no session). Requests accepted before
-       the reset get no response. Requests accepted afterwards wait in their FIFO until the sweep ends.
+       the configuration returns to its reset values (not active, no session). Requests and snoops
+       accepted before the host port refuses them get no response, apart from a response line that the
+       port has already started. Requests accepted afterwards wait in their FIFO until the sweep ends.
        No response frame is taken until a configuration frame has set a session, and that reply has the
        restarted flag.
 
-The host and MAC ports see rst_core_n through synchronizers of their own clocks that are cleared as soon
-as it falls. From the first edge of its own clock after rst_core_n falls until the second edge after it
-rises, the host port takes no request or snoop, except the data beat of a store whose header it has
-taken, and starts no response that is not already on host_rsp_valid. The MAC port likewise starts no tx
-frame and takes no new rx frame. A reset of a port's own domain clears its ready outputs at the first edge
-of its clock after the fall. While its far end is in reset, a port that stays up finishes the transfer in
-progress and then refuses new ones: the host port finishes a response line that it has started and takes and discards the data
-beat of a store whose header was flushed; the MAC tx end finishes a frame that it has started; the MAC
-rx end takes and discards the rest of a frame up to tlast.
+The host and MAC ports sample rst_core_n with two flip-flops of their own clock, so the core reset
+reaches a port only at edges of its clock, and the port's ready outputs and responses change with it at
+those edges only. The window below is counted in edges of the port's own clock. Edge 1 after the fall is
+the first edge at which the port samples rst_core_n low, and edge 1 after the rise the first at which it
+samples it high. Since rst_core_n is asynchronous, that is the first edge after the change at the pin
+only to within one edge: a change close to an edge may or may not be sampled by it, or may leave the
+first flip-flop metastable, which moves the window by one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges of the port's clock
+     - host port
+     - MAC port
+   * - 1 and 2 after the fall
+     - takes requests and snoops and starts responses as in normal operation
+     - starts tx frames and takes rx frames as in normal operation
+   * - 3 after the fall to 2 after the rise
+     - takes no request header and no snoop (host_req_ready and host_snp_ready low), except the data
+       beat of a store whose header it has taken, which it takes and discards; starts no response, and
+       finishes the one already on host_rsp_valid to its last beat
+     - starts no tx frame, and finishes the one already on mac_tx_tvalid up to tlast; takes no new rx frame
+       (mac_rx_tready low), but takes the rest of a frame begun before edge 3 up to tlast and discards it
+   * - from 3 after the rise
+     - readies and responses follow the port's FIFO ends again
+     - readies and frames follow the port's FIFO ends again
+
+Requests and snoops taken at edges 1 and 2 are written to their FIFOs as usual and dropped by the flush,
+so they get no response. Rx frames taken then are dropped by the flush as well. A reset of a port's own
+domain clears its ready outputs at the first edge of its clock after the fall.
 
 The minimum length of every reset is two cycles of its own clock. The synchronized reset is asserted as
 soon as the input falls and is released two edges after it rises, so every register of the domain sees at
-least two edges under reset. The FIFO flush handshake and the tag sweep run after release and need no
-longer pulse. The first access may be offered in the first cycle after a reset ends. It is accepted once
-the port's FIFO end is running again, which takes up to sixteen cycles of the slower of the two clocks.
+least two edges under reset. A core reset of that length (2222 ps) is longer than one cycle of either port
+clock, so each port samples it low at least once and refuses transfers for at least one cycle of its own
+clock. The FIFO flush handshake and the tag sweep run after release and need no longer pulse. The first
+access may be offered in the first cycle after a reset ends. It is accepted once the port's FIFO end is
+running again, which takes up to sixteen cycles of the slower of the two clocks.
 
 Throughput
 ----------

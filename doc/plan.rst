@@ -41,10 +41,38 @@ selects scan_clk while scan_mode is 1. The modes are ``func`` (scan_mode 0, scan
 (scan_mode 1, scan_en 1), each with its own constraints file, and both are timed at SS, TT and FF.
 
 Each domain has its own active-low reset, asserted asynchronously and released by a two-flop
-synchronizer (``fmc_reset_sync``), whose output is held inactive in mode shift. All other registers take
-the synchronized reset synchronously, so that every flip-flop has a scan equivalent. The effect of each
-reset alone, and the minimum length of two cycles of its own clock, are given in the interface
-specification under Resets.
+synchronizer (``fmc_reset_sync``), whose output is held inactive in mode shift. These six flip-flops are
+the only ones with an asynchronous clear. All other registers take a synchronized reset synchronously, so
+that each of them has a scan equivalent. The effect of each reset alone, the window in which the host
+and MAC ports refuse transfers across a core reset, and the minimum length of two cycles of its own clock
+are given in the interface specification under Resets.
+
+The host and MAC ports take the core reset from ``fmc_reset_edge_sync`` (``u_core_reset_host_sync`` on
+clk_host, ``u_core_reset_mac_sync`` on clk_mac). Its two plain flip-flops sample rst_core_n as data and
+are set to the asserted state by the port's own domain reset, and its output too is held inactive in mode
+shift. The output changes only at an edge of the port's clock, two edges after rst_core_n changes, or
+three when the first flip-flop samples the change late or goes metastable. Every port output and port
+register that depends on the core reset therefore changes at those edges only. The constraints bound
+rst_core_n to the first flip-flop like any asynchronous input, with no hold check. In release 1.0 these
+two were ``fmc_reset_sync`` instances cleared by rst_core_n, so the readies fell at any point of the
+cycle.
+
+Inside the core domain the synchronized core reset is asserted at once, at any point of the clk_core
+cycle, and the registers take it synchronously. A register of the core domain may take either value, or go
+metastable, at the first edge after the fall. The reset is held for at least one more edge, at which every
+register that it resets takes its reset value and the FIFO core ends leave RUN and clear their counts at
+the edge after. The registers that it does not reset hold fields that are read only under a valid bit that
+it resets. No register of the host or MAC domain and no port output takes the core reset in that cycle,
+since they see it only through the two flip-flops above. The host and MAC resets keep to their own domains
+in the same way. The reset-domain check of the synthesized netlist holds the design to this rule.
+
+A limitation of the FIFO write ends is known and not removed in this release. The write end takes its own
+reset into its publish enable and write pointer in the same cycle (wr_run), and the tx and rx write
+enables take it too. A reset that falls within the setup window of a write edge can therefore leave the
+Gray count more than one step from its last value, a count that covers a row that was not written, or a
+pointer whose bits mix the old and the new value, at which a write at the next edge may land. The far end
+samples the count and the flush state through separate synchronizers and can see the count first.
+Registering the write end's reset removes this, at the cost of one more edge before the end leaves RUN.
 
 Units
 -----
@@ -80,8 +108,8 @@ Units
      - MAC port registers and the MAC ends of the tx and rx FIFOs
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``fmc_sram_*``,
-``fmc_clock_gate``, ``fmc_clock_mux``, ``fmc_sync`` and ``fmc_reset_sync``. Every macro has a simulation
-model of the project's own in sim/macros.
+``fmc_clock_gate``, ``fmc_clock_mux``, ``fmc_sync``, ``fmc_reset_sync`` and ``fmc_reset_edge_sync``.
+Every macro has a simulation model of the project's own in sim/macros.
 
 Memories
 --------

@@ -13,15 +13,16 @@ if {![file readable $sdc]} {
 }
 
 # stated endpoints
-# Each exception, by mode and line, lists the endpoints that its comment names, as patterns on the
-# class "kind tree instance/pin". The kind is scan, flop, latch, gate, macro or port, and the tree is
-# the functional clock at the clock pin. The instance loses its indices and the synthesis suffix, so
-# u_req_fifo.u_wr_count_sync.stage1[3]$_SDFF_PP0_/D reads u_req_fifo.u_wr_count_sync.stage1/D, and a
-# port reads "port - name". An exception without an entry, or an entry without an exception, is a miss.
-set reset_synchronizers {{flop * u_*reset*_sync.stage*/*}}
-set host_ready {{port - host_req_ready} {port - host_snp_ready} {scan clk_host u_host_port.req_ready/D}
-  {scan clk_host u_host_port.snp_ready/D}}
-set mac_ready {{port - mac_rx_tready} {scan clk_mac u_mac_port.rx_ready/D}}
+# Each exception, by mode and by its command as written in the constraints (blanks collapsed), lists
+# the endpoints that its comment names, as patterns on the class "kind tree instance/pin". The kind is
+# scan, flop, latch, gate, macro or port, and the tree is the functional clock at the clock pin. The
+# instance loses its indices and the synthesis suffix, so u_req_fifo.u_wr_count_sync.stage1[3]$_SDFF_PP0_/D
+# reads u_req_fifo.u_wr_count_sync.stage1/D, and a port reads "port - name". An exception without an
+# entry, or an entry without an exception, is a miss, and so is an edited exception until its entry
+# follows.
+set reset_inputs {{flop clk_core u_core_reset_sync.stage*/RESETN} {flop clk_host u_host_reset_sync.stage*/RESETN}
+  {flop clk_mac u_mac_reset_sync.stage*/RESETN} {flop clk_host u_core_reset_host_sync.stage1/D}
+  {flop clk_mac u_core_reset_mac_sync.stage1/D}}
 proc crossing {fifo side clock {rows 0}} {
   set far [dict get {wr rd rd wr} $side]
   set patterns [list "scan $clock u_$fifo.u_${side}_count_sync.stage1/D" \
@@ -31,44 +32,44 @@ proc crossing {fifo side clock {rows 0}} {
   }
   return $patterns
 }
-set stated [dict create \
-  func:57 [list set_max_delay [concat $reset_synchronizers $host_ready $mac_ready]] \
-  func:58 [list set_false_path [concat $reset_synchronizers $host_ready $mac_ready]] \
-  func:67 [list set_max_delay $host_ready] \
-  func:68 [list set_max_delay $mac_ready] \
-  func:76 {set_max_delay {{scan * */SI}}} \
-  func:77 {set_false_path {{scan * */SI}}} \
-  func:78 {set_max_delay {{scan * */SI}}} \
-  func:79 {set_false_path {{scan * */SI}}} \
-  func:88 [list set_max_delay [crossing req_fifo wr clk_core]] \
-  func:89 [list set_false_path [crossing req_fifo wr clk_core]] \
-  func:90 [list set_max_delay [crossing req_fifo rd clk_host]] \
-  func:91 [list set_false_path [crossing req_fifo rd clk_host]] \
-  func:92 [list set_max_delay [crossing snp_fifo wr clk_core]] \
-  func:93 [list set_false_path [crossing snp_fifo wr clk_core]] \
-  func:94 [list set_max_delay [crossing snp_fifo rd clk_host]] \
-  func:95 [list set_false_path [crossing snp_fifo rd clk_host]] \
-  func:98 [list set_max_delay [crossing rsp_fifo wr clk_host 1]] \
-  func:99 [list set_false_path [crossing rsp_fifo wr clk_host 1]] \
-  func:100 [list set_max_delay [crossing rsp_fifo rd clk_core]] \
-  func:101 [list set_false_path [crossing rsp_fifo rd clk_core]] \
-  func:104 [list set_max_delay [crossing tx_fifo wr clk_mac 1]] \
-  func:105 [list set_false_path [crossing tx_fifo wr clk_mac 1]] \
-  func:106 [list set_max_delay [crossing tx_fifo rd clk_core]] \
-  func:107 [list set_false_path [crossing tx_fifo rd clk_core]] \
-  func:110 [list set_max_delay [crossing rx_fifo wr clk_core 1]] \
-  func:111 [list set_false_path [crossing rx_fifo wr clk_core 1]] \
-  func:112 [list set_max_delay [crossing rx_fifo rd clk_mac]] \
-  func:113 [list set_false_path [crossing rx_fifo rd clk_mac]] \
-  shift:47 [list set_max_delay $reset_synchronizers] \
-  shift:48 [list set_false_path $reset_synchronizers] \
-  shift:55 {set_max_delay {{scan * */D}}} \
-  shift:56 {set_false_path {{scan * */D}}} \
-  shift:61 {set_max_delay {{scan * */D}}} \
-  shift:62 {set_false_path {{scan * */D}}} \
-  shift:63 {set_max_delay {{port - host_*} {port - mac_*}}} \
-  shift:64 {set_false_path {{port - host_*} {port - mac_*}}} \
-]
+proc state {mode command patterns} {
+  dict set ::stated $mode:[regsub -all {\s+} [string trim $command] " "] $patterns
+}
+proc crossing_pair {fifo side clock rows bound} {
+  set cells "u_$fifo.${side}_count_gray* u_$fifo.${side}_state*"
+  if {$rows} {
+    append cells " u_$fifo.side_rows*"
+  }
+  set patterns [crossing $fifo $side $clock $rows]
+  state func "set_max_delay $bound -ignore_clock_latency -from \[get_cells {$cells}\] -to \[get_clocks $clock\]" $patterns
+  state func "set_false_path -hold -from \[get_cells {$cells}\] -to \[get_clocks $clock\]" $patterns
+}
+set stated [dict create]
+state func {set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}]} $reset_inputs
+state func {set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n}]} $reset_inputs
+state func {set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}]} {{scan * */SI}}
+state func {set_false_path -hold -from [get_ports {scan_in[*]}]} {{scan * */SI}}
+state func {set_max_delay 1000 -ignore_clock_latency -to [get_pins */SI]} {{scan * */SI}}
+state func {set_false_path -hold -to [get_pins */SI]} {{scan * */SI}}
+crossing_pair req_fifo wr clk_core 0 1000
+crossing_pair req_fifo rd clk_host 0 1000
+crossing_pair snp_fifo wr clk_core 0 1000
+crossing_pair snp_fifo rd clk_host 0 1000
+crossing_pair rsp_fifo wr clk_host 1 1000
+crossing_pair rsp_fifo rd clk_core 0 1000
+crossing_pair tx_fifo wr clk_mac 1 1111
+crossing_pair tx_fifo rd clk_core 0 1111
+crossing_pair rx_fifo wr clk_core 1 1111
+crossing_pair rx_fifo rd clk_mac 0 1111
+state shift {set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}]} $reset_inputs
+state shift {set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n}]} $reset_inputs
+state shift {set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects $scan_flops -filter "name == D"]} {{scan * */D}}
+state shift {set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]} {{scan * */D}}
+set port_gates {{gate clk_host u_host_port.u_rsp_out_gate.u_cell/ENA} {gate clk_mac u_mac_port.u_tx_out_gate.u_cell/ENA}}
+state shift {set_max_delay 5000 -ignore_clock_latency -from [concat $host_inputs $mac_inputs]} [concat {{scan * */D}} $port_gates]
+state shift {set_false_path -hold -from [concat $host_inputs $mac_inputs]} [concat {{scan * */D}} $port_gates]
+state shift {set_max_delay 5000 -ignore_clock_latency -to [concat $host_outputs $mac_outputs]} {{port - host_*} {port - mac_*}}
+state shift {set_false_path -hold -to [concat $host_outputs $mac_outputs]} {{port - host_*} {port - mac_*}}
 
 # parasitics
 # The endpoints that an exception covers do not depend on delays, so a layout without extracted
@@ -162,20 +163,22 @@ proc describe {pin} {
 }
 
 # exceptions as read
-# Each exception is kept with its SDC line. Delay limits are applied at once, because they also time
-# paths that have no clock. False paths, multicycle paths and clock groups are held back, so that every
-# path that one of them names can still be found.
+# Each exception is kept with its SDC line and its command as written. Delay limits are applied at once,
+# because they also time paths that have no clock. False paths, multicycle paths and clock groups are
+# held back, so that every path that one of them names can still be found.
 set exceptions {}
 proc record {command arguments} {
   set site ?
+  set text ?
   for {set level [info frame]} {$level > 0} {incr level -1} {
     set frame [info frame $level]
     if {[dict get $frame type] eq "source"} {
       set site [file tail [dict get $frame file]]:[dict get $frame line]
+      set text [regsub -all {\s+} [string trim [dict get $frame cmd]] " "]
       break
     }
   }
-  lappend ::exceptions [list $command $site $arguments]
+  lappend ::exceptions [list $command $site $arguments $text]
   # the timer parses each caller's command text as a list, which {*} would spoil
   if {$command in {set_max_delay set_min_delay}} {
     set call [linsert $arguments 0 ::sta::$command]
@@ -241,7 +244,7 @@ set used [dict create]
 puts "exception_report: mode $mode, [file tail $sdc] on [file tail $::env(CHECK_DEF)], parasitics $parasitics,\
   $gates clock gate SE pins cut"
 foreach exception $exceptions {
-  lassign $exception command site arguments
+  lassign $exception command site arguments text
   set ends [dict create]
   foreach filter [filters $command $arguments] {
     foreach end [find_timing_paths -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1 {*}$filter] {
@@ -251,18 +254,14 @@ foreach exception $exceptions {
   }
   incr total [dict size $ends]
 
-  set key $mode:[lindex [split $site :] end]
+  set key $mode:$text
   set allowed {}
   if {![dict exists $stated $key]} {
-    puts "exception_report  $site ($command) has no stated endpoints in mode $mode"
+    puts "exception_report  $site ($command) has no stated endpoints in mode $mode: $text"
     incr misses
   } else {
-    lassign [dict get $stated $key] stated_command allowed
+    set allowed [dict get $stated $key]
     dict set used $key 1
-    if {$stated_command ne $command} {
-      puts "exception_report  $site is a $command, but its stated endpoints are those of a $stated_command"
-      incr misses
-    }
   }
 
   set classes [dict create]
@@ -318,7 +317,8 @@ close $out
 
 dict for {key entry} $stated {
   if {[string match $mode:* $key] && ![dict exists $used $key]} {
-    puts "exception_report  the stated endpoints of $key name no exception of [file tail $sdc]"
+    puts "exception_report  the stated endpoints of \"[string range $key [string length $mode:] end]\"\
+      name no exception of [file tail $sdc]"
     incr misses
   }
 }
