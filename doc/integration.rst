@@ -156,16 +156,54 @@ flip-flops in their domains, so each must be held low for at least two cycles of
 release may come at any time.
 
 Port budgets. The handed-off constraints of each mode state the port budgets as numbers, counted from the
-mean clock arrival at the block's port registers, and not from the edge at the clock pin. A table at
-their head gives that arrival at each corner, and the variable corner must be set to ss, tt or ff before
-they are read. For example, a host input due 450 ps after the edge at the port registers is due 654.3 ps
-after the edge at the clk_host pin at SS (mean arrival 204.3 ps). The timing views (views/*.lib) carry
-the block's insertion in their clock arcs, so a top timed with them and propagated clocks needs no such
-numbers once its tree allows for that latency. Against the project's own constraints, which count from
-the port register's own clock pin with derates and common-clock credit, the handed-off ones time clocked
-data inputs up to 15 ps more leniently at SS, scan ports in shift up to 27 ps, and paths from rst_core_n to
-outputs by the whole mean arrival; the link controller and the MAC must therefore meet the budgets of the
-Link controller and MAC sections above as stated there.
+clock arrival at the block's port registers and not from the edge at the clock pin. The project's own
+constraints count each budget from the register nearest the mean arrival of its clock, and time that
+register's clock early or late with the derates. A table at the head of the handed-off constraints gives
+that register's early and late arrival at each corner, and the variable corner must be set to ss, tt or
+ff before they are read. An input's latest delay counts from the late arrival and its earliest from the
+early one, and an output's budgets the other way round. For example, a host input due 450 ps after the
+edge at the port registers is due 671.0 ps after the edge at the clk_host pin for setup at SS (late
+arrival 221.0 ps), and 217.6 ps after it for hold (early arrival 187.6 ps). The bounds on paths from
+rst_core_n to host_req_ready, host_snp_ready and mac_rx_tready ignore clock latency, so the handed-off
+constraints repeat each of them at the outputs less the early arrival that the output delays carry. A top
+that reads them with the timing views drops the bounds that name inner pins, and then holds rst_core_n to
+mac_rx_tready to 500 ps rather than 741 ps. The timing views (views/*.lib) carry the block's insertion in
+their clock arcs, so a top timed with them and propagated clocks needs no such numbers once its tree
+allows for that latency.
+
+``make check-views`` times every port under both sets of constraints on the routed netlist and fails where
+a port group is timed more than 1 ps more leniently by the handed-off ones. On the 1.0 layout the
+handed-off constraints time every input group and the reset bounds exactly as the project's own. They
+time outputs more strictly, since the project's own constraints credit the clock path that an output's
+register shares with the reference register (clock reconvergence pessimism removal), which a number
+cannot do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup and hold at SS
+     - at TT
+     - at FF
+   * - host and MAC inputs, resets, scan inputs
+     - equal
+     - equal
+     - equal
+   * - host outputs
+     - up to 25.1 ps stricter
+     - up to 18.7 ps stricter
+     - up to 14.2 ps stricter
+   * - MAC outputs
+     - up to 32.3 ps stricter
+     - up to 17.8 ps stricter
+     - up to 13.9 ps stricter
+   * - scan outputs, mode shift
+     - up to 44.2 ps stricter
+     - up to 12.6 ps stricter
+     - up to 9.7 ps stricter
+
+The link controller and the MAC must meet the budgets of the Link controller and MAC sections above as
+stated there.
 
 Scan. Eight chains, scan_in[7:0] to scan_out[7:0], of 1,240 to 1,245 flip-flops each, with two lockup
 latches where a chain passes from one clock tree to another. scan_mode selects scan_clk for every tree and

@@ -29,13 +29,19 @@ if {[regexp {^/\*[^\n]*\*/\n} $text banner]} {
   close $channel
 }
 
-# mean clock arrival at the port registers, in ps
+# clock arrival at the port registers, in ps: the mean, and the early and the late arrival at the
+# register that the budgets count from
 set arrival [open [file dirname $::env(VIEWS_SDC)]/arrival_$corner.txt w]
 foreach mode {budget_func budget_shift} {
   set_mode $mode
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts $arrival [format "%s %.1f" $name [mean_clock_arrival $name ${mode}_$corner]]
+    set pin [lindex [at_mean_arrival $name] end]
+    with_output_to_variable text { report_arrival -scene ${mode}_$corner -digits 6 $pin }
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "views: no rising arrival of $name at [get_full_name $pin]"
+    }
+    puts $arrival [format "%s %.1f %.1f %.1f" $name [mean_clock_arrival $name ${mode}_$corner] $early $late]
   }
 }
 close $arrival

@@ -42,28 +42,54 @@ switch $job {
     set done "$dropped set_driving_cell commands taken out of $source"
   }
   handoff {
-    # The constraints count each port budget from the mean clock arrival at the registers, which a
-    # procedure from outside the project measures in the session. The handed-off copy reads no file: it
-    # carries that arrival as a number at each corner, added to input delays and taken from output delays.
+    # The constraints count each port budget from the clock arrival at one register near the mean, which
+    # a procedure from outside the project picks in the session, and the timer takes that register's early
+    # or late arrival with its derates. The handed-off copy reads no file: it carries both arrivals as
+    # numbers at each corner. Inputs add the late one to their latest delay and the early one to their
+    # earliest, and outputs take them off the other way round, so that no port is timed more leniently
+    # than by the project's own constraints.
     set table {}
     foreach file $arrivals {
       if {![regexp {arrival_(\w+)\.txt$} $file -> corner]} {
         refuse "$file names no corner"
       }
       set channel [open $file]
-      set values [string trim [read $channel]]
+      set lines [split [string trim [read $channel]] "\n"]
       close $channel
-      if {![llength $values] || [llength $values] % 2} {
+      set row {}
+      foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 4 && [string is double -strict [lindex $words 1]]} {
+          lassign $words clock mean early late
+        } else {
+          refuse "$file has the line '$line', not a clock with its mean, early and late arrival"
+        }
+        if {![string is double -strict $early] || ![string is double -strict $late] || $early > $late} {
+          refuse "$file gives $clock no early and late arrival in order"
+        }
+        lappend row $clock [list $early $late]
+      }
+      if {![llength $row]} {
         refuse "$file holds no clock arrivals"
       }
-      lappend table "  $corner {[join $values { }]}"
+      lappend table "  $corner {$row}"
     }
     if {![llength $table]} {
       refuse "no clock arrivals given"
     }
+
+    # outputs whose delays carry an arrival
+    set outputs {}
+    set all [commands $source]
+    foreach command $all {
+      if {[regexp {^\s*set_output_delay\s+\{\*\}\$(\w+)\s+-max\s+-?[0-9.]+\s+(.*\S)\s*$} $command -> name ports]} {
+        lappend outputs $name $ports
+      }
+    }
+
     set clocks {}
     set sourced ""
-    foreach command [commands $source] {
+    foreach command $all {
       if {[regexp {^\s*source\s+(\S+)\s*$} $command -> file]} {
         if {$sourced ne "" && $file ne $sourced} {
           refuse "$source reads $sourced and $file"
@@ -71,15 +97,30 @@ switch $job {
         set sourced $file
       } elseif {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $command -> indent name clock]} {
         dict set clocks $name $clock
-        lappend kept "${indent}set $name {-clock $clock}" "${indent}set ${name}_arrival \[dict get \$mean_arrival $clock\]"
-      } elseif {[regexp {^(\s*set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(?:max|min)\s+)(-?[0-9.]+)(\s.*)$} $command -> head kind name value tail]} {
+        lappend kept "${indent}set $name {-clock $clock}" \
+          "${indent}lassign \[dict get \$port_arrival $clock\] ${name}_early ${name}_late"
+      } elseif {[regexp {^(\s*set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+)(-?[0-9.]+)(\s.*)$} $command -> head kind name side value tail]} {
         if {![dict exists $clocks $name]} {
           refuse "no clock arrival for \$$name in: $command"
         }
         set sign [expr {$kind eq "input" ? "+" : "-"}]
-        lappend kept "$head\[expr {$value $sign \$${name}_arrival}\]$tail"
+        set arrival [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
+        lappend kept "$head\[expr {$value $sign \$${name}_$arrival}\]$tail"
       } elseif {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$(\w+)} $command -> name] && ($name eq "" || [dict exists $clocks $name])} {
         refuse "cannot write as a number: $command"
+      } elseif {[regexp {^(\s*)set_max_delay\s+(-?[0-9.]+)\s+(.*\S)\s*$} $command -> indent value arguments]
+          && [regexp {(^|\s)-ignore_clock_latency(\s|$)} $arguments] && ![regexp {(^|\s)-(rise_|fall_)?to\s} $arguments]} {
+        # A bound that ignores clock latency would count the arrival in an output's delay as data. It is
+        # given again for each such output group, less that group's early arrival, so that the output is
+        # held to the bound of the project's own constraints. The copies name the outputs, so they take
+        # priority over the bound itself and keep the order among bounds.
+        lappend kept $command "${indent}# the same bound at the outputs, less the early arrival that their delays carry"
+        foreach {name ports} $outputs {
+          if {![dict exists $clocks $name]} {
+            refuse "no clock arrival for \$$name in the outputs $ports"
+          }
+          lappend kept "${indent}set_max_delay \[expr {$value - \$${name}_early}\] $arguments -to $ports"
+        }
       } else {
         lappend kept $command
       }
@@ -87,15 +128,22 @@ switch $job {
     if {$sourced eq "" || ![dict size $clocks]} {
       refuse "$source measures no clock arrival"
     }
+    set corners [lmap row $table {lindex $row 0}]
+    set named "[join [lrange $corners 0 end-1] {, }] or [lindex $corners end]"
+    set basis [list \
+      "# The budgets count from the early and the late clock arrival, in ps at each corner of the layout, at" \
+      "# the register whose arrival the project's own constraints take. Set corner to $named before these" \
+      "# constraints are read."]
     set header [list \
       "" \
+      "# written by flow/views_sdc.tcl from [file tail $source], for reading without the project" \
+      "" \
       "# port budgets" \
-      "# The budgets count from the mean clock arrival at the port registers, given here in ps at each corner" \
-      "# of the layout. Set corner to [join [lrange [lmap row $table {lindex $row 0}] 0 end-1] {, }] or [lindex $table end 0] before these constraints are read." \
-      "if {!\[info exists ::corner\] || \$::corner ni {[join [lmap row $table {lindex $row 0}] { }]}} {" \
-      "  error \"set corner to [join [lrange [lmap row $table {lindex $row 0}] 0 end-1] {, }] or [lindex $table end 0] before reading these constraints\"" \
+      {*}$basis \
+      "if {!\[info exists ::corner\] || \$::corner ni {$corners}} {" \
+      "  error \"set corner to $named before reading these constraints\"" \
       "}" \
-      "set mean_arrival \[dict get {" {*}$table "} \$::corner\]"]
+      "set port_arrival \[dict get {" {*}$table "} \$::corner\]"]
     set first [lsearch -exact $kept ""]
     set kept [linsert $kept [expr {$first < 0 ? 0 : $first}] {*}$header]
     set done "[dict size $clocks] port clocks of $source as numbers at [llength $table] corners"

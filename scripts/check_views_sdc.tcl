@@ -3,7 +3,7 @@ set mode $::env(CHECK_MODE)
 set side $::env(CHECK_SIDE)
 set sdc $::env(CHECK_SDC)
 set result $::env(CHECK_RESULT)
-set tolerance 5.0
+set lenience_limit 1.0
 proc cannot {text} {
   puts "check_views_sdc  $::mode $::corner: cannot run: $text"
   puts "check_views_sdc: FAIL at $::mode $::corner"
@@ -77,9 +77,10 @@ set_propagated_clock [all_clocks]
 
 # port slacks
 # Every port timed under the project's constraints must be timed under the handed-off ones, and the
-# other way round. Their slacks are listed side by side but not judged: the project's constraints count
-# from one register's clock pin, early or late with its derate and with the common clock path credited,
-# where the handed-off ones count from the mean arrival.
+# other way round. The project's constraints count from one register's clock pin, early or late with its
+# derate and with the common clock path credited, the handed-off ones from a number. A port whose slack is
+# larger under the handed-off constraints is timed more leniently there, and no port may be so by more
+# than the limit.
 set slacks [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -102,11 +103,14 @@ set handoff [read $channel]
 close $channel
 set groups {host_* host mac_* mac scan_* scan clk_* clock rst_* reset}
 set summary [dict create]
+set names {}
 dict for {port values} $handoff {
   set group other
   foreach {pattern name} $groups {
     if {[string match $pattern $port]} { set group $name; break }
   }
+  append group " " [expr {[get_property [get_ports [list $port]] direction] eq "input" ? "inputs" : "outputs"}]
+  if {$group ni $names} { lappend names $group }
   foreach check {setup hold} handed $values measured [dict get $slacks $port] {
     set timed [expr {[string is double -strict $handed] && abs($handed) < 1e20}]
     set reference [expr {[string is double -strict $measured] && abs($measured) < 1e20}]
@@ -117,23 +121,36 @@ dict for {port values} $handoff {
       continue
     }
     if {!$timed} continue
+    dict incr summary $group,$check,timed
     set difference [expr {$handed - $measured}]
-    if {![dict exists $summary $group,$check,largest] || abs($difference) > abs([dict get $summary $group,$check,largest])} {
-      dict set summary $group,$check,largest $difference
+    if {![dict exists $summary $group,$check,most] || $difference > [dict get $summary $group,$check,most]} {
+      dict set summary $group,$check,most $difference
       dict set summary $group,$check,port $port
     }
-    if {abs($difference) > $tolerance} {
+    if {![dict exists $summary $group,$check,least] || $difference < [dict get $summary $group,$check,least]} {
+      dict set summary $group,$check,least $difference
+    }
+    if {$difference > $lenience_limit} {
       dict incr summary $group,$check,over
     }
   }
 }
-foreach {pattern group} [concat $groups {* other}] {
+foreach group [lsort $names] {
   foreach check {setup hold} {
-    if {![dict exists $summary $group,$check,largest]} continue
+    if {![dict exists $summary $group,$check,most]} {
+      puts [format "%-5s %-4s %-14s %-5s %4d ports, none timed" $mode $corner $group $check \
+        [dict get $summary $group,$check,ports]]
+      continue
+    }
     set over [expr {[dict exists $summary $group,$check,over] ? [dict get $summary $group,$check,over] : 0}]
-    puts [format "%-5s %-4s %-6s %-5s %4d ports, largest difference %+.1f ps (%s), %d over %.0f ps" $mode $corner \
-      $group $check [dict get $summary $group,$check,ports] [dict get $summary $group,$check,largest] \
-      [dict get $summary $group,$check,port] $over $tolerance]
+    puts [format "%-5s %-4s %-14s %-5s %4d ports, handed-off slack minus own %+.1f to %+.1f ps (%s), %d over %+.1f ps" \
+      $mode $corner $group $check [dict get $summary $group,$check,timed] [dict get $summary $group,$check,least] \
+      [dict get $summary $group,$check,most] [dict get $summary $group,$check,port] $over $lenience_limit]
+    if {$over} {
+      puts [format "check_views_sdc  %s %s: %s %s are timed up to %.1f ps more leniently by the handed-off constraints (%d ports, the most at %s)" \
+        $mode $corner $group $check [dict get $summary $group,$check,most] $over [dict get $summary $group,$check,port]]
+      incr faults
+    }
   }
 }
 if {$faults} {

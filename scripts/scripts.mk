@@ -6,6 +6,8 @@ CHECK_THREADS ?= 4
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def))
 CHECK_PLACED_DEF ?= $(FLOW_DIR)/3_place.def
 CHECK_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
+# the timing tables of the sign-off's run on the same layout, whose hold endpoints the hold report counts
+CHECK_SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
 # views are kept apart by the path of their layout, so that two layouts of one name never share them
 CHECK_VIEWS = $(CHECK_DIR)/views/$(subst /,_,$(basename $(CHECK_DEF)))
 CHECK_SPEF ?= $(CHECK_VIEWS).spef
@@ -39,7 +41,7 @@ endef
 # every script, each reported even when another fails
 own-checks:
 	@failed=""; \
-	for check in hold-report clock-report cell-report scan-shift xcheck; do \
+	for check in hold-report clock-report cell-report scan-shift xcheck exception-report reset-domains; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check CHECK_DEF=$(CHECK_DEF) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -62,23 +64,26 @@ define check_views
 	fi
 endef
 
-# Each corner has a session of its own, since the cell libraries differ; the hold cells are counted in
-# the first.
+# Each corner and mode has a session of its own, since the cell libraries differ and the shift session
+# cuts the clock gates' SE pins; the hold cells are counted in the first.
+HOLD_SESSIONS := $(foreach corner,ss tt ff,$(foreach mode,func shift,hold-report-$(corner)-$(mode)))
 hold-report:
 	$(check_views)
 	@status=0; \
-	for corner in ss tt ff; do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory hold-report-$$corner CHECK_DEF=$(CHECK_DEF) || status=1; \
+	for session in $(HOLD_SESSIONS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$session CHECK_DEF=$(CHECK_DEF) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "hold_report: FAIL"; exit 1; fi; \
 	echo "hold_report: PASS"
 
-.PHONY: hold-report-ss hold-report-tt hold-report-ff
-hold-report-ss hold-report-tt hold-report-ff: hold-report-%:
+.PHONY: $(HOLD_SESSIONS)
+$(HOLD_SESSIONS): hold-report-%:
 	$(check_views)
-	$(call check_session,hold_report,scripts/hold_report.tcl,$(CHECK_DIR)/hold_$*.log,CHECK_CORNER=$* \
-	  CHECK_LIBS="$(call check_cell_libs,$(shell echo $* | tr a-z A-Z)) $(MACRO_LIBS)" \
-	  CHECK_HOLD_CELLS=$(if $(filter ss,$*),1,0) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF))
+	$(call check_session,hold_report,scripts/hold_report.tcl,$(CHECK_DIR)/hold_$*.log,\
+	  CHECK_CORNER=$(firstword $(subst -, ,$*)) CHECK_MODE=$(lastword $(subst -, ,$*)) \
+	  CHECK_LIBS="$(call check_cell_libs,$(shell echo $(firstword $(subst -, ,$*)) | tr a-z A-Z)) $(MACRO_LIBS)" \
+	  CHECK_HOLD_CELLS=$(if $(filter ss-func,$*),1,0) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) \
+	  CHECK_SIGNOFF_TIMING=$(CHECK_SIGNOFF_TIMING))
 
 # the trees at every corner, the limits at SS
 clock-report:
@@ -180,7 +185,8 @@ xcheck: $(CHECK_SIM_CELLS)
 
 # hand-off views read back
 # Each view in the hand-off folder is read again: the abstract against the final DEF, each timing view
-# against the flat netlist and parasitics at its corner, and each mode's constraints alone.
+# against the flat netlist and parasitics at its corner, and each mode's constraints alone and then
+# against the project's own, port group by port group, setup and hold.
 VIEW_CHECK_DIR ?= $(CHECK_DIR)/handoff
 VIEW_DEF ?= $(FLOW_DIR)/final.def
 VIEW_CHECK_LINES := ^(pass |FAIL |corner |ss |tt |ff |func |shift |note:|check_lef|check_liberty|check_views_sdc)
@@ -296,6 +302,27 @@ exception-report:
 	echo "exception_report: $$total endpoints under exceptions in both modes"; \
 	if [ $$status -ne 0 ]; then echo "exception_report: FAIL"; exit $$status; fi; \
 	echo "exception_report: PASS"
+
+# reset domains
+# Sign-off leaves reset-domain crossings unjudged, so this check gives every register of the synthesized
+# netlist a reset domain and fails where a reset input or an asynchronously cleared flop reaches another
+# domain or a port within the cycle, in the functional mode. The netlist is never a prerequisite: a
+# check must not start synthesis.
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_DIR ?= $(CHECK_DIR)/reset_domains
+RESET_LOG = $(RESET_DIR)/$(subst /,_,$(basename $(RESET_NETLIST))).log
+
+.PHONY: reset-domains
+reset-domains:
+	@mkdir -p $(RESET_DIR)
+	@CHECK_THREADS=$(CHECK_THREADS) RESET_TOP=$(DESIGN) RESET_NETLIST=$(RESET_NETLIST) \
+	  RESET_LIBS="$(call check_cell_libs,SS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) scripts/reset_domains.tcl > $(RESET_LOG) 2>&1; status=$$?; \
+	grep -E "^reset_domains" $(RESET_LOG); \
+	if ! grep -qE "^reset_domains(: (PASS|FAIL)$$|  cannot run)" $(RESET_LOG); then \
+	  tail -15 $(RESET_LOG); echo "reset_domains: FAIL, see $(RESET_LOG)"; status=2; \
+	elif [ $$status -eq 0 ] && ! grep -q "^reset_domains: PASS$$" $(RESET_LOG); then status=1; fi; \
+	exit $$status
 
 # congestion map of the last global route before detailed routing, with its overflowed gcell edges
 .PHONY: congestion-map
