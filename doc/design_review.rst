@@ -3,7 +3,8 @@ Marostica-FMC design review
 
 The plan was read against the requirements by readers who had no part in it, who worked concrete cases
 through it. A second reading of the plan added cases S1 to S6, and a reading of the first signed-off
-layout, its records and reports added cases L1 to L11. Each finding is listed with its failing
+layout, its records and reports added cases L1 to L11, and the reports of release 1.0 added cases E1 to E6,
+which release 1.1 answers. Each finding is listed with its failing
 case, severity, the fix taken or the reason for none, and the test or run that covers it. Bench runs are
 named by their plusargs, the protocol models by their name in protocol/, and layout checks by their make
 target. The Status column says what has been run.
@@ -201,5 +202,43 @@ target. The Status column says what has been run.
      - The own hold report may leave scan inputs behind clock gates untimed in shift mode, where the
        kit's gate passes no edge with SE held at 1.
      - minor
-     - None yet; the sign-off's slack check times them.
-     - open
+     - The shift session cuts the gates' SE from scan_en (E4).
+     - make hold-report
+   * - E1
+     - rst_core_n falls inside the setup window of the clk_host edge at which a store header is offered:
+       req_held samples the take and req_owed does not, so after the reset the store's data beat is
+       decoded as a header. The readies fall at any point of the cycle, which no output budget can meet.
+     - serious
+     - The ports take the core reset through two plain flops of their own clock (fmc_reset_edge_sync),
+       as the release 1.1 ECO on the 1.0 layout.
+     - bench test=reset_core and the host and MAC port tests (seen failing on the 1.0 RTL);
+       make reset-domains (fails on the 1.0 netlist, passes on 1.1)
+   * - E2
+     - The exception comments of func.sdc:57/58/67/68 and shift.sdc:61/62 name fewer endpoints than the
+       exceptions reach.
+     - minor
+     - The clear-arc exceptions go with the design, and the comments name all that the rest reach.
+     - make exception-report, in make own-checks
+   * - E3
+     - The handed-off constraints time clocked inputs up to 15 ps more leniently than the project's own.
+     - minor
+     - Budgets from the early and the late clock arrival at each corner.
+     - make check-views (fails above 1 ps for any port group)
+   * - E4
+     - The own hold report cannot see scan inputs behind clock gates in shift (L11).
+     - minor
+     - SE cut before the constraints; the report fails below the sign-off's count of hold endpoints.
+     - make hold-report (seen to fail with the gates' arcs stopped)
+   * - E5
+     - A FIFO write end takes its own reset into its publish enable and write pointer in the same cycle,
+       so a reset that falls within a write edge's setup window can leave the Gray count more than one
+       step off, or a pointer with mixed bits at which the next edge writes.
+     - serious
+     - None in release 1.1: removing it changes the write ends and every register that reads their run
+       state, which is more than an ECO of this release; the specification states the limitation.
+     - open (found by the reset-domain check's first, stricter rule on both netlists)
+   * - E6
+     - DRC ran on a third of the die's windows.
+     - minor
+     - Further draws of the sign-off's DRC, side by side, on the 1.1 layout.
+     - runs/eco_1_1.rst

@@ -1,21 +1,36 @@
+# Release 1.1: the ECO of eco/1.1 on the 1.0 layout. Its sources are the patched copy that make eco-source
+# writes, its layout the ECO stage's.
 include = "signoff/marostica_fmc.limits.toml"
-design = "design.json"
+design = "$design_file"
 
+# -D design_file=design.json -D source=. -D layout=build/flow judges the 1.0 sources and layout
 [vars]
-layout = "build/flow"
+design_file = "build/eco/design.json"
+layout = "build/eco/flow"
+source = "build/eco/src"
 
 [files]
-synth = "build/synth/marostica_fmc.v"
+synth = "$source/build/synth/marostica_fmc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Only the core-reset synchronizers at the ports and their input cones change. Their flops are replaced
+# by plain flops of other names, and the cells of the old cones that drove nothing more are removed: the
+# ties of the old flops, two inverters, and five buffers of the rst_core_n net to their clear pins.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core_reset_host_sync.stage*", "u_core_reset_mac_sync.stage*", "_61885_", "_62166_",
+          "load_slew6554", "load_slew6555", "load_slew6556", "rebuffer3", "rebuffer5", "rebuffer3270"]
+reason = "release 1.1 changes the two synchronizers by which the ports see the core reset"
+
 [[mode]]
 name = "func"
-sdc = ["constraints/marostica_fmc.func.sdc"]
+sdc = ["$source/constraints/marostica_fmc.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/marostica_fmc.shift.sdc"]
+sdc = ["$source/constraints/marostica_fmc.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -96,10 +111,16 @@ reason = "sideband rows are written under the write pointer and read only once t
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_host_sync.stage1",
-      "u_core_reset_host_sync.stage2", "u_core_reset_mac_sync.stage1", "u_core_reset_mac_sync.stage2"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 modes = ["func"]
-reason = "asserted asynchronously, released through two flops in the core domain and in the host and MAC domains, whose ports refuse transfers while the core is in reset"
+reason = "asserted asynchronously, released through two flops in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_core_reset_host_sync.stage1", "u_core_reset_mac_sync.stage1"]
+modes = ["func"]
+reason = "the host and MAC ports sample the core reset as data through two flops of their own clock, so that it reaches them at their clock's edges both when asserted and when released"
 
 [[crossing]]
 scheme = "reset"

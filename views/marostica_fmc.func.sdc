@@ -1,15 +1,18 @@
 # units are ps and fF, as in the cell libraries
 
+# written by flow/views_sdc.tcl from marostica_fmc.func.sdc, for reading without the project
+
 # port budgets
-# The budgets count from the mean clock arrival at the port registers, given here in ps at each corner
-# of the layout. Set corner to ss, tt or ff before these constraints are read.
+# The budgets count from the early and the late clock arrival, in ps at each corner of the layout, at
+# the register whose arrival the project's own constraints take. Set corner to ss, tt or ff before these
+# constraints are read.
 if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
-set mean_arrival [dict get {
-  ss {clk_core 297.2 clk_host 204.3 clk_mac 198.1 scan_clk 340.3}
-  tt {clk_core 225.2 clk_host 152.6 clk_mac 147.7 scan_clk 255.9}
-  ff {clk_core 184.4 clk_host 123.6 clk_mac 119.2 scan_clk 208.0}
+set port_arrival [dict get {
+  ss {clk_core {273.8 320.6} clk_host {187.0 221.6} clk_mac {181.8 214.4} scan_clk {314.8 365.8}}
+  tt {clk_core {208.4 241.9} clk_host {139.8 165.4} clk_mac {136.0 159.5} scan_clk {235.8 275.9}}
+  ff {clk_core {170.6 198.2} clk_host {113.8 133.5} clk_mac {110.1 128.4} scan_clk {193.3 222.6}}
 } $::corner]
 
 # clocks
@@ -50,35 +53,31 @@ set_load 3 [get_ports {scan_out[*]}]
 
 # host port, clk_host
 set host_clock {-clock clk_host}
-set host_clock_arrival [dict get $mean_arrival clk_host]
-set_input_delay {*}$host_clock -max [expr {450 + $host_clock_arrival}] $host_inputs
-set_input_delay {*}$host_clock -min [expr {30 + $host_clock_arrival}] $host_inputs
-set_output_delay {*}$host_clock -max [expr {400 - $host_clock_arrival}] $host_outputs
-set_output_delay {*}$host_clock -min [expr {-25 - $host_clock_arrival}] $host_outputs
+lassign [dict get $port_arrival clk_host] host_clock_early host_clock_late
+set_input_delay {*}$host_clock -max [expr {450 + $host_clock_late}] $host_inputs
+set_input_delay {*}$host_clock -min [expr {30 + $host_clock_early}] $host_inputs
+set_output_delay {*}$host_clock -max [expr {400 - $host_clock_early}] $host_outputs
+set_output_delay {*}$host_clock -min [expr {-25 - $host_clock_late}] $host_outputs
 
 # MAC port, clk_mac
 set mac_clock {-clock clk_mac}
-set mac_clock_arrival [dict get $mean_arrival clk_mac]
-set_input_delay {*}$mac_clock -max [expr {560 + $mac_clock_arrival}] $mac_inputs
-set_input_delay {*}$mac_clock -min [expr {40 + $mac_clock_arrival}] $mac_inputs
-set_output_delay {*}$mac_clock -max [expr {500 - $mac_clock_arrival}] $mac_outputs
-set_output_delay {*}$mac_clock -min [expr {-25 - $mac_clock_arrival}] $mac_outputs
+lassign [dict get $port_arrival clk_mac] mac_clock_early mac_clock_late
+set_input_delay {*}$mac_clock -max [expr {560 + $mac_clock_late}] $mac_inputs
+set_input_delay {*}$mac_clock -min [expr {40 + $mac_clock_early}] $mac_inputs
+set_output_delay {*}$mac_clock -max [expr {500 - $mac_clock_early}] $mac_outputs
+set_output_delay {*}$mac_clock -min [expr {-25 - $mac_clock_late}] $mac_outputs
 
 # reset inputs
-# Each reset is asserted asynchronously and released through its own synchronizer, so its input only
-# needs a bounded delay to the synchronizer and no hold check.
+# Each reset input is asynchronous, so it needs only a bounded delay and no hold check. The three reach
+# the clear pins of the domain synchronizers (u_core_reset_sync, u_host_reset_sync, u_mac_reset_sync),
+# and rst_core_n also reaches the data input of the first stage of u_core_reset_host_sync and
+# u_core_reset_mac_sync, which sample it on the port clocks like any other asynchronous input. The clear
+# arcs stay untimed, as by default, because the domain synchronizers drive only synchronous resets.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}]
+# the same bound at the outputs, less the early arrival that their delays carry
+set_max_delay [expr {1000 - $host_clock_early}] -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}] -to $host_outputs
+set_max_delay [expr {1000 - $mac_clock_early}] -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}] -to $mac_outputs
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n}]
-
-# rst_core_n also clears one synchronizer at the host port and one at the MAC port, whose outputs gate
-# the ports' ready at once. The timer skips asynchronous clear arcs by default, so they are turned on
-# here and that path is bounded to one cycle of each port's clock. The three domain synchronizers keep
-# their clear arcs untimed, because their outputs reach only synchronous resets and are held for two
-# edges after release.
-set sta_preset_clear_arcs_enabled 1
-set_disable_timing -from RESETN -to QN [get_cells -filter "ref_name =~ DFF*" {u_core_reset_sync.stage* u_host_reset_sync.stage* u_mac_reset_sync.stage*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins {u_core_reset_host_sync.stage2*/QN}]
-set_max_delay 1241 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins {u_core_reset_mac_sync.stage2*/QN}]
 
 # scan chains
 # The chains are idle in functional mode, where every flop takes its data input, so the scan inputs
@@ -87,6 +86,9 @@ set_max_delay 1241 -ignore_clock_latency -from [get_ports rst_core_n] -through [
 # the stitched, placed netlist with the RTL under scan_en at 0 (make lec-place). scan_out is held at 0 by
 # scan_mode in this mode and needs no constraint.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# the same bound at the outputs, less the early arrival that their delays carry
+set_max_delay [expr {2000 - $host_clock_early}] -ignore_clock_latency -from [get_ports {scan_in[*]}] -to $host_outputs
+set_max_delay [expr {2000 - $mac_clock_early}] -ignore_clock_latency -from [get_ports {scan_in[*]}] -to $mac_outputs
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 1000 -ignore_clock_latency -to [get_pins */SI]
 set_false_path -hold -to [get_pins */SI]

@@ -1,15 +1,18 @@
 # units are ps and fF, as in the cell libraries
 
+# written by flow/views_sdc.tcl from marostica_fmc.shift.sdc, for reading without the project
+
 # port budgets
-# The budgets count from the mean clock arrival at the port registers, given here in ps at each corner
-# of the layout. Set corner to ss, tt or ff before these constraints are read.
+# The budgets count from the early and the late clock arrival, in ps at each corner of the layout, at
+# the register whose arrival the project's own constraints take. Set corner to ss, tt or ff before these
+# constraints are read.
 if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
-set mean_arrival [dict get {
-  ss {clk_core 297.2 clk_host 204.3 clk_mac 198.1 scan_clk 340.3}
-  tt {clk_core 225.2 clk_host 152.6 clk_mac 147.7 scan_clk 255.9}
-  ff {clk_core 184.4 clk_host 123.6 clk_mac 119.2 scan_clk 208.0}
+set port_arrival [dict get {
+  ss {clk_core {273.8 320.6} clk_host {187.0 221.6} clk_mac {181.8 214.4} scan_clk {314.8 365.8}}
+  tt {clk_core {208.4 241.9} clk_host {139.8 165.4} clk_mac {136.0 159.5} scan_clk {235.8 275.9}}
+  ff {clk_core {170.6 198.2} clk_host {113.8 133.5} clk_mac {110.1 128.4} scan_clk {193.3 222.6}}
 } $::corner]
 
 # clock
@@ -47,16 +50,19 @@ set_load 3 [get_ports {scan_out[*]}]
 
 # scan chains, scan_clk
 set scan_clock {-clock scan_clk}
-set scan_clock_arrival [dict get $mean_arrival scan_clk]
-set_input_delay {*}$scan_clock -max [expr {2000 + $scan_clock_arrival}] [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_clock -min [expr {500 + $scan_clock_arrival}] [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock -max [expr {2000 - $scan_clock_arrival}] [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_clock -min [expr {0 - $scan_clock_arrival}] [get_ports {scan_out[*]}]
+lassign [dict get $port_arrival scan_clk] scan_clock_early scan_clock_late
+set_input_delay {*}$scan_clock -max [expr {2000 + $scan_clock_late}] [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -min [expr {500 + $scan_clock_early}] [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max [expr {2000 - $scan_clock_early}] [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min [expr {0 - $scan_clock_late}] [get_ports {scan_out[*]}]
 
 # reset inputs
-# The synchronized resets are held inactive in this mode, and the raw inputs still only need a bounded
-# delay to their synchronizers and no hold check.
+# The synchronized resets are held inactive in this mode. The raw inputs still need only a bounded delay
+# and no hold check to the clear pins of the domain synchronizers and, for rst_core_n, to the data input
+# of the first stage of u_core_reset_host_sync and u_core_reset_mac_sync.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}]
+# the same bound at the outputs, less the early arrival that their delays carry
+set_max_delay [expr {1000 - $scan_clock_early}] -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n}] -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n}]
 
 # data inputs of the scan flops
@@ -68,9 +74,13 @@ set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects $scan_flops 
 set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
 
 # functional ports
-# The tester holds these still while the chains shift, and they reach only data inputs, so a bounded
-# delay is enough and hold has no meaning.
+# The tester holds these still while the chains shift, so a bounded delay is enough and hold has no
+# meaning. The inputs reach data inputs of the port registers and also the enables of the two output
+# clock gates (u_host_port.u_rsp_out_gate.u_cell/ENA, u_mac_port.u_tx_out_gate.u_cell/ENA), whose hold
+# does not matter either, since SE at 1 holds every gate open while the chains shift.
 set_max_delay 5000 -ignore_clock_latency -from [concat $host_inputs $mac_inputs]
+# the same bound at the outputs, less the early arrival that their delays carry
+set_max_delay [expr {5000 - $scan_clock_early}] -ignore_clock_latency -from [concat $host_inputs $mac_inputs] -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [concat $host_inputs $mac_inputs]
 set_max_delay 5000 -ignore_clock_latency -to [concat $host_outputs $mac_outputs]
 set_false_path -hold -to [concat $host_outputs $mac_outputs]
