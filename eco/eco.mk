@@ -86,10 +86,11 @@ $(ECO_FLOW)/reports/final_layout.png: $(ECO_FLOW)/final.def $(FLOW_MK_DIR)/pictu
 # views and checks of 1.1
 # They run in the copy, whose constraints, RTL and tests are those of 1.1, on the ECO's layout. The scan
 # chains and the placed layout before the tree are the 1.0 flow's, which the ECO leaves as they were.
+ECO_SIGNOFF_TIMING ?= $(abspath build/signoff/$(DESIGN)/timing)
 ECO_IN_COPY = $(MAKE) -C $(ECO_SRC) --no-print-directory THREADS=$(THREADS) LAYOUT_DIR=$(abspath $(ECO_FLOW)) \
   HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) CHECK_DEF=$(abspath $(ECO_FLOW)/final.def) VIEW_DEF=$(abspath $(ECO_FLOW)/final.def) \
   CHECK_PLACED_DEF=$(abspath $(FLOW_DIR)/3_place.def) CHECK_CHAINS=$(abspath $(FLOW_DIR)/reports/scan_chains.txt) \
-  CHECK_SIGNOFF_TIMING=$(abspath build/signoff/$(DESIGN)/timing)
+  CHECK_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING)
 
 .PHONY: eco-views eco-views-commit eco-own-checks eco-check-views eco-edge-tests
 eco-views: eco

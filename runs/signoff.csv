@@ -8,14 +8,14 @@ marostica_fmc,core_area_um2,41273.8
 marostica_fmc,die_area_um2,43603.3
 marostica_fmc,die_aspect_ratio,1.5
 marostica_fmc,die_width_to_height,1.5
-marostica_fmc,excepted_endpoints,41585
-marostica_fmc,exceptions,41
+marostica_fmc,excepted_endpoints,41486
+marostica_fmc,exceptions,38
 marostica_fmc,hold_slack_ns,0.012167
-marostica_fmc,max_delays_ns,20.352
+marostica_fmc,max_delays_ns,19.111
 marostica_fmc,miss_round_trips_per_us,0.950195
 marostica_fmc,period_ns,1.111
 marostica_fmc,power_mw,127.237
 marostica_fmc,setup_slack_ns,0.077904
-marostica_fmc,synth_cells,35278
-marostica_fmc,timed_endpoints,45207
+marostica_fmc,synth_cells,35584
+marostica_fmc,timed_endpoints,45203
 marostica_fmc,wire_length_um,551583
