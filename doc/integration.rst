@@ -153,7 +153,9 @@ before its own tree. Insertion from the pin to the registers and macro clock pin
 
 Resets. rst_core_n, rst_host_n and rst_mac_n are asserted asynchronously and released through two
 flip-flops in their domains, so each must be held low for at least two cycles of its own clock. Their
-release may come at any time.
+release may come at any time. The host and MAC ports sample rst_core_n through two flip-flops of their
+own clock, so no port output changes with it between clock edges, and a port refuses transfers from the
+third edge of its clock after the fall (interface specification, Resets).
 
 Port budgets. The handed-off constraints of each mode state the port budgets as numbers, counted from the
 clock arrival at the block's port registers and not from the edge at the clock pin. The project's own
@@ -163,11 +165,9 @@ that register's early and late arrival at each corner, and the variable corner m
 ff before they are read. An input's latest delay counts from the late arrival and its earliest from the
 early one, and an output's budgets the other way round. For example, a host input due 450 ps after the
 edge at the port registers is due 671.0 ps after the edge at the clk_host pin for setup at SS (late
-arrival 221.0 ps), and 217.6 ps after it for hold (early arrival 187.6 ps). The bounds on paths from
-rst_core_n to host_req_ready, host_snp_ready and mac_rx_tready ignore clock latency, so the handed-off
-constraints repeat each of them at the outputs less the early arrival that the output delays carry. A top
-that reads them with the timing views drops the bounds that name inner pins, and then holds rst_core_n to
-mac_rx_tready to 500 ps rather than 741 ps. The timing views (views/*.lib) carry the block's insertion in
+arrival 221.0 ps), and 217.6 ps after it for hold (early arrival 187.6 ps). Bounds that ignore clock latency, from the reset and scan inputs, are repeated at the outputs less the
+early arrival that the output delays carry. No path from a reset input reaches an output within a cycle
+since release 1.1, so at the outputs they bound nothing. The timing views (views/*.lib) carry the block's insertion in
 their clock arcs, so a top timed with them and propagated clocks needs no such numbers once its tree
 allows for that latency.
 

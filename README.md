@@ -8,9 +8,44 @@ ASAP7 at 900 MHz, with three asynchronous clocks plus scan and 23 SRAM macros.
 
 ![routed layout](runs/closure_layout.png)
 
-The whole sign-off gives **SIGNOFF PASS** on the 1.5:1 layout of commit 4867bc2 (runs/closure.rst), and
-the project's own checks pass on it. The figures at the macros rest on their typical-only views and are
-estimates, and the items under Status are still open. The RTL is frozen at commit 44e051d.
+The current release is 1.1: the 1.0 layout with a functional ECO that brings the core reset to the host
+and MAC ports at their own clock edges (runs/eco_1_1.rst). A clean clone's `make signoff
+SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** on it, and the project's own checks pass
+(runs/release_1_1.rst). The figures at the macros rest on their typical-only views
+and are estimates, and the items under Status are still open. The 1.0 RTL is frozen at commit 44e051d;
+release 1.1 changes it only through the patches in eco/1.1.
+
+## Release 1.1
+
+Release 1.1 is the layout, views and sign-off that `make signoff` builds at commit a8b389d; later commits
+change records and documents only. A fresh clone of a8b389d ran `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` in 46 minutes 21 seconds: SIGNOFF PASS under the release bars (30 passed; the lock, which the
+clone cannot see, passed in the project), the own checks passed, and every recorded figure came out
+within the record (runs/release_1_1.rst). The exception
+report of release 1.0 (runs/exceptions.rst, Findings) showed that rst_core_n cleared the ports'
+core-reset synchronizers at once, so host_req_ready, host_snp_ready, mac_rx_tready and 23 bits of port
+registers changed at any point of their clock's cycle, which no output budget can meet and a port
+register could sample metastable. In 1.1 the ports sample rst_core_n through two plain flops of their own
+clock (`fmc_reset_edge_sync`): they take transfers at the first two edges after the fall, drop them by
+the flush, and refuse from the third edge (doc/interface.rst, Resets).
+
+The change is an ECO on the 1.0 database. The 1.0 sources and stage scripts are unchanged, so `make`
+still rebuilds the 1.0 layout; the RTL, constraint and test changes of 1.1 are patches in eco/1.1 that
+`make eco-source` applies to a copy of the project (build/eco/src), whose synthesis feeds the ECO stage
+(eco/eco.mk, flow/eco_change.tcl). The sign-off configuration judges the copy and the ECO's layout, with a
+`[frozen]` table against the 1.0 final DEF.
+
+| ECO figure | value | run |
+|---|---|---|
+| cells added, removed, resized, moved | 14, 16, 0, 0 | sign-off frozen (runs/eco_1_1.rst) |
+| nets routed again | 24 by the ECO stage, 37 changed in the sign-off's count | `make eco`, sign-off frozen |
+| setup, hold (sign-off) | +77.9 ps, +12.1 ps (1.0: +77.9, +12.2) | release run |
+| setup, hold per mode and corner (flow's report) | func SS +66.3 / +13.5 ps, shift SS +796.9 / +46.5 ps (1.0: +66.3 / +13.4, +546.1 / +45.8); table in runs/eco_1_1.rst | `make eco` |
+| gcell edges over capacity at the start of detailed routing | 21, from the 1.0 global route; the ECO's incremental route adds none | runs/eco_1_1.rst |
+| reset-domain check | 1.0: FAIL, 29 crossings in 20 lines; 1.1: PASS | `make reset-domains` |
+
+Views of 1.1 are in views/ (checksums in runs/release_1_1.rst). Release 1.0 keeps its commit, 4867bc2,
+where `make signoff` still rebuilds it.
 
 ## Release 1.0
 
@@ -27,41 +62,46 @@ listed.
 
 ## Targets and results
 
-Figures come from the whole sign-off and the own checks of runs/closure.rst unless a row names another
-run. Layout runs are recorded in runs/.
+Figures are those of release 1.1: the sign-off and the own checks of its release run
+(runs/release_1_1.rst) unless a row names another run. Where 1.1 left a figure as in 1.0, the row names
+the 1.0 run that first gave it. Layout runs are recorded in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells at synthesis | about 50,000 (estimate) | 35,278 (synth_cells), 9,965 registers, at MISS_ENTRIES = 48 | whole sign-off; runs/first_synthesis.rst has the sweep over 32 to 48 |
-| hit rate (bench_hit_interval_ps) | at most 4500 ps | 4443 ps | whole sign-off, bench test=workload |
-| a line at the host port (bench_line_host_cycles) | 4 consecutive host cycles | 4 | whole sign-off, bench test=workload |
-| miss rate (round trips a us an entry) | at least 0.9 | 0.95 (2919 MB/s at 48 entries, server at 1.0 us) | whole sign-off, bench test=workload |
+| cells at synthesis | about 50,000 (estimate) | 35,584 (synth_cells), 9,965 registers, at MISS_ENTRIES = 48 | release run; runs/first_synthesis.rst has the sweep over 32 to 48 |
+| hit rate (bench_hit_interval_ps) | at most 4500 ps | 4443 ps | release run, bench test=workload |
+| a line at the host port (bench_line_host_cycles) | 4 consecutive host cycles | 4 | release run, bench test=workload |
+| miss rate (round trips a us an entry) | at least 0.9 | 0.95 (2919 MB/s at 48 entries, server at 1.0 us) | release run, bench test=workload |
 | hit latency, request FIFO to first response beat | within 6 core cycles | 6 | `make core-test` |
 | one lookup a core cycle | 1 a cycle | 1.00 over bursts of misses to 4 new lines and of 32 misses to one line | `make core-test` |
 | tag read and four-way compare | cycles 1 and 2 | cycles 1 and 2 for all 67 lookups | `make core-test` |
-| setup at SS, 5% OCV, 30 ps uncertainty (35 ps clk_mac) | met | +77.9 ps | whole sign-off, slack |
-| hold at SS, TT and FF in func and shift | met | +12.2 ps | whole sign-off, slack |
-| hold per corner, mode and endpoint class | met | worst +11.8 ps (FF, func, flop); macro pins +14.5 ps, chain crossings +41.8 ps (FF) | `make hold-report` |
+| setup at SS, 5% OCV, 30 ps uncertainty (35 ps clk_mac) | met | +77.9 ps | release run, slack |
+| hold at SS, TT and FF in func and shift | met | +12.1 ps | release run, slack |
+| hold per corner, mode and endpoint class | met | worst +11.8 ps (FF, func, flop); macro pins +14.5 ps, chain crossings +41.8 ps (FF); every scan input behind a clock gate checked in shift | `make hold-report` |
 | hold buffers | under 10% of cell area | 4.29% (3,776 cells, 299.2 um2) | `make hold-report` |
 | skew, insertion a functional domain | 80 ps; 350 ps at the latest sink at SS with the 5% late derate | clk_core 35.3 ps, 336.4 ps; clk_host 17.4 ps, 224.0 ps; clk_mac 8.8 ps, 219.2 ps | `make clock-report` |
 | SLVT | at most 28% of cells | 0% | `make cell-report` |
-| outline, utilization | 1.5:1, 52% at the start | 255.744 x 170.496 um die (1.5000:1, 43,603 um2), 52.0% at the start, 56.3% routed | whole sign-off, goals; `make check-floorplan` |
-| static IR drop | 3% a rail | 1.61% (11.3 mV), at 127.2 mW with the macros at 115.3 mW | whole sign-off, ir |
-| crossings, equivalence, netlist simulations | pass | crossings 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | whole sign-off |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30, 20 of 20 | whole sign-off |
-| DRC, LVS, routing | clean | drc 3 of 3 (94 of 468 windows; 39,914 stock-rule markers), lvs 7 of 7, 0 router violations | whole sign-off |
+| outline, utilization | 1.5:1, 52% at the start | 255.744 x 170.496 um die (1.5000:1, 43,603 um2), 52.0% at the start, 56.3% routed | release run, goals; `make check-floorplan` (1.0 placement) |
+| static IR drop | 3% a rail | 1.61% (11.3 mV), at 127.2 mW with the macros at 115.3 mW | release run, ir |
+| crossings, equivalence, netlist simulations | pass | crossings 8 of 8, equiv 6 of 6, rtl 6 of 6, frozen 7 of 7, gatesim (release run) | release run |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30, 19 of 20 | release run |
+| reset-domain crossings, timing exceptions | none; every excepted endpoint named | none; 41,486 endpoints in 38 exceptions, all named | `make reset-domains`, `make exception-report` |
+| DRC, LVS, routing | clean | drc 3 of 3 (94 of 468 windows; 39,912 stock-rule markers), lvs 7 of 7, 0 router violations; 14 draws: no judged marker, 312 of 468 windows checked | release run; runs/drc_draws.rst |
 | scan shift through every chain, four-state reset | pass | 8 chains intact; no control output unknown after reset | `make scan-shift`, `make xcheck` |
-| hand-off views read back | pass | abstract, three timing views, two constraint files | `make check-views` |
+| hand-off views read back | pass; handed-off constraints no more lenient than the project's | abstract, three timing views, two constraint files; no port group more lenient (limit 1 ps) | `make eco-check-views` |
 
 ## Status
 
 Closed: the specification, interface, integration notes and review table; the Murphi models; the
 whole RTL at 48 miss entries, frozen at commit 44e051d; the testbench, coverage and mutants; the layout
-from floorplan to GDS and the hand-off views (`make finish views`); the whole sign-off and the
-project's own checks (`make signoff` runs both).
+from floorplan to GDS and the hand-off views; release 1.0; the release 1.1 ECO of the core reset at the
+ports, with its RTL, specification and bench changes, the reset-domain check, the exception report (now
+passing and among the own checks), the hold report's shift sessions, and handed-off constraints that are
+no more lenient than the project's own; the sign-off and the project's own checks (`make signoff` runs
+both).
 
-RTL freeze: the RTL is frozen at commit 44e051d. A later change to rtl/ or sim/macros/ needs a reason
-from a report, a review or a failing test, named in its commit.
+RTL freeze: the 1.0 RTL is frozen at commit 44e051d. A later change needs a reason from a report, a review
+or a failing test, named in its commit, and comes as a patch in eco/ on a copy.
 
 Open:
 
@@ -69,24 +109,29 @@ Open:
   only, DRC and LVS see no more of them, and timing, power and drop at them are estimates.
 - The locked macro power is added by the sign-off command to each macro's Liberty figure, so the power
   and IR checks load the grid with 115.3 mW of macros where the specification takes 31.5 mW
-  (signoff/pending, locked_macro_power, a fault of the command). The grid is judged at that higher load.
-  A static drop is a resistive network's answer to its currents, and every node's drop grows with every
-  current drawn, so a pass at 115.3 mW of macros bounds the drop at the specification's 31.5 mW.
+  (signoff/pending, locked_macro_power, a fault of the command, seen again with signoff 1.6d). The grid
+  is judged at that higher load. A static drop is a resistive network's answer to its currents, and every
+  node's drop grows with every current drawn, so a pass at 115.3 mW of macros bounds the drop at the
+  specification's 31.5 mW.
+- The FIFO write ends take their own reset into their publish enable and write pointer in the same
+  cycle, so a reset that falls within a write edge's setup window can leave a Gray count more than one
+  step off or a write at a mixed pointer (doc/plan.rst, Clocks, modes and resets; review E5). Found by
+  the reset-domain check's stricter first rule and traced to the RTL (runs/eco_1_1.rst); present since
+  1.0 and not removed in 1.1.
 - Detailed routing starts with 21 gcell edges one track over their adjusted capacity (runs/closure.rst,
-  congestion map), at the data macros' pin edges and in the centre logic.
-- DRC ran on 94 of the die's 468 windows in the whole sign-off; further draws and the windows that none
-  reached are in runs/closure.rst. 39,914 markers of 14 rules that stock blocks also break were not
-  judged.
-- `make exception-report` fails: the comments of func.sdc:57/58/67/68 and shift.sdc:61/62 name fewer
-  endpoints than the exceptions reach (runs/exceptions.rst). It is not part of the own checks.
-- The own hold report times shift mode with the kit's clock-gate library, which passes no edge through a
-  gate whose SE is held at 1, so scan inputs behind gates may go unchecked there; the sign-off's slack
-  check times them.
-- Mutant 19 survives and is equivalent to the design (runs/closure.rst, doc/design_review.rst L8). The
-  core test measures one lookup a cycle over bursts of up to four new lines; a fifth new line in a row
-  waits for a frame-queue slot.
-- The handed-off constraints count port budgets from the mean clock arrival, which times clocked inputs
-  up to 15 ps (SS) more leniently than the project's own constraints (doc/integration.rst).
+  congestion map), at the data macros' pin edges and in the centre logic; the 1.1 ECO leaves them as
+  they were.
+- DRC windows: the draws of the sign-off's DRC on the 1.1 layout and the windows that none reached are in
+  runs/drc_draws.rst. Markers of rules that stock blocks also break are not judged.
+- Control mutant 110 (fmc_miss_table.sv, count_q cleared inverted) survives on 1.1: the count is read only
+  for an entry in use, which allocation writes first; the sign-off's equivalence proof of it passed on the
+  1.0 sources and timed out on 1.1, so the control score is 19 of 20 against 20 of 20 in 1.0. Mutant 20
+  (fmc_eth_parser.sv, slot_free[27]) survives as in 1.0: at most four fill-buffer slots are ever in use.
+- The core test measures one lookup a cycle over bursts of up to four new lines; a fifth new line in a
+  row waits for a frame-queue slot.
+- A core reset shorter than one port cycle, with no port edge inside it, is not seen by the ports while
+  the core and FIFOs reset; the specification's minimum length excludes it, and the unit tests count
+  such pulses without judging them.
 
 ## Documents
 
@@ -112,12 +157,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
-It runs `signoff run signoff/marostica_fmc.toml --only lock,design,bench,coverage,mutants`, the crossing unit
-tests (`make edge-tests`), and the layout through placement (`make ci-layout`): synthesis, floorplan,
+It writes the patched 1.1 copy (`make eco-source`) and runs `signoff run signoff/marostica_fmc.toml --only
+lock,design,bench,coverage,mutants` on it, the crossing and port unit tests of 1.1 in the copy (`make
+eco-edge-tests`), and the 1.0 layout through placement (`make ci-layout`): synthesis, floorplan,
 scan swap and stitching, placement with its stage checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed
-DEF.
+DEF with the 1.0 sources. CI needs patch and rsync, which `.ci/run` installs if they are missing.
 
 Other targets:
 
@@ -126,10 +172,12 @@ Other targets:
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
 | `make model` | the Murphi models and their seeded faults (about 10 to 17 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the layout stages, each saving a database and a DEF in build/flow |
-| `make signoff` | rebuilds the layout and the views, runs the whole sign-off and then the project's own checks; `SIGNOFF_FLAGS=--release` makes it a release run |
+| `make signoff` | rebuilds the 1.0 layout, the 1.1 ECO on it and its views, runs the whole sign-off of 1.1 and then the project's own checks on it; `SIGNOFF_FLAGS=--release` makes it a release run |
+| `make eco-source`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco-check-views`, `make eco-picture` | the patched 1.1 copy in build/eco/src, the ECO's layout in build/eco/flow, its views, own checks and view checks (run in the copy), and its picture with the changed cells |
+| `make reset-domains` | the reset-domain check of a synthesized netlist (RESET_NETLIST; default the 1.0 synthesis, which fails) |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views from the final database, their copies in views/, and their read-back checks |
 | `make core-test`, `make core-test-fault` | the core's fixed timings (part of `make edge-tests`), and the same test failing on a copy with one more register |
-| `make exception-report` | the endpoints of every timing exception by mode, held to its comment |
+| `make exception-report` | the endpoints of every timing exception by mode, held to its comment (passes on 1.1 in the copy; the 1.0 constraints fail it) |
 | `make congestion-map`, `make worst-paths`, `make drc-windows` | the congestion map before detailed routing, the five worst endpoints of each mode, the DRC windows checked by sign-off runs |
 
 Every result is rebuilt from the committed files. build/ is not committed.
