@@ -10,20 +10,25 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 
 # Only files whose content changed are written again, so that the copy's own builds are not redone for
 # dates alone.
-.PHONY: eco-source
-eco-source:
-	@rm -rf $(ECO_DIR)/stage && mkdir -p $(ECO_DIR)/stage $(ECO_SRC)
+# folder, copy, patches, design description, release
+define eco_copy
+	@rm -rf $(1)/stage && mkdir -p $(1)/stage $(2)
 	@git ls-files -z --cached --others --exclude-standard -- . ':!runs' ':!build' \
-	  | xargs -0 -I{} sh -c 'test -e "{}" && printf "%s\0" "{}"' | xargs -0 tar -cf - | tar -xf - -C $(ECO_DIR)/stage
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_DIR)/stage --no-backup-if-mismatch -r - < $$patch \
+	  | xargs -0 -I{} sh -c 'test -e "{}" && printf "%s\0" "{}"' | xargs -0 tar -cf - | tar -xf - -C $(1)/stage
+	@for patch in $(3); do \
+	  patch -s -p1 -d $(1)/stage --no-backup-if-mismatch -r - < $$patch \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@rsync -rc --delete --exclude /build $(ECO_DIR)/stage/ $(ECO_SRC)/
-	@rm -rf $(ECO_DIR)/stage
-	@python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN).part \
-	  && { cmp -s $(ECO_DESIGN).part $(ECO_DESIGN) && rm $(ECO_DESIGN).part || mv $(ECO_DESIGN).part $(ECO_DESIGN); }
-	@echo "eco: $(ECO_RELEASE) sources in $(ECO_SRC), $(words $(ECO_PATCHES)) patches"
+	@rsync -rc --delete --exclude /build $(1)/stage/ $(2)/
+	@rm -rf $(1)/stage
+	@python3 eco/design_paths.py $(2)/design.json $(2) $(4).part \
+	  && { cmp -s $(4).part $(4) && rm $(4).part || mv $(4).part $(4); }
+	@echo "eco: $(5) sources in $(2), $(words $(3)) patches"
+endef
+
+.PHONY: eco-source
+eco-source:
+	$(call eco_copy,$(ECO_DIR),$(ECO_SRC),$(ECO_PATCHES),$(ECO_DESIGN),$(ECO_RELEASE))
 
 # layout of 1.1
 # The changed registers are named by the RTL change; the equivalence of the final netlist with the new
@@ -117,3 +122,118 @@ eco-picture: $(ECO_FLOW)/final.def $(FLOW_MK_DIR)/eco_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui $(FLOW_MK_DIR)/eco_picture.tcl > $(ECO_FLOW)/logs/picture_eco.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/logs/picture_eco.log; exit 1)
 	@grep -h "^picture:" $(ECO_FLOW)/logs/picture_eco.log
+
+# Release 1.2 is an ECO on the 1.1 layout. Its copy takes the patches of 1.1 and then those of eco/1.2,
+# and has a folder, a synthesis, a layout and a sign-off configuration of its own.
+ECO12_RELEASE := 1.2
+ECO12_DIR := build/eco/1.2
+ECO12_SRC := $(ECO12_DIR)/src
+ECO12_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/$(ECO12_RELEASE)/*.patch))
+ECO12_DESIGN := $(ECO12_DIR)/design.json
+ECO12_CONFIG := signoff/$(DESIGN)_1_2.toml
+
+.PHONY: eco-1.2-source eco-1.2-synth
+eco-1.2-source:
+	$(call eco_copy,$(ECO12_DIR),$(ECO12_SRC),$(ECO12_PATCHES),$(ECO12_DESIGN),$(ECO12_RELEASE))
+
+eco-1.2-synth: eco-1.2-source
+	@$(MAKE) -C $(ECO12_SRC) --no-print-directory synth THREADS=$(THREADS)
+
+# layout of 1.2
+# The changed registers are those that a register-by-register comparison of the 1.1 and 1.2 netlists
+# does not prove equal, with the new ones. The edit is built against the 1.1 layout's netlist and proved
+# equal to the 1.2 netlist at every register that it touches.
+ECO12_FLOW := $(ECO12_DIR)/flow
+ECO12_SYNTH := $(ECO12_SRC)/build/synth/$(DESIGN).v
+ECO12_FUNC_SDC := $(ECO12_SRC)/constraints/$(DESIGN).func.sdc
+ECO12_SHIFT_SDC := $(ECO12_SRC)/constraints/$(DESIGN).shift.sdc
+ECO12_PREFIX := eco12_
+ECO12_ENV = $(FLOW_ENV) FLOW_OUT=$(ECO12_FLOW) FLOW_FUNC_SDC=$(ECO12_FUNC_SDC) FLOW_SHIFT_SDC=$(ECO12_SHIFT_SDC) \
+  ECO_CONES=$(ECO12_FLOW)/cones.tcl
+ECO12_REPORTS := $(foreach corner,ss tt ff,$(ECO12_FLOW)/reports/final_$(corner).slack.rpt)
+
+# stage, script, input, corners
+define eco12_stage
+	@mkdir -p $(ECO12_FLOW)/logs
+	@$(ECO12_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(3) FLOW_CORNERS="$(or $(4),ss)" FLOW_ECO= $(PNR_RUN) $(FLOW_MK_DIR)/$(2) \
+	  > $(ECO12_FLOW)/logs/$(1).log 2>&1 || (tail -30 $(ECO12_FLOW)/logs/$(1).log; exit 1)
+	@grep -h "^eco:\|^finish:\|^final:\|^change:" $(ECO12_FLOW)/logs/$(1).log \
+	  | grep -v "^eco: \(routed again\|removed\|moved or resized\) \|^eco: .* keeps " || true
+endef
+
+.PHONY: eco-1.2 eco-1.2-layout
+eco-1.2: eco-synth eco-1.2-synth
+	@$(MAKE) --no-print-directory eco-1.2-layout
+
+eco-1.2-layout: $(ECO12_FLOW)/final.gds $(ECO12_REPORTS) $(ECO12_FLOW)/reports/final_layout.png
+
+$(ECO12_FLOW)/registers.txt: $(ECO_SYNTH) $(ECO12_SYNTH) $(FLOW_MK_DIR)/eco_compare.py $(FLOW_MK_DIR)/eco_cones.py
+	@mkdir -p $(@D)
+	@python3 $(FLOW_MK_DIR)/eco_compare.py $(ECO_SYNTH) $(ECO12_SYNTH) $@.part $(@D)/compare $(ECO_LIBS) \
+	  > $(@D)/compare.log 2>&1 || { tail -5 $(@D)/compare.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@head -1 $(@D)/compare.log
+
+$(ECO12_FLOW)/cones.tcl: $(ECO_FLOW)/final.v $(ECO12_FLOW)/registers.txt $(ECO12_SYNTH) $(FLOW_MK_DIR)/eco_cones.py $(FLOW_MK_DIR)/eco_compare.py
+	@python3 $(FLOW_MK_DIR)/eco_cones.py --start $(ECO_FLOW)/final.v --changed $(ECO12_FLOW)/registers.txt \
+	  --prefix $(ECO12_PREFIX) --work $(@D)/cones $(ECO12_SYNTH) $@.part $(ECO_LIBS) \
+	  > $(@D)/cones.log 2>&1 || { tail -5 $(@D)/cones.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@grep -v "cone cell\|equal to the layout" $(@D)/cones.log
+
+ECO12_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(ECO12_FUNC_SDC) $(ECO12_SHIFT_SDC) $(addprefix $(FLOW_MK_DIR)/,clocks.tcl routed.tcl)
+
+$(ECO12_FLOW)/1_change.odb: $(ECO_FLOW)/final.def $(ECO12_FLOW)/cones.tcl $(FLOW_MK_DIR)/eco_change.tcl $(ECO12_SETUP)
+	$(call eco12_stage,1_change,eco_change.tcl,$(ECO_FLOW)/final.odb,ss tt ff)
+
+$(ECO12_FLOW)/6_eco.odb: $(ECO12_FLOW)/1_change.odb $(FLOW_MK_DIR)/eco.tcl $(ECO12_SETUP)
+	$(call eco12_stage,6_eco,eco.tcl,$<,ss tt ff)
+
+$(ECO12_FLOW)/final.def: $(ECO12_FLOW)/6_eco.odb $(FLOW_MK_DIR)/finish.tcl $(ECO12_SETUP)
+	$(call eco12_stage,final,finish.tcl,$<,ss tt ff)
+
+$(ECO12_FLOW)/reports/final_%.slack.rpt: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/report.tcl $(ECO12_SETUP)
+	$(call eco12_stage,final_$*,report.tcl,$(ECO12_FLOW)/final.odb,$*)
+
+$(ECO12_FLOW)/final.gds: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/gds.py
+	$(call gds_merge,$(ECO12_FLOW))
+
+$(ECO12_FLOW)/reports/final_layout.png: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/picture.tcl
+	$(call layout_picture,$(ECO12_FLOW))
+
+# the 1.1 layout's netlist is written with its final DEF
+$(ECO_FLOW)/final.v: $(ECO_FLOW)/final.def ;
+
+# views and checks of 1.2, in its copy, on its layout
+ECO12_HANDOFF := $(ECO12_DIR)/handoff
+ECO12_SIGNOFF_TIMING ?= $(abspath build/signoff/$(DESIGN)/timing)
+ECO12_IN_COPY = $(MAKE) -C $(ECO12_SRC) --no-print-directory THREADS=$(THREADS) LAYOUT_DIR=$(abspath $(ECO12_FLOW)) \
+  HANDOFF_DIR=$(abspath $(ECO12_HANDOFF)) CHECK_DEF=$(abspath $(ECO12_FLOW)/final.def) \
+  VIEW_DEF=$(abspath $(ECO12_FLOW)/final.def) CHECK_PLACED_DEF=$(abspath $(FLOW_DIR)/3_place.def) \
+  CHECK_CHAINS=$(abspath $(FLOW_DIR)/reports/scan_chains.txt) CHECK_SIGNOFF_TIMING=$(ECO12_SIGNOFF_TIMING)
+
+.PHONY: eco-1.2-views eco-1.2-views-commit eco-1.2-own-checks eco-1.2-check-views eco-1.2-edge-tests
+eco-1.2-views: eco-1.2
+	@$(ECO12_IN_COPY) views
+
+eco-1.2-views-commit: eco-1.2-views
+	@mkdir -p views && cp $(addprefix $(ECO12_HANDOFF)/,$(VIEWS_COMMITTED)) views/
+	@ls -l $(addprefix views/,$(VIEWS_COMMITTED))
+
+eco-1.2-own-checks: eco-1.2-source
+	@$(ECO12_IN_COPY) own-checks
+
+eco-1.2-check-views: eco-1.2-source
+	@$(ECO12_IN_COPY) check-views
+
+eco-1.2-edge-tests: eco-1.2-source
+	@$(MAKE) -C $(ECO12_SRC) --no-print-directory edge-tests
+
+# the 1.2 layout with its new cells and registers highlighted
+.PHONY: eco-1.2-picture
+eco-1.2-picture: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/eco_picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(ECO12_FLOW)/final.def \
+	  PICTURE_PREFIX=$(abspath $(ECO12_FLOW))/reports/eco PICTURE_MARK="$(ECO12_PREFIX)* u_*_fifo.wr_reset* u_*_fifo.rd_reset*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui $(FLOW_MK_DIR)/eco_picture.tcl > $(ECO12_FLOW)/logs/picture_eco.log 2>&1 \
+	  || (tail -20 $(ECO12_FLOW)/logs/picture_eco.log; exit 1)
+	@grep -h "^picture:" $(ECO12_FLOW)/logs/picture_eco.log | tail -3

@@ -14,7 +14,7 @@ set reports $out/reports
 source $::env(ECO_CONES)
 
 proc base_name {name} {
-  regsub {\$_[A-Za-z0-9_]+_$} $name {} base
+  regsub {\$_[A-Za-z0-9_]+_$} [string map {\\ {}} $name] {} base
   return $base
 }
 proc is_register {inst} {
@@ -121,8 +121,37 @@ set db [ord::get_db]
 set sweep {}
 set new_insts {}
 set anchor [dict create]
+set kept {}
+set created {}
+set peers [dict create]
 foreach entry $eco_registers {
-  lassign $entry base name master pins
+  lassign $entry base name master pins mode
+  if {[lindex $mode 0] eq "keep"} {
+    set inst [dict get $registers $base]
+    foreach {pin conn} $pins {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend sweep [[$iterm getNet] getName]
+      }
+      $iterm disconnect
+    }
+    puts "eco: $base keeps [[$inst getMaster] getName] [$inst getName], [expr {[llength $pins] / 2}] pins connected again"
+    lappend kept $inst
+    dict set anchor $inst [centre $inst]
+    continue
+  }
+  if {[lindex $mode 0] eq "new"} {
+    if {[dict exists $registers $base]} {
+      puts "Error: register $base is already in the database"
+      exit 1
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    dict set registers $base $inst
+    lappend created $inst
+    lappend new_insts $inst
+    dict set peers $inst [lrange $mode 1 end]
+    continue
+  }
   if {![dict exists $registers $base]} {
     puts "Error: no register $base in the database"
     exit 1
@@ -179,6 +208,29 @@ foreach entry $eco_registers {
     }
   }
 }
+set created_bases [dict create]
+foreach inst $created {
+  dict set created_bases [base_name [$inst getName]] $inst
+  foreach iterm [output_iterms $inst] {
+    $iterm connect [cone_net "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+proc created_output {conn} {
+  global created_bases
+  if {[lindex $conn 0] ne "reg" || ![dict exists $created_bases [lindex $conn 1]]} {
+    return ""
+  }
+  cone_net "[[dict get $created_bases [lindex $conn 1]] getName]/[lindex $conn 2]"
+}
+foreach entry $eco_registers {
+  lassign $entry base name master pins
+  foreach {pin conn} $pins {
+    set net [created_output $conn]
+    if {$net ne ""} {
+      [[dict get $registers $base] findITerm $pin] connect $net
+    }
+  }
+}
 
 # Each cell goes to the mean place of the registers whose cones it is in, found from its loads.
 proc cone_loads {net} {
@@ -195,8 +247,13 @@ dict for {name record} $cells {
   foreach {pin conn} $pins {
     if {[lindex $conn 0] eq "net"} {
       [$inst findITerm $pin] connect [cone_net [lindex $conn 1]]
+    } elseif {[created_output $conn] ne ""} {
+      [$inst findITerm $pin] connect [created_output $conn]
     }
   }
+}
+foreach inst $created {
+  dict set cells [$inst getName] [list $inst {}]
 }
 set pending [dict keys $cells]
 while {[llength $pending]} {
@@ -230,6 +287,54 @@ while {[llength $pending]} {
   }
   set pending $left
 }
+proc driver_net {conn point} {
+  global block
+  set inst [$block findInst [lindex $conn 1]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $conn 1]]]
+  }
+  if {$inst eq "NULL" || [[$inst findITerm [lindex $conn 2]] getNet] eq "NULL"} {
+    puts "Error: no net on [lindex $conn 1]/[lindex $conn 2]"
+    exit 1
+  }
+  nearest_copy [[$inst findITerm [lindex $conn 2]] getNet] $point
+}
+foreach inst $created {
+  lassign [dict get $anchor $inst] x y
+  set best ""
+  set best_distance inf
+  foreach peer [dict get $peers $inst] {
+    if {![dict exists $registers $peer]} continue
+    lassign [centre [dict get $registers $peer]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "Error: no register to take the clock of [$inst getName] from"
+    exit 1
+  }
+  set clock [[[dict get $registers $best] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  puts "eco: created [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, clock net [$clock getName] of $best"
+}
+foreach entry $eco_registers {
+  lassign $entry base name master pins mode
+  if {[lindex $mode 0] ne "keep"} continue
+  set inst [dict get $registers $base]
+  foreach {pin conn} $pins {
+    set kind [lindex $conn 0]
+    if {$kind eq "drv"} {
+      [$inst findITerm $pin] connect [driver_net $conn [centre $inst]]
+    } elseif {$kind eq "reg" && [created_output $conn] eq ""} {
+      [$inst findITerm $pin] connect [nearest_copy [[[dict get $registers [lindex $conn 1]] findITerm [lindex $conn 2]] getNet] [centre $inst]]
+    } elseif {$kind eq "port"} {
+      [$inst findITerm $pin] connect [nearest_copy [[$block findBTerm [lindex $conn 1]] getNet] [centre $inst]]
+    }
+  }
+}
 dict for {name record} $cells {
   lassign $record inst pins
   lassign [dict get $anchor $inst] x y
@@ -237,8 +342,10 @@ dict for {name record} $cells {
   $inst setPlacementStatus PLACED
   foreach {pin conn} $pins {
     set kind [lindex $conn 0]
-    if {$kind eq "net"} {
+    if {$kind eq "net" || [created_output $conn] ne ""} {
       continue
+    } elseif {$kind eq "drv"} {
+      [$inst findITerm $pin] connect [driver_net $conn [list $x $y]]
     } elseif {$kind eq "reg"} {
       lassign $conn kind base driver_pin
       if {![dict exists $registers $base]} {
@@ -260,7 +367,7 @@ dict for {name record} $cells {
     }
   }
 }
-puts "eco: [llength $eco_registers] registers replaced, [dict size $cells] cone cells added"
+puts "eco: [expr {[llength $eco_registers] - [llength $kept] - [llength $created]}] registers replaced, [llength $kept] kept, [llength $created] created, [expr {[dict size $cells] - [llength $created]}] cone cells added"
 
 # Cells of the old cones that now drive nothing are removed, back to registers and ports.
 set removed 0

@@ -38,6 +38,11 @@ set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 save_image -area [list 0 0 $width $height] -resolution [expr {$height / 850.0}] ${prefix}_marked.png
 
+# a large change gets close views of its four largest groups only
+if {[dict size $groups] > 4} {
+  set largest [lrange [lsort -integer -decreasing -index 1 [lmap {key points} $groups {list $key [llength $points]}]] 0 3]
+  set groups [dict create {*}[concat {*}[lmap entry $largest {list [lindex $entry 0] [dict get $groups [lindex $entry 0]]}]]]
+}
 set index 0
 dict for {key points} $groups {
   set xs [lmap point $points {lindex $point 0}]
