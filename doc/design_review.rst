@@ -3,11 +3,12 @@ Marostica-FMC design review
 
 The plan was read against the requirements by readers who had no part in it, who worked concrete cases
 through it. A second reading of the plan added cases S1 to S6, and a reading of the first signed-off
-layout, its records and reports added cases L1 to L11, and the reports of release 1.0 added cases E1 to E6,
-which release 1.1 answers. Each finding is listed with its failing
-case, severity, the fix taken or the reason for none, and the test or run that covers it. Bench runs are
-named by their plusargs, the protocol models by their name in protocol/, and layout checks by their make
-target. The Status column says what has been run.
+layout, its records and reports added cases L1 to L11, and the reports of release 1.0 added cases E1 to
+E6, which releases 1.1 and 1.2 answer. A reading of the release 1.2 plan added cases V1 to V5, and the
+release 1.2 port tests case T1. Each finding is listed with its failing case, severity, the fix taken or
+the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, the
+protocol models by their name in protocol/, and layout checks by their make target. The last column ends
+with the status of a case that is still open.
 
 .. list-table::
    :header-rows: 1
@@ -230,15 +231,71 @@ target. The Status column says what has been run.
      - SE cut before the constraints; the report fails below the sign-off's count of hold endpoints.
      - make hold-report (seen to fail with the gates' arcs stopped)
    * - E5
-     - A FIFO write end takes its own reset into its publish enable and write pointer in the same cycle,
-       so a reset that falls within a write edge's setup window can leave the Gray count more than one
-       step off, or a pointer with mixed bits at which the next edge writes.
+     - Each FIFO end takes its domain's synchronized reset, asserted at any point of the cycle, into its
+       run, fire, clear and in-transfer terms and its flush-state walk within the cycle. A reset that falls
+       within an edge's setup window can leave the Gray count or the flush state, which the far end reads,
+       more than one step off, or the write pointer or a two-clock macro's write pins with mixed bits. All
+       five FIFOs, at both ends.
      - serious
-     - None in release 1.1: removing it changes the write ends and every register that reads their run
-       state, which is more than an ECO of this release; the specification states the limitation.
-     - open (found by the reset-domain check's first, stricter rule on both netlists)
+     - Each end registers its own reset in one plain flip-flop of its clock (wr_reset, rd_reset), which
+       takes the place of the reset in those terms, as the release 1.2 ECO on the 1.1 layout.
+     - fifo-test, host-port-test, mac-port-test and bench test=reset_* (seen failing on the 1.1 RTL);
+       make reset-domains (fails on the 1.1 netlist with 426 register bits and macro pins in 14 lines,
+       passes on 1.2); closed by release 1.2, the tests open until the 1.2 release run
    * - E6
      - DRC ran on a third of the die's windows.
      - minor
      - Further draws of the sign-off's DRC, side by side, on the 1.1 layout.
      - runs/eco_1_1.rst
+   * - V1
+     - The first plan of release 1.2 folded the 1.1 patches into rtl/ and so changed the frozen design's
+       RTL, where an ECO's changes must be patches applied to a copy, with a sign-off configuration of
+       their own.
+     - serious
+     - Release 1.2 is a patch set in eco/1.2, applied after 1.1's to a copy of its own, with its own build
+       folder, make targets and sign-off configuration, on the 1.1 database. The integration notes say
+       where the release's RTL is.
+     - a clean rebuild of 1.1 to its recorded final DEF sha256, and the 1.2 release run; open until the
+       1.2 release run
+   * - V2
+     - wr_run and wr_flushing leave the FIFO and are read within the cycle by registers of the host port,
+       the MAC port, the framer and the data array. A list of changed registers taken from the patched
+       files misses them, and equivalence would fail at the framer registers fed by its frame start in
+       the cycle in which the registered reset still lags.
+     - serious
+     - The changed registers come from a register-by-register comparison of the 1.1 and 1.2 netlists
+       (flow/eco_compare.py), and the frozen bounds from that list.
+     - equiv and frozen in the 1.2 sign-off; open until the 1.2 release run
+   * - V3
+     - The 1.1 ECO stage replaces a register with its pre-scan master and connects only its clock,
+       outputs and cone. On the Gray counts and pointers, which are scan flops, that would cut the chains
+       (u_req_fifo's Gray count bit 0 would return as a plain flop with SI and SE open).
+     - serious
+     - A register that keeps its type keeps its instance, and only its changed input pins are
+       reconnected, so the scan chains stay whole.
+     - scan shift simulation on the ECO layout; open until the 1.2 release run
+   * - V4
+     - The 1.1 ECO stage names new cells and nets from eco_cell_0 and eco_net_0, and on the 1.1
+       database the first of these names already exists. It also stops on a register that the database
+       lacks, and each registered reset is a new register with no old instance.
+     - serious
+     - Names carry a prefix per release (``eco12_``), and a path creates, places and clocks new registers.
+     - the ECO stage's run on the 1.1 database (runs/eco_1_2.rst); open until the 1.2 release run
+   * - V5
+     - The 1.1 ECO stage, configuration and make targets are fixed to build/eco and release 1.1. Applying
+       eco/1.2 to the same copy would rebuild 1.1 from 1.2 sources, and the frozen comparison would no
+       longer start from the released DEF.
+     - serious
+     - 1.1's files and folders stay as they are, and 1.2 gets its own.
+     - run record of the 1.1 rebuild in runs/; open until the 1.2 release run
+   * - T1
+     - A core reset of the minimum length ends before the port-side FIFO write ends (request, snoop, rx)
+       have seen the core end's flush state. The port reopens, takes a request, snoop or rx frame, and
+       the flush that arrives next drops it. With the registered reset of the core ends the flush comes
+       one clk_core edge later, so the host and MAC port tests lose such transfers on the first 1.2 RTL;
+       on 1.1 only the MAC port was seen to, with resets within 20 ps of the minimum.
+     - serious
+     - The port-side write ends also take the core reset as their port sees it, and the ports' ready
+       registers are not set in a cycle in which the port sees the core reset.
+     - host-port-test and mac-port-test (16 core resets of the minimum length each, a transfer taken
+       after the port reopens must reach the core); bench test=reset_core

@@ -70,6 +70,15 @@ Test
 scan_mode and scan_en are held at 0 in functional use. In mode shift every flip-flop is clocked by scan_clk
 through eight chains from scan_in[7:0] to scan_out[7:0].
 
+Sources
+-------
+
+Release 1.2 is an ECO on the layout of release 1.1, which is itself an ECO on the layout of release 1.0.
+The RTL and constraints in rtl/ and constraints/ are those of release 1.0, so rtl/ taken alone gives
+release 1.0. The changes of releases 1.1 and 1.2 are patches in eco/1.1 and eco/1.2, which
+``make eco-1.2-source`` applies in that order to a copy of the project. The RTL and constraints of release
+1.2 are those of the copy, in build/eco/1.2/src/rtl and build/eco/1.2/src/constraints.
+
 Physical integration
 --------------------
 
@@ -156,6 +165,17 @@ flip-flops in their domains, so each must be held low for at least two cycles of
 release may come at any time. The host and MAC ports sample rst_core_n through two flip-flops of their
 own clock, so no port output changes with it between clock edges, and a port refuses transfers from the
 third edge of its clock after the fall (interface specification, Resets).
+
+Release 1.2 changes nothing that the link controller or the MAC sees at the pins during a reset, and
+after a core reset a port takes nothing that the core reset's flush then drops (in release 1.1 a port could
+reopen just before its FIFO end saw that flush). Each FIFO
+end now takes its domain's reset through one flip-flop and leaves reset one edge later. After a reset of
+its own domain a port therefore accepts its first transfer one cycle of its clock later than in release
+1.1, and after a core reset about one clk_core cycle later. The first access may still be offered in the
+first cycle after a reset ends, and it is accepted once the port's FIFO end runs again. A request, snoop or
+rx beat that a port had taken before its own domain's reset is now written to its FIFO at the first edge
+under reset rather than dropped. A transfer that it completes is then handled as one completed a cycle
+before the reset, so an rx response frame that ends there may still fill its entry.
 
 Port budgets. The handed-off constraints of each mode state the port budgets as numbers, counted from the
 clock arrival at the block's port registers and not from the edge at the clock pin. The project's own

@@ -411,6 +411,61 @@ their pointers. No port accepts a transfer while the logic behind it is in reset
        No response frame is taken until a configuration frame has set a session, and that reply has the
        restarted flag.
 
+Each FIFO end takes the reset of its own domain through one flip-flop of its clock, and its window is
+counted in edges of that clock. Edge 1 after the fall is the first edge at which the end's synchronized
+reset is asserted, which is the first edge after the fall of the input, since the synchronized reset is
+asserted at once. A fall close to an edge may be taken at that edge by some registers of the domain and
+at the next by others, the end's flip-flop in either group. Edge 1 after the release is the first edge at
+which the synchronized reset is seen high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - write ends
+     - read ends
+   * - rst_host_n
+     - clk_host
+     - req, snp
+     - rsp
+   * - rst_core_n
+     - clk_core
+     - rsp, tx
+     - req, snp, rx
+   * - rst_mac_n
+     - clk_mac
+     - rx
+     - tx
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges of the end's clock
+     - write end
+     - read end
+   * - 1 after the fall
+     - runs: a beat offered is written, and a transfer's last beat publishes the transfer
+     - runs: a read asked for is made, whether it starts a transfer or continues one
+   * - 2 after the fall
+     - takes no beat and enters FLUSH
+     - makes no read, drops the transfer in progress and enters FLUSH
+   * - 3 after the fall to 1 after the release
+     - clears its pointers and Gray count at edge 3 and reports CLEARED
+     - clears its pointers and Gray count at edge 3 and reports CLEARED
+   * - from 2 after the release
+     - flush handshake: WAIT once the far end is CLEARED or WAIT, RUN once it is WAIT or RUN
+     - flush handshake: WAIT once the far end is CLEARED or WAIT, RUN once it is WAIT or RUN
+
+The other registers of the domain, a port's among them, take the reset at edge 1. A reset of a port's own
+domain therefore clears its ready outputs at edge 1, and a beat that the link controller or the MAC
+transfers at edge 1 itself is discarded by the port. The beat offered to a write end at edge 1 is one
+that the port or the core already held: a request beat, snoop or rx beat taken at the edge before, or a
+response or tx beat already built. It is written, and if it ends its transfer the transfer is published.
+The far end may read a transfer published at edge 1 before it sees the flush state, as it may read one
+published at any earlier edge, and the flush drops the rest. In releases 1.0 and 1.1 the end stopped at
+the fall itself, no write or read was made at edge 1, and such a beat was dropped.
+
 The host and MAC ports sample rst_core_n with two flip-flops of their own clock, so the core reset
 reaches a port only at edges of its clock, and the port's ready outputs and responses change with it at
 those edges only. The window below is counted in edges of the port's own clock. Edge 1 after the fall is
@@ -439,16 +494,25 @@ first flip-flop metastable, which moves the window by one edge.
      - readies and frames follow the port's FIFO ends again
 
 Requests and snoops taken at edges 1 and 2 are written to their FIFOs as usual and dropped by the flush,
-so they get no response. Rx frames taken then are dropped by the flush as well. A reset of a port's own
-domain clears its ready outputs at the first edge of its clock after the fall.
+so they get no response. Rx frames taken then are dropped by the flush as well. The request, snoop and rx
+FIFO write ends take the core reset as their port sees it, in addition to their own domain's reset, so
+they flush while the port refuses transfers. After the window the port takes its next transfer once its
+end runs again, and a transfer that it takes then is never lost to the flush of that core reset. In release
+1.1 these ends flushed only when they saw the core end's flush state, which could come after the port had
+reopened.
 
 The minimum length of every reset is two cycles of its own clock. The synchronized reset is asserted as
 soon as the input falls and is released two edges after it rises, so every register of the domain sees at
-least two edges under reset. A core reset of that length (2222 ps) is longer than one cycle of either port
-clock, so each port samples it low at least once and refuses transfers for at least one cycle of its own
-clock. The FIFO flush handshake and the tag sweep run after release and need no longer pulse. The first
-access may be offered in the first cycle after a reset ends. It is accepted once the port's FIFO end is
-running again, which takes up to sixteen cycles of the slower of the two clocks.
+least two edges under reset. A FIFO end's registered reset is set by those edges as well, and a single
+edge of it starts the end's state walk, which then completes without it. A core reset of that length
+(2222 ps) is longer than one cycle of either port clock, so each port samples it low at least once and
+refuses transfers for at least one cycle of its own clock. The FIFO flush handshake and the tag sweep run
+after release and need no longer pulse. The first access may be offered in the first cycle after a reset
+ends. It is accepted once the port's FIFO end is running again. The end that was reset takes its first
+handshake step at edge 2 after the release, one edge later than in release 1.1, and the handshake then
+takes up to sixteen cycles of the slower of the two clocks. A port therefore accepts again one cycle of
+its own clock later than in release 1.1 after a reset of its own domain, and about one clk_core cycle
+later after a core reset.
 
 Throughput
 ----------

@@ -43,9 +43,23 @@ selects scan_clk while scan_mode is 1. The modes are ``func`` (scan_mode 0, scan
 Each domain has its own active-low reset, asserted asynchronously and released by a two-flop
 synchronizer (``fmc_reset_sync``), whose output is held inactive in mode shift. These six flip-flops are
 the only ones with an asynchronous clear. All other registers take a synchronized reset synchronously, so
-that each of them has a scan equivalent. The effect of each reset alone, the window in which the host
-and MAC ports refuse transfers across a core reset, and the minimum length of two cycles of its own clock
-are given in the interface specification under Resets.
+that each of them has a scan equivalent. The effect of each reset alone, the window of each FIFO end, the
+window in which the host and MAC ports refuse transfers across a core reset, and the minimum length of two
+cycles of its own clock are given in the interface specification under Resets.
+
+Each FIFO end registers its own domain's synchronized reset in one plain flip-flop of its clock
+(``wr_reset`` or ``rd_reset`` in each ``fmc_async_fifo``, ten in all), and only this registered reset
+enters the end's run, fire, clear and in-transfer terms and the walk of its flush state. The flush state,
+the Gray count, the sideband rows and the write pins of the two-clock macros, which the far clock reads,
+therefore take the reset only at an edge of their own clock. Counting edge 1 as the first edge at which
+the synchronized reset is asserted, the end still runs at edge 1, stops running just after it, starts the
+state walk at edge 2 and clears its counts at edge 3. It leaves reset at the first edge at which the
+synchronized reset is seen high, and the flush handshake then restarts as described under Crossings. The
+end's synchronizers and other registers take the synchronized reset synchronously, like every register of
+its domain. The ten flip-flops have no reset and, like the reset synchronizers, are not on the scan
+chains. Releases 1.0 and 1.1 took the synchronized reset itself into these terms, within the cycle, so a
+reset that fell within the setup window of an edge could leave the Gray count or the flush state more than
+one step off, or the write pointer or a macro's write pins with mixed bits (design review, case E5).
 
 The host and MAC ports take the core reset from ``fmc_reset_edge_sync`` (``u_core_reset_host_sync`` on
 clk_host, ``u_core_reset_mac_sync`` on clk_mac). Its two plain flip-flops sample rst_core_n as data and
@@ -57,22 +71,33 @@ rst_core_n to the first flip-flop like any asynchronous input, with no hold chec
 two were ``fmc_reset_sync`` instances cleared by rst_core_n, so the readies fell at any point of the
 cycle.
 
+The FIFO write ends at the ports (request and snoop on clk_host, rx on clk_mac) also take this core reset
+as their port sees it, ANDed with their own domain's reset. They flush while the port refuses transfers,
+so a port that reopens after a core reset finds its end stopped and takes nothing until the flush
+handshake has run again. Left to the handshake alone, as in release 1.1, a port could reopen after a core
+reset of the minimum length before its end had seen the core end flush, take a transfer and lose it to
+that flush. The ports' ready registers are not set in a cycle in which the port sees the core reset, so
+that a core reset seen for one cycle only, which the end takes one edge later, cannot reopen the port on a
+stopped end either.
+
 Inside the core domain the synchronized core reset is asserted at once, at any point of the clk_core
 cycle, and the registers take it synchronously. A register of the core domain may take either value, or go
 metastable, at the first edge after the fall. The reset is held for at least one more edge, at which every
-register that it resets takes its reset value and the FIFO core ends leave RUN and clear their counts at
-the edge after. The registers that it does not reset hold fields that are read only under a valid bit that
-it resets. No register of the host or MAC domain and no port output takes the core reset in that cycle,
-since they see it only through the two flip-flops above. The host and MAC resets keep to their own domains
-in the same way. The reset-domain check of the synthesized netlist holds the design to this rule.
+register that it resets takes its reset value. The registered reset of each FIFO core end may likewise go
+metastable at the first edge, and it has a whole cycle to settle before the end's state, counts or macro
+write pins take it. It is set at the second edge at the latest, so the core ends start the state walk by
+the third edge and clear their counts one edge later. The registers that the core reset does not reset
+hold fields that are read only under a valid bit that it resets. No register of the host or MAC domain and
+no port output takes the core reset in that cycle, since they see it only through the two flip-flops
+above. The host and MAC resets keep to their own domains in the same way, and reach their FIFO ends only
+through the registered resets.
 
-A limitation of the FIFO write ends is known and not removed in this release. The write end takes its own
-reset into its publish enable and write pointer in the same cycle (wr_run), and the tx and rx write
-enables take it too. A reset that falls within the setup window of a write edge can therefore leave the
-Gray count more than one step from its last value, a count that covers a row that was not written, or a
-pointer whose bits mix the old and the new value, at which a write at the next edge may land. The far end
-samples the count and the flush state through separate synchronizers and can see the count first.
-Registering the write end's reset removes this, at the cost of one more edge before the end leaves RUN.
+The reset-domain check of the synthesized netlist holds the design to this rule. It fails where a reset
+input or an asynchronously cleared flip-flop reaches another domain or a port within the cycle, and also
+where it reaches, within the cycle, a register of its own domain whose value another clock reads through
+its data input (the Gray counts, flush states and sideband rows) or a write pin of a two-clock macro,
+which the read clock reads out. A register that only feeds those write pins is not judged, since it
+changes at its clock's edges and the macro samples its pins at them.
 
 Units
 -----
