@@ -14,17 +14,18 @@ include tests/tests.mk
 include eco/eco.mk
 -include protocol/protocol.mk
 
-# Release 1.1 is the ECO of eco/1.1 on the 1.0 layout (eco/eco.mk). CI runs the bench, coverage and
-# mutants in sign-off and the unit tests on the 1.1 sources, and the 1.0 flow through global placement.
-ci: ci-function eco-edge-tests ci-layout
+# Release 1.2 is the ECO of eco/1.2 on the 1.1 layout, which is the ECO of eco/1.1 on the 1.0 layout
+# (eco/eco.mk). CI runs the bench, coverage and mutants in sign-off and the unit tests on the 1.2 sources,
+# and the 1.0 flow through global placement.
+ci: ci-function eco-1.2-edge-tests ci-layout
 
-ci-function: eco-source
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+ci-function: eco-1.2-source
+	signoff run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants
 
-# the 1.0 layout, the ECO on it, the views, every check on the ECO's layout and the project's own checks;
-# a release is make signoff SIGNOFF_FLAGS=--release
+# the 1.0 layout, the 1.1 and 1.2 ECOs on it, the views, every check on the 1.2 layout and the project's
+# own checks; a release is make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
-signoff: eco-views
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+signoff: eco-1.2-views
+	@status=0; signoff run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-1.2-own-checks || status=1; \
 	exit $$status

@@ -149,13 +149,14 @@ ECO12_FUNC_SDC := $(ECO12_SRC)/constraints/$(DESIGN).func.sdc
 ECO12_SHIFT_SDC := $(ECO12_SRC)/constraints/$(DESIGN).shift.sdc
 ECO12_PREFIX := eco12_
 ECO12_ENV = $(FLOW_ENV) FLOW_OUT=$(ECO12_FLOW) FLOW_FUNC_SDC=$(ECO12_FUNC_SDC) FLOW_SHIFT_SDC=$(ECO12_SHIFT_SDC) \
-  ECO_CONES=$(ECO12_FLOW)/cones.tcl
+  ECO_CONES=$(ECO12_FLOW)/cones.tcl FLOW_ECO_FILL=all FLOW_ECO_PADDING=4 \
+  FLOW_ECO_REPAIR=1
 ECO12_REPORTS := $(foreach corner,ss tt ff,$(ECO12_FLOW)/reports/final_$(corner).slack.rpt)
 
 # stage, script, input, corners
 define eco12_stage
 	@mkdir -p $(ECO12_FLOW)/logs
-	@$(ECO12_ENV) FLOW_STAGE=$(1) FLOW_INPUT=$(3) FLOW_CORNERS="$(or $(4),ss)" FLOW_ECO= $(PNR_RUN) $(FLOW_MK_DIR)/$(2) \
+	@$(ECO12_ENV) $(5) FLOW_STAGE=$(1) FLOW_INPUT=$(3) FLOW_CORNERS="$(or $(4),ss)" FLOW_ECO= $(PNR_RUN) $(FLOW_MK_DIR)/$(2) \
 	  > $(ECO12_FLOW)/logs/$(1).log 2>&1 || (tail -30 $(ECO12_FLOW)/logs/$(1).log; exit 1)
 	@grep -h "^eco:\|^finish:\|^final:\|^change:" $(ECO12_FLOW)/logs/$(1).log \
 	  | grep -v "^eco: \(routed again\|removed\|moved or resized\) \|^eco: .* keeps " || true
@@ -186,10 +187,19 @@ ECO12_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(ECO12_FUNC_SDC) $(ECO12_S
 $(ECO12_FLOW)/1_change.odb: $(ECO_FLOW)/final.def $(ECO12_FLOW)/cones.tcl $(FLOW_MK_DIR)/eco_change.tcl $(ECO12_SETUP)
 	$(call eco12_stage,1_change,eco_change.tcl,$(ECO_FLOW)/final.odb,ss tt ff)
 
-$(ECO12_FLOW)/6_eco.odb: $(ECO12_FLOW)/1_change.odb $(FLOW_MK_DIR)/eco.tcl $(ECO12_SETUP)
+# violations that detailed routing of the change left are routed again on their own
+$(ECO12_FLOW)/2_reroute.odb: $(ECO12_FLOW)/1_change.odb $(FLOW_MK_DIR)/eco_reroute.tcl $(ECO12_SETUP)
+	$(call eco12_stage,2_reroute,eco_reroute.tcl,$<,ss,FLOW_ECO_DRC=$(ECO12_FLOW)/reports/1_change_drc.rpt)
+
+$(ECO12_FLOW)/6_eco.odb: $(ECO12_FLOW)/2_reroute.odb $(FLOW_MK_DIR)/eco.tcl $(ECO12_SETUP)
 	$(call eco12_stage,6_eco,eco.tcl,$<,ss tt ff)
 
-$(ECO12_FLOW)/final.def: $(ECO12_FLOW)/6_eco.odb $(FLOW_MK_DIR)/finish.tcl $(ECO12_SETUP)
+# A change of this size leaves a few paths for a second repair round, in a folder of its own, since the
+# round always writes 6_eco.
+$(ECO12_FLOW)/round2/6_eco.odb: $(ECO12_FLOW)/6_eco.odb $(FLOW_MK_DIR)/eco.tcl $(ECO12_SETUP)
+	$(call eco12_stage,6_eco_2,eco.tcl,$<,ss tt ff,FLOW_OUT=$(ECO12_FLOW)/round2)
+
+$(ECO12_FLOW)/final.def: $(ECO12_FLOW)/round2/6_eco.odb $(FLOW_MK_DIR)/finish.tcl $(ECO12_SETUP)
 	$(call eco12_stage,final,finish.tcl,$<,ss tt ff)
 
 $(ECO12_FLOW)/reports/final_%.slack.rpt: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/report.tcl $(ECO12_SETUP)
@@ -210,7 +220,8 @@ ECO12_SIGNOFF_TIMING ?= $(abspath build/signoff/$(DESIGN)/timing)
 ECO12_IN_COPY = $(MAKE) -C $(ECO12_SRC) --no-print-directory THREADS=$(THREADS) LAYOUT_DIR=$(abspath $(ECO12_FLOW)) \
   HANDOFF_DIR=$(abspath $(ECO12_HANDOFF)) CHECK_DEF=$(abspath $(ECO12_FLOW)/final.def) \
   VIEW_DEF=$(abspath $(ECO12_FLOW)/final.def) CHECK_PLACED_DEF=$(abspath $(FLOW_DIR)/3_place.def) \
-  CHECK_CHAINS=$(abspath $(FLOW_DIR)/reports/scan_chains.txt) CHECK_SIGNOFF_TIMING=$(ECO12_SIGNOFF_TIMING)
+  CHECK_CHAINS=$(abspath $(FLOW_DIR)/reports/scan_chains.txt) CHECK_SIGNOFF_TIMING=$(ECO12_SIGNOFF_TIMING) \
+  CHECK_CLOCK_SINKS="u_*_fifo.wr_reset* u_*_fifo.rd_reset*"
 
 .PHONY: eco-1.2-views eco-1.2-views-commit eco-1.2-own-checks eco-1.2-check-views eco-1.2-edge-tests
 eco-1.2-views: eco-1.2
@@ -237,3 +248,9 @@ eco-1.2-picture: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/eco_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui $(FLOW_MK_DIR)/eco_picture.tcl > $(ECO12_FLOW)/logs/picture_eco.log 2>&1 \
 	  || (tail -20 $(ECO12_FLOW)/logs/picture_eco.log; exit 1)
 	@grep -h "^picture:" $(ECO12_FLOW)/logs/picture_eco.log | tail -3
+
+# the [frozen] table of the 1.2 configuration, from the start and the final DEF
+.PHONY: eco-1.2-frozen
+eco-1.2-frozen: $(ECO12_FLOW)/final.def eco/frozen_table.py
+	@python3 eco/frozen_table.py signoff/$(DESIGN)_1_2.frozen.toml $(ECO_FLOW)/final.def $(ECO12_FLOW)/final.def \
+	  "release 1.2 registers the reset of each FIFO end; the new registers join the clock tree, and the cells of the old input logic that the edit left without loads are removed"

@@ -208,11 +208,17 @@ foreach entry $eco_registers {
     }
   }
 }
+# A created register's output net takes its name with every character but letters, digits and the
+# underscore replaced, since a slash or a dollar in a net name reads as hierarchy or breaks a reader.
+proc created_net {name pin} {
+  regsub -all {[^A-Za-z0-9_]} "${name}_$pin" _ net
+  return $net
+}
 set created_bases [dict create]
 foreach inst $created {
   dict set created_bases [base_name [$inst getName]] $inst
   foreach iterm [output_iterms $inst] {
-    $iterm connect [cone_net "[$inst getName]/[[$iterm getMTerm] getName]"]
+    $iterm connect [cone_net [created_net [$inst getName] [[$iterm getMTerm] getName]]]
   }
 }
 proc created_output {conn} {
@@ -220,7 +226,7 @@ proc created_output {conn} {
   if {[lindex $conn 0] ne "reg" || ![dict exists $created_bases [lindex $conn 1]]} {
     return ""
   }
-  cone_net "[[dict get $created_bases [lindex $conn 1]] getName]/[lindex $conn 2]"
+  cone_net [created_net [[dict get $created_bases [lindex $conn 1]] getName] [lindex $conn 2]]
 }
 foreach entry $eco_registers {
   lassign $entry base name master pins
@@ -403,8 +409,14 @@ while {[llength $sweep]} {
 }
 puts "eco: $removed cells of the old cones removed"
 
-# Fill beside each new cell is taken out, and only the new cells are legalized.
+# Fill beside each new cell is taken out, and only the new cells are legalized. A change of thousands of
+# cells takes all fill out, since the windows alone left too little room and pushed cells far from their
+# loads.
 set windows {}
+if {[info exists ::env(FLOW_ECO_FILL)] && $::env(FLOW_ECO_FILL) eq "all"} {
+  set die [$block getDieArea]
+  lappend windows [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
@@ -424,18 +436,55 @@ foreach other [$block getInsts] {
     }
   }
 }
+# The synthesized logic of a large change drives its fanouts unbuffered, from the places of the loads. Only
+# the new cells are repaired, on placement parasitics, before they are legalized and routed. Routing cost
+# the first such repair about 80 ps at SS, so setup is repaired with that margin.
+set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
+if {$repair} {
+  set kept_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places_before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept_cells $inst
+    }
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 80 -skip_remap
+  foreach inst $kept_cells {
+    $inst setDoNotTouch 0
+  }
+  set new_insts [lmap inst [$block getInsts] {
+    expr {[dict exists $places_before [$inst getName]] ? [continue] : $inst}
+  }]
+}
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new $inst 1
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  set unchanged [expr {![dict exists $is_new $inst]}]
+  if {$repair} {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set unchanged [expr {[dict exists $places_before $name] && [dict get $places_before $name] eq $place}]
+  }
+  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+# New cells of a large change are padded while they are legalized, so that they spread from the places
+# of their loads instead of filling every site there, where the router found more nets than tracks.
+set padding [expr {[info exists ::env(FLOW_ECO_PADDING)] ? $::env(FLOW_ECO_PADDING) : 0}]
+if {$padding} {
+  set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left $padding -right $padding
+}
 detailed_placement
+if {$padding} {
+  set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -132,4 +132,20 @@ if {$misses} {
   puts "clock_report: FAIL at $corner"
   exit 1
 }
+# arrivals at the sinks that CHECK_CLOCK_SINKS names, such as registers that an ECO added to a leaf
+if {[info exists ::env(CHECK_CLOCK_SINKS)] && $::env(CHECK_CLOCK_SINKS) ne ""} {
+  foreach clock $clocks {
+    set latencies [dict values [dict get $underated $clock]]
+    set least [tcl::mathfunc::min {*}$latencies]
+    set most [tcl::mathfunc::max {*}$latencies]
+    dict for {name arrival} [dict get $underated $clock] {
+      foreach pattern $::env(CHECK_CLOCK_SINKS) {
+        if {[string match $pattern $name]} {
+          puts [format "sink: %s %s %s %.1f ps, %.1f ps after the clock's earliest sink and %.1f ps before its latest" \
+            $corner $clock $name $arrival [expr {$arrival - $least}] [expr {$most - $arrival}]]
+        }
+      }
+    }
+  }
+}
 puts "clock_report: PASS at $corner"

@@ -113,11 +113,20 @@ Open:
   is judged at that higher load. A static drop is a resistive network's answer to its currents, and every
   node's drop grows with every current drawn, so a pass at 115.3 mW of macros bounds the drop at the
   specification's 31.5 mW.
-- The FIFO write ends take their own reset into their publish enable and write pointer in the same
-  cycle, so a reset that falls within a write edge's setup window can leave a Gray count more than one
-  step off or a write at a mixed pointer (doc/plan.rst, Clocks, modes and resets; review E5). Found by
-  the reset-domain check's stricter first rule and traced to the RTL (runs/eco_1_1.rst); present since
-  1.0 and not removed in 1.1.
+- Release 1.2 (the FIFO ends' registered reset, review E5 and T1) is not signed off. Its RTL, tests,
+  reset-domain rule and specification are in eco/1.2 and doc/ (commit f5ecdd0): the FIFO, host and MAC
+  port tests fail on the 1.1 RTL and pass on 1.2, the bench passes 12 of 12, coverage is 100% of lines
+  and branches, mutants 28 of 30 and 19 of 20 (`signoff run signoff/marostica_fmc_1_2.toml --only
+  design,bench,coverage,mutants`), and `make reset-domains` fails on the 1.1 netlist (426 bits and pins
+  in 14 lines) and passes on 1.2. Mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives and is below the
+  1.1 score of 29 of 30: every snoop is one beat, so rd_continuing is never set in this design, and the
+  sign-off's proof of it timed out. The ECO layout (`make eco-1.2`, runs/eco_1_2.rst) routes clean with
+  setup met in the flow's report (func SS +3.0 ps) and passes frozen, slack and electrical, but the
+  sign-off's equiv fails: 1,744 registers' next states differ from the resynthesized netlist, although
+  the stage's own proof passed on its model of the edit and a random check of the routed netlist finds
+  23 differing pins. The cause is not found. A run with the repair's logic remapping off
+  (`-skip_remap`, now in flow/eco_change.tcl) still shows 39 differing pins in the random check, and was
+  not given to the sign-off. Views in views/ stay those of 1.1.
 - Detailed routing starts with 21 gcell edges one track over their adjusted capacity (runs/closure.rst,
   congestion map), at the data macros' pin edges and in the centre logic; the 1.1 ECO leaves them as
   they were.
@@ -157,9 +166,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
-It writes the patched 1.1 copy (`make eco-source`) and runs `signoff run signoff/marostica_fmc.toml --only
-lock,design,bench,coverage,mutants` on it, the crossing and port unit tests of 1.1 in the copy (`make
-eco-edge-tests`), and the 1.0 layout through placement (`make ci-layout`): synthesis, floorplan,
+It writes the patched 1.2 copy (`make eco-1.2-source`) and runs `signoff run signoff/marostica_fmc_1_2.toml
+--only lock,design,bench,coverage,mutants` on it, the crossing and port unit tests of 1.2 in the copy (`make
+eco-1.2-edge-tests`), and the 1.0 layout through placement (`make ci-layout`): synthesis, floorplan,
 scan swap and stitching, placement with its stage checks (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed
