@@ -254,3 +254,9 @@ eco-1.2-picture: $(ECO12_FLOW)/final.def $(FLOW_MK_DIR)/eco_picture.tcl
 eco-1.2-frozen: $(ECO12_FLOW)/final.def eco/frozen_table.py
 	@python3 eco/frozen_table.py signoff/$(DESIGN)_1_2.frozen.toml $(ECO_FLOW)/final.def $(ECO12_FLOW)/final.def \
 	  "release 1.2 registers the reset of each FIFO end; the new registers join the clock tree, and the cells of the old input logic that the edit left without loads are removed"
+
+# goals on the frozen figures of the 1.2 configuration, derived from the edit before layout
+.PHONY: eco-1.2-goals
+eco-1.2-goals: $(ECO12_FLOW)/cones.tcl eco/frozen_bounds.py
+	@python3 eco/frozen_bounds.py signoff/$(DESIGN)_1_2.goals.toml $(ECO_FLOW)/final.v $(ECO12_FLOW)/cones.tcl $(ECO_LIBS)
+	@grep -h "^#\|^max\|^figure" signoff/$(DESIGN)_1_2.goals.toml | grep -v "^# generated"

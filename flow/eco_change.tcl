@@ -326,18 +326,21 @@ foreach inst $created {
   [$inst findITerm CLK] connect $clock
   puts "eco: created [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, clock net [$clock getName] of $best"
 }
+# Kept and created registers take their inputs from layout nets here; a created register is not placed
+# yet, so the place of its loads stands for it.
 foreach entry $eco_registers {
   lassign $entry base name master pins mode
-  if {[lindex $mode 0] ne "keep"} continue
+  if {[lindex $mode 0] ni {keep new}} continue
   set inst [dict get $registers $base]
+  set point [expr {[lindex $mode 0] eq "new" ? [dict get $anchor $inst] : [centre $inst]}]
   foreach {pin conn} $pins {
     set kind [lindex $conn 0]
     if {$kind eq "drv"} {
-      [$inst findITerm $pin] connect [driver_net $conn [centre $inst]]
+      [$inst findITerm $pin] connect [driver_net $conn $point]
     } elseif {$kind eq "reg" && [created_output $conn] eq ""} {
-      [$inst findITerm $pin] connect [nearest_copy [[[dict get $registers [lindex $conn 1]] findITerm [lindex $conn 2]] getNet] [centre $inst]]
+      [$inst findITerm $pin] connect [nearest_copy [[[dict get $registers [lindex $conn 1]] findITerm [lindex $conn 2]] getNet] $point]
     } elseif {$kind eq "port"} {
-      [$inst findITerm $pin] connect [nearest_copy [[$block findBTerm [lindex $conn 1]] getNet] [centre $inst]]
+      [$inst findITerm $pin] connect [nearest_copy [[$block findBTerm [lindex $conn 1]] getNet] $point]
     }
   }
 }
@@ -373,6 +376,25 @@ dict for {name record} $cells {
     }
   }
 }
+# Every pin that the edit names must now be connected.
+foreach entry $eco_registers {
+  lassign $entry base name master pins
+  foreach {pin conn} $pins {
+    if {[[[dict get $registers $base] findITerm $pin] getNet] eq "NULL"} {
+      puts "Error: $base/$pin is left unconnected"
+      exit 1
+    }
+  }
+}
+dict for {name record} $cells {
+  lassign $record inst pins
+  foreach {pin conn} $pins {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      puts "Error: $name/$pin is left unconnected"
+      exit 1
+    }
+  }
+}
 puts "eco: [expr {[llength $eco_registers] - [llength $kept] - [llength $created]}] registers replaced, [llength $kept] kept, [llength $created] created, [expr {[dict size $cells] - [llength $created]}] cone cells added"
 
 # Cells of the old cones that now drive nothing are removed, back to registers and ports.
@@ -392,6 +414,28 @@ while {[llength $sweep]} {
       }
     }
     if {$loads || [llength [$net getBTerms]] || $driver eq "" || [is_register $driver]} continue
+    # A cell with more than one output (a full adder's sum and carry) stays while any output is read.
+    set read 0
+    foreach output [output_iterms $driver] {
+      set other [$output getNet]
+      if {$other eq "NULL" || $other eq $net} continue
+      if {[llength [$other getBTerms]]} {
+        set read 1
+      }
+      foreach iterm [$other getITerms] {
+        if {[$iterm isInputSignal]} {
+          set read 1
+        }
+      }
+    }
+    if {$read} continue
+    set others {}
+    foreach output [output_iterms $driver] {
+      set other [$output getNet]
+      if {$other ne "NULL" && $other ne $net} {
+        lappend others $other
+      }
+    }
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend next [[$iterm getNet] getName]
@@ -403,11 +447,34 @@ while {[llength $sweep]} {
       odb::dbWire_destroy [$net getWire]
     }
     odb::dbNet_destroy $net
+    foreach other $others {
+      if {[$other getWire] ne "NULL"} {
+        odb::dbWire_destroy [$other getWire]
+      }
+      odb::dbNet_destroy $other
+    }
     incr removed
   }
   set sweep [lsort -unique $next]
 }
 puts "eco: $removed cells of the old cones removed"
+# No net that a cell reads may be left without a driver.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driven 0
+  set read 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal]} {
+      set read 1
+    }
+  }
+  if {$read && !$driven} {
+    puts "Error: net [$net getName] is read but has no driver after the edit"
+    exit 1
+  }
+}
 
 # Fill beside each new cell is taken out, and only the new cells are legalized. A change of thousands of
 # cells takes all fill out, since the windows alone left too little room and pushed cells far from their

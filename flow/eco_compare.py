@@ -93,7 +93,7 @@ class Evaluator:
             kind, *rest = self.netlist.source(current)
             if kind == "reg":
                 base, pin = rest
-                state = self.cut(("reg", base, base_pin(pin)))
+                state = self.cut(("reg", base, pin))
                 self.values[current] = state
                 stack.pop()
             elif kind == "port":
@@ -145,7 +145,7 @@ def write_blif(path, netlist, functions, outputs, inputs, model, prefix):
     def signal(net):
         kind, *rest = netlist.source(net)
         if kind in ("reg", "port"):
-            key = ("reg", rest[0], base_pin(rest[1])) if kind == "reg" else ("port", rest[0])
+            key = ("reg", rest[0], rest[1]) if kind == "reg" else ("port", rest[0])
             return prefix + "const0" if inputs[key] == "const0" else inputs[key]
         if kind == "none":
             return prefix + ("const1" if rest[0] in ("1'b1", "1'h1") else "const0")

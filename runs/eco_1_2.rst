@@ -64,15 +64,15 @@ connects (build/eco/1.2/flow/cones.log):
 
 ::
 
-    eco_cones: round 1, 3225 layout nets taken, 1004 not proved equal
+    eco_cones: round 1, 3270 layout nets taken, 1012 not proved equal
     ...
     eco_cones: round 5, 1 layout nets taken, 0 not proved equal
-    eco_cones: 2353 changed and 10 new registers listed; 2353 kept with 2497 input pins connected again, 10 created
-    eco_cones: 6320 cells added, 3266 layout nets taken into the new logic (21596 connections), 1484 that random patterns matched refused
-    eco_cones: 1293 register pins proved equal to the layout already, 982 that random patterns found equal not proved and connected again
+    eco_cones: 6297 cells added, 3327 layout nets taken into the new logic (22094 connections), 1500 that random patterns matched refused
     eco_cones: 2507 register pins of the edited layout proved equal to the new netlist
 
-The first build took layout nets on random patterns alone. Its proof failed at 1,543 pins, 226 of which
+The figures are those of the second layout (below); the first used a comparison that gave every bit of
+a macro's output bus one cut point, and took 6,320 cells. The first build took layout nets on random
+patterns alone. Its proof failed at 1,543 pins, 226 of which
 differed on fresh patterns (a row's write enable, for example, which is rarely true), so every reused net
 is now proved.
 
@@ -82,11 +82,12 @@ Change stage
 flow/eco_change.tcl on the 1.1 database (build/eco/1.2/flow/logs/1_change.log): the ten new registers
 are created, placed at the mean place of their loads and clocked from the leaf net of a register of the
 same clock and module, and the new cells, named ``eco12_cell_N`` and ``eco12_net_N``, are placed at the
-mean place of their loads. The cells of the old input logic that drive nothing more are removed (5,949).
+mean place of their loads. The cells of the old input logic that drive nothing more are removed (5,934).
 A change of this size needs three settings that 1.1 did not use, set for 1.2 only in eco/eco.mk:
 
-- ``FLOW_ECO_FILL=all``: all fill is taken out before legalizing. With fill taken out only beside the new
-  cells, 270 cells moved over twelve rows and detailed routing was stopped with hundreds of violations.
+- ``FLOW_ECO_FILL=all``: all fill is taken out before legalizing (81,567 fill cells; fill is placed again
+  after legalizing). With fill taken out only beside the new cells, 270 cells moved over twelve rows and
+  detailed routing was stopped with hundreds of violations.
 - ``FLOW_ECO_PADDING=4``: the new cells are padded by four sites while they are legalized. Unpadded, they
   packed the sites near their loads, and the router found more nets than tracks at (130, 110) um and
   stopped with 1,312 violations.
@@ -95,13 +96,46 @@ A change of this size needs three settings that 1.1 did not use, set for 1.2 onl
   loads unbuffered, and without this repair func SS setup was -5,480 ps (the core reset through one
   small inverter into a new copy of its fanout). Without don't-touch, repair resized 17,241 cells of the
   whole design. A first repair with no margin left -75.7 ps after routing, so setup is repaired with
-  80 ps of margin.
+  80 ps of margin and without logic remapping.
 
-Only the new cells are legalized, with every start cell locked; no start cell moved. Nets whose pins
-changed are routed again (12,672), and detailed routing ended with no violation. flow/eco_reroute.tcl,
+Only the new cells are legalized, with every start cell locked; no start cell moved. The nets whose pins
+changed are routed again (12,811), and detailed routing ended with no violation; flow/eco_reroute.tcl,
 which routes again the nets named by violations that detailed routing leaves, found none to do. The 1.0
 repair round (flow/eco.tcl) then ran twice, the second time in build/eco/1.2/flow/round2, since one round
-left func SS at -6.0 ps.
+left func SS at -9.4 ps: 113 and 27 cells new, moved or resized, 85 and 28 nets routed again, no router
+violation.
+
+Two faults of the stage, found on the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first 1.2 layout (func SS +3.0 ps in the flow's report) failed the sign-off's equiv (1,744 registers)
+and rtl (1,840). A copy of the stage that wrote the netlist right after the edit, before any repair,
+showed the cause was the edit itself, not the repair: the random check of that netlist against the 1.2
+netlist (the comparison's evaluator, 8,192 patterns, every register pin) found 39 differing pins. Three
+faults were found and fixed:
+
+1. The sweep of the old input logic removed a cell when one of its outputs had no more loads, also where
+   another output still had loads. Full adders (sum and carry) were removed with a carry still read, so
+   nets such as ``_12837_`` and ``_12821_`` were left without a driver. A cell is now removed only when
+   none of its outputs is read (5,934 cells removed, against 5,949), and the stage stops with an error
+   if any net that a cell reads has no driver after the edit.
+2. A created register whose data input is an existing layout net (``u_tx_fifo.rd_reset`` and
+   ``u_rsp_fifo.rd_reset``, from the inverted core reset already in the layout) was never connected to it:
+   only kept registers took layout nets. Created registers now take them too, from the place of their
+   loads, and the stage stops with an error if any pin that the edit names is left unconnected.
+3. The register comparison and the edit's proof gave every bit of a macro's output bus the same cut
+   point, so the proof held only where all bits of, for example, a tag RAM's read word were equal. The
+   second sign-off run (fixes 1 and 2 in, /var/cache/marostica/so12r) still failed equiv at 1,384 registers,
+   1,382 of which read the tag RAMs' outputs. Each bit is now a cut point of its own; the list of changed
+   registers stayed the same (2,353 changed, 10 new), and the edit took 6,297 cells in place of 6,320.
+
+The random check had missed fault 2 because it compared only pins connected in both netlists; the
+check in the debug runs above now also lists register pins that the layout leaves unconnected (0 on the
+second layout). The two new errors of the stage were not seen to fail on a bad input in a run.
+The 1.1 ECO goes through the same edit with the fixed script: a copy of the stage that stops after the
+edit removes the same 12 cells in the same order and writes the same netlist (sha256 2cc16cc3...) as with
+the first fix alone, and 1.1 has no created registers and no macro output in its comparison. A clean
+rebuild of 1.1 with these scripts has not been run in this record.
 
 Figures
 -------
@@ -119,38 +153,85 @@ ps, against 1.1 (runs/eco_1_1.rst):
      - hold 1.2
    * - func SS
      - 66.3
-     - 3.0
+     - 2.6
      - 13.5
      - 13.7
    * - func TT
      - 334.8
-     - 268.5
+     - 253.1
      - 12.4
      - 12.3
    * - func FF
      - 386.9
-     - 355.7
+     - 354.8
      - 11.8
      - 11.8
    * - shift SS
      - 796.9
-     - 762.3
+     - 756.6
      - 46.5
-     - 46.1
+     - 46.2
+   * - shift TT
+     - 862.1
+     - 835.0
+     - 28.8
+     - 28.5
+   * - shift FF
+     - 899.2
+     - 880.0
+     - 14.5
+     - 14.6
 
-Hold cells 3,845 (4.30% of cell area, 1.1: 3,776). Against the 1.1 final DEF: 6,963 cells added, 5,949
-removed, 17 resized, 0 moved. The sign-off (``--only frozen,equiv,rtl,slack,electrical``,
-/var/cache/marostica/so12q) passed frozen 7 of 7, slack (setup +28.1 ps, hold +12.3 ps) and electrical,
-and failed equiv and rtl: 1,744 registers differ from the resynthesized netlist and 1,840 from the RTL.
+After the change stage alone func SS was -58.1 ps and after the first repair round -9.4 ps. Hold cells
+3,844 (4.30% of cell area; 1.1: 3,776, 4.29%). Clock trees (flow's report, insertion min and max and skew
+in ps at SS): clk_core 283.4 / 316.6 / 33.2 over 8,174 sinks (1.1: 279.3 / 312.0 / 32.7 over 8,169),
+clk_host 201.0 / 207.8 / 6.7 over 941 (1.1: 200.5 / 206.6 / 6.1 over 938), clk_mac 195.8 / 203.2 / 7.4
+over 860 (1.1: 194.4 / 202.5 / 8.1 over 858); the ten new registers hang on existing leaf nets, and no
+clock buffer was added or moved.
 
-What failed and is open
------------------------
+The layout with the changed cells marked (``make eco-1.2-picture``): the new logic gathers between the
+FIFOs, the miss table and the tag pipe in the centre, and beside the rx and tx FIFOs on the east.
 
-A random check of the routed netlist against the 1.2 netlist (the edit's own evaluator, 8,192 patterns)
-finds 23 differing register pins; the edit proved equal before routing finds none, so the difference
-comes from the change stage after the edit. The roots are new cells whose inputs come from cells that the
-stage's repair inserted (for example an inverter, rebuffer9074, in front of eco12_cell_35). A second run
-with the repair's remapping off (``-skip_remap``, /var/cache/marostica/try12/flow, func SS +0.6 ps) still
-has 39 differing pins and was not given to the sign-off. Neither explains the 1,744 registers of the
-sign-off, whose cause is not found. Release 1.2 is therefore not signed off, and views/ keeps the 1.1
-views. The scripts, the comparison and the proofs of the edit are committed as they stand.
+.. image:: eco_1_2_marked.png
+
+Sign-off of the second layout
+-----------------------------
+
+``signoff run signoff/marostica_fmc_1_2.toml --only frozen,equiv,rtl,goals`` (/var/cache/marostica/so12s):
+equiv 6 of 6 (9,975 registers' next states, 274 outputs and 3,039 macro inputs proved equal to the
+resynthesized netlist), rtl 6 of 6 against the 1.2 RTL, frozen 7 of 7. Against the 1.1 final DEF the ECO
+adds 7,083 cells, removes 5,934, resizes 28 and moves none, and 20,154 nets are routed again in the
+sign-off's count (12,811 by the change stage, whose count leaves out the nets of fill and of the repair
+rounds). The goals on these figures (signoff/marostica_fmc_1_2.goals.toml, written by
+``make eco-1.2-goals`` from the edit before any layout) all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+     - value
+   * - cells added
+     - 8,814
+     - 6,297 cone cells + 10 created registers + 2,507 (one repair cell for each register pin that the edit connects)
+     - 7,083
+   * - cells removed
+     - 11,976
+     - start cells in the input logic of the pins that the edit connects again
+     - 5,934
+   * - cells resized
+     - 2,507
+     - the repair budget
+     - 28
+   * - cells moved
+     - 0
+     - every start cell is locked while the new cells are legalized
+     - 0
+   * - nets routed again
+     - 83,728
+     - signal pins of the added and removable cells, and two nets for each cell of the budget
+     - 20,154
+
+Of the 7,083 added cells, 6,297 are the edit's cones and 10 its registers; the other 776 are the repair's
+buffers and the hold cells of the two repair rounds.

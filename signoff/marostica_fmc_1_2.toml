@@ -1,7 +1,9 @@
 # Release 1.2: the ECO of eco/1.2 on the 1.1 layout. Its sources are the patched copy that make
 # eco-1.2-source writes, its layout the ECO stage's on the 1.1 database.
-# The [frozen] table, with the cells that the ECO removes or creates, is written by eco/frozen_table.py.
-include = ["signoff/marostica_fmc.limits.toml", "signoff/marostica_fmc_1_2.frozen.toml"]
+# The [frozen] table, with the cells that the ECO removes or creates, is written by eco/frozen_table.py,
+# and the goals on the frozen figures, derived from the edit, by eco/frozen_bounds.py.
+include = ["signoff/marostica_fmc.limits.toml", "signoff/marostica_fmc_1_2.frozen.toml",
+  "signoff/marostica_fmc_1_2.goals.toml"]
 name = "marostica_fmc"
 design = "$design_file"
 
