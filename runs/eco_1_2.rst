@@ -235,3 +235,50 @@ rounds). The goals on these figures (signoff/marostica_fmc_1_2.goals.toml, writt
 
 Of the 7,083 added cells, 6,297 are the edit's cones and 10 its registers; the other 776 are the repair's
 buffers and the hold cells of the two repair rounds.
+
+Whole sign-off and own checks
+-----------------------------
+
+``make signoff THREADS=8`` on commit 6247273 with the 1.2 views in views/ (build/signoff/marostica_fmc on
+this machine, about 25 minutes for the sign-off): SIGNOFF FAIL, 30 passed, failed record only, antenna,
+levels and faults not applicable. Every design, layout and timing check passed: lock 2/2, rebuilt 7/7,
+design 14/14, bench 18/18, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 (survivors
+21, 30 and 110, README Status), gatesim 24/24, crossings 8/8, equiv 6/6, rtl 6/6, frozen 7/7, goals
+20/20, slack 42/42 (setup +27.5 ps func SS, hold +12.0 ps func FF), electrical, clocks, corners, sdc,
+constrained, exceptions, grid, ir (1.61%, 11.3 mV), drc 3/3 (94 of 468 windows, 47,822 markers of rules
+that stock blocks break too; 1.1: 39,912), lvs 7/7. The record failed at the three figures that 1.2
+moves beyond its tolerance: setup slack 0.0275 ns (recorded 0.0779), wire length 618,353 um (551,583)
+and excepted endpoints 41,488 (41,486). ``signoff run signoff/marostica_fmc_1_2.toml --only
+size,placement,routing,power,slack,constrained,exceptions --record`` (/var/cache/marostica/so12rec)
+renewed those figures in runs/signoff.csv. A second whole run with the renewed record has not been run.
+
+Other figures of the run: 35,475 cells at synthesis, 9,975 registers, 45,066 placed cells, 7,089.7 um2
+of cells (56.6% of the core), 127.44 mW, clock skew 32.9 ps and latency 343.7 ps (sign-off clocks).
+
+The project's own checks (``make eco-1.2-own-checks``, run by ``make signoff``): hold report PASS at
+every corner and mode (hold cells 4.30%), clock report PASS, cell report PASS (SLVT 0%), scan shift PASS
+(8 chains, 0 mismatches), X check PASS on RTL and netlist, reset domains PASS (0 register bits or macro
+pins read on another clock reached within the cycle). The exception report FAILS in shift mode: the
+shift constraints' functional-input exceptions (set_max_delay and set_false_path -hold from the host
+and MAC inputs) cover one endpoint that their comment does not name, eco12_cell_588/C1, an OA332 of the
+new request-FIFO write logic. In shift mode its C2 input is constant 1 (scan_mode at 1 holds the reset
+bypass; seen with the comparison's evaluator over random register states), so C1 cannot change the
+output, and timing ends the paths from the host inputs at that pin. The comment was not changed, so the
+check stays failed and is listed open. The view read-back checks (``make eco-1.2-check-views``) were run
+separately: the abstract (check_lef), the three timing views at SS, TT and FF (check_liberty) and
+the two constraint files in six mode and corner sessions (check_views_sdc, no port group more lenient than
+the project's constraints by over 1 ps) all PASS.
+
+The 1.2 views in views/ (``make eco-1.2-views-commit``, rebuilt 7 of 7 in the whole run), sha256:
+
+::
+
+    dd3a80a4abba308b5a23b061e7f15bf522f2e5bb476ee16997a106d087525023  views/marostica_fmc.lef
+    e88cdc2d4606fe12b1275a8f69d8d91d489908c3099be8c0ccbd97714caa4cba  views/marostica_fmc_ff.lib
+    fb4c7f35ba5f391b66ca49abb9f793122ba10fad543829ecc70bcb0fce464160  views/marostica_fmc_ss.lib
+    96c3eb781a594df42383519c10f80335b39adf8420bbc3ace1c6c0f876090d27  views/marostica_fmc_tt.lib
+    165d95ff6a55db2dfd189734e636448061451606b92066310f902ccfbd76aabc  views/marostica_fmc.func.sdc
+    f8d5ff6a0eb42bffbe3fa71a82430aa4e9c039c78f39174b180cf0efba164888  views/marostica_fmc.shift.sdc
+    faaf34ed87d70d0405177ad40a7dd9f7a836019b1294ab93f51c91a7b2129bcf  views/marostica_fmc.v.gz
+
+The abstract equals 1.1's, since the ECO moved no pin and no blockage.

@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {273.8 320.6} clk_host {187.0 221.6} clk_mac {181.8 214.4} scan_clk {314.8 365.8}}
-  tt {clk_core {208.4 241.9} clk_host {139.8 165.4} clk_mac {136.0 159.5} scan_clk {235.8 275.9}}
-  ff {clk_core {170.6 198.2} clk_host {113.8 133.5} clk_mac {110.1 128.4} scan_clk {193.3 222.6}}
+  ss {clk_core {277.8 326.2} clk_host {187.8 221.8} clk_mac {183.0 215.6} scan_clk {319.8 372.3}}
+  tt {clk_core {211.9 246.5} clk_host {140.3 165.6} clk_mac {136.8 160.5} scan_clk {240.9 280.0}}
+  ff {clk_core {174.0 201.7} clk_host {114.4 133.4} clk_mac {110.7 129.1} scan_clk {196.2 227.2}}
 } $::corner]
 
 # clocks

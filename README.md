@@ -9,11 +9,49 @@ ASAP7 at 900 MHz, with three asynchronous clocks plus scan and 23 SRAM macros.
 ![routed layout](runs/closure_layout.png)
 
 The current release is 1.1: the 1.0 layout with a functional ECO that brings the core reset to the host
-and MAC ports at their own clock edges (runs/eco_1_1.rst). A clean clone's `make signoff
+and MAC ports at their own clock edges (runs/eco_1_1.rst). A clean clone of a8b389d with `make signoff
 SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** on it, and the project's own checks pass
 (runs/release_1_1.rst). The figures at the macros rest on their typical-only views
 and are estimates, and the items under Status are still open. The 1.0 RTL is frozen at commit 44e051d;
-release 1.1 changes it only through the patches in eco/1.1.
+release 1.1 changes it only through the patches in eco/1.1. Release 1.2, the FIFO ends' registered reset as an ECO on the 1.1
+layout, is what `make signoff` now builds; it is not yet signed off (section Release 1.2).
+
+## Release 1.2 (candidate; no --release run yet)
+
+Release 1.2 registers each FIFO end's reset in one flop of its own clock, so that every FIFO register
+that another clock reads changes only at an edge of its own clock when its end's reset falls or rises.
+The fault was found by the reset-domain check's first rule on 1.1 and the design review's case E5 (the
+plan, Clocks, modes and resets): a reset falling in the setup window of a write edge could leave a
+Gray count more than one step off, or a two-clock macro's write pins with mixed bits, at which the far
+end could read an unwritten row. The port-side write ends also take the core reset as the port sees it
+(review T1). The change is the patch set eco/1.2, applied after eco/1.1 to a copy of the project
+(`make eco-1.2-source` writes build/eco/1.2/src, whose rtl/ and constraints/ are the release's), and an
+ECO on the routed 1.1 database (`make eco-1.2-layout`, flow/eco_change.tcl; runs/eco_1_2.rst). The 1.1
+sources, scripts and build folders are unchanged.
+
+| ECO figure | value | run |
+|---|---|---|
+| changed and new registers | 2,353 changed (not proved equal), 10 new, from a register-by-register comparison | `make eco-1.2` (runs/eco_1_2.rst) |
+| cells added, removed, resized, moved | 7,083, 5,934, 28, 0 (goals at most 8,814, 11,976, 2,507, 0, derived from the edit) | whole sign-off, frozen and goals |
+| nets routed again | 20,154 (goal at most 83,728) | whole sign-off, frozen |
+| setup, hold (sign-off) | +27.5 ps, +12.0 ps (1.1: +77.9, +12.1) | whole sign-off, slack |
+| setup, hold per mode and corner (flow's report) | func SS +2.6 / +13.7 ps, shift SS +756.6 / +46.2 ps; table in runs/eco_1_2.rst | `make eco-1.2-layout` |
+| hold cells | 3,844, 4.30% of cell area (1.1: 3,776, 4.29%) | `make eco-1.2-layout` |
+| clock skew and insertion at SS (flow's report) | clk_core 33.2 ps, 316.6 ps; the ten new registers on existing leaf nets, no clock buffer added or moved | `make eco-1.2-layout` |
+| reset-domain check | 1.1 netlist: FAIL, 426 register bits and macro pins in 14 lines; 1.2: PASS | `make reset-domains` in the copy |
+
+A whole `make signoff THREADS=8` of 1.2 (runs/eco_1_2.rst, Whole sign-off and own checks) passed every
+design, layout and timing check (30 passed: equiv 6 of 6, rtl 6 of 6, frozen 7 of 7, goals 20 of 20,
+slack, drc, lvs, ir at 1.61%, gatesim, crossings, bench, coverage 100% and 100%, mutants 28 of 30 and 19
+of 20) and failed the record only, at the three figures that 1.2 moves (setup +27.5 ps against +77.9,
+wire length, excepted endpoints); those figures were then recorded with `--record`. Release 1.2 is not
+signed off: no whole run has passed with the renewed record, no `--release` run from a clean clone has
+been made, the own exception report fails in shift mode at one new cell's pin (eco12_cell_588/C1, an
+input that shift mode's constants block), and mutant 30 keeps the score at 28 of 30.
+
+Views of 1.2 are in views/ (`make eco-1.2-views-commit`; the abstract is unchanged from 1.1, the timing
+views, constraints and netlist are 1.2's). Release 1.1 keeps its commit, a8b389d, where `make signoff`
+still rebuilds it and its views.
 
 ## Release 1.1
 
@@ -44,7 +82,7 @@ still rebuilds the 1.0 layout; the RTL, constraint and test changes of 1.1 are p
 | gcell edges over capacity at the start of detailed routing | 21, from the 1.0 global route; the ECO's incremental route adds none | runs/eco_1_1.rst |
 | reset-domain check | 1.0: FAIL, 29 crossings in 20 lines; 1.1: PASS | `make reset-domains` |
 
-Views of 1.1 are in views/ (checksums in runs/release_1_1.rst). Release 1.0 keeps its commit, 4867bc2,
+Views of 1.1 are in views/ at its commit (checksums in runs/release_1_1.rst); views/ now holds 1.2's. Release 1.0 keeps its commit, 4867bc2,
 where `make signoff` still rebuilds it.
 
 ## Release 1.0
@@ -113,20 +151,17 @@ Open:
   is judged at that higher load. A static drop is a resistive network's answer to its currents, and every
   node's drop grows with every current drawn, so a pass at 115.3 mW of macros bounds the drop at the
   specification's 31.5 mW.
-- Release 1.2 (the FIFO ends' registered reset, review E5 and T1) is not signed off. Its RTL, tests,
-  reset-domain rule and specification are in eco/1.2 and doc/ (commit f5ecdd0): the FIFO, host and MAC
-  port tests fail on the 1.1 RTL and pass on 1.2, the bench passes 12 of 12, coverage is 100% of lines
-  and branches, mutants 28 of 30 and 19 of 20 (`signoff run signoff/marostica_fmc_1_2.toml --only
-  design,bench,coverage,mutants`), and `make reset-domains` fails on the 1.1 netlist (426 bits and pins
-  in 14 lines) and passes on 1.2. Mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives and is below the
-  1.1 score of 29 of 30: every snoop is one beat, so rd_continuing is never set in this design, and the
-  sign-off's proof of it timed out. The ECO layout (`make eco-1.2`, runs/eco_1_2.rst) routes clean with
-  setup met in the flow's report (func SS +3.0 ps) and passes frozen, slack and electrical, but the
-  sign-off's equiv fails: 1,744 registers' next states differ from the resynthesized netlist, although
-  the stage's own proof passed on its model of the edit and a random check of the routed netlist finds
-  23 differing pins. The cause is not found. A run with the repair's logic remapping off
-  (`-skip_remap`, now in flow/eco_change.tcl) still shows 39 differing pins in the random check, and was
-  not given to the sign-off. Views in views/ stay those of 1.1.
+- Release 1.2 (the FIFO ends' registered reset, review E5 and T1) is not signed off (section Release 1.2
+  above). Its RTL, tests, reset-domain rule and specification are in eco/1.2 and doc/: the FIFO, host
+  and MAC port tests fail on the 1.1 RTL and pass on 1.2, and `make reset-domains` fails on the 1.1
+  netlist (426 bits and pins in 14 lines) and passes on 1.2. The ECO layout passes equiv, rtl, frozen
+  and the goals on the frozen figures. Open: a whole run with the renewed record and a clean clone's
+  `--release` run; the own exception report's shift-mode miss at eco12_cell_588/C1 (the comment of the
+  functional-input exceptions does not name it); mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives,
+  below the 1.1 score of 29 of 30: every snoop is one beat, so rd_continuing is never set in this design,
+  and the sign-off's proof of it timed out. The first 1.2 layout failed equiv through three faults of the
+  ECO stage, fixed since (runs/eco_1_2.rst); the clean rebuild of 1.1 in runs/rebuild_1_1.rst was run
+  before those fixes, and the 1.1 edit was only re-run up to the edit with them (same netlist).
 - Detailed routing starts with 21 gcell edges one track over their adjusted capacity (runs/closure.rst,
   congestion map), at the data macros' pin edges and in the centre logic; the 1.1 ECO leaves them as
   they were.
