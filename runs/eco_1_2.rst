@@ -250,7 +250,10 @@ that stock blocks break too; 1.1: 39,912), lvs 7/7. The record failed at the thr
 moves beyond its tolerance: setup slack 0.0275 ns (recorded 0.0779), wire length 618,353 um (551,583)
 and excepted endpoints 41,488 (41,486). ``signoff run signoff/marostica_fmc_1_2.toml --only
 size,placement,routing,power,slack,constrained,exceptions --record`` (/var/cache/marostica/so12rec)
-renewed those figures in runs/signoff.csv. A second whole run with the renewed record has not been run.
+renewed those figures in runs/signoff.csv. A second whole run, ``signoff run
+signoff/marostica_fmc_1_2.toml`` on commit 5e3956d (the same layout and views; own checks not run again),
+gave SIGNOFF PASS: 31 passed (record 22 of 22), antenna, levels and faults not applicable. Not run: the
+release bars (``--release``) and a clean clone's rebuild.
 
 Other figures of the run: 35,475 cells at synthesis, 9,975 registers, 45,066 placed cells, 7,089.7 um2
 of cells (56.6% of the core), 127.44 mW, clock skew 32.9 ps and latency 343.7 ps (sign-off clocks).

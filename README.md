@@ -44,9 +44,9 @@ A whole `make signoff THREADS=8` of 1.2 (runs/eco_1_2.rst, Whole sign-off and ow
 design, layout and timing check (30 passed: equiv 6 of 6, rtl 6 of 6, frozen 7 of 7, goals 20 of 20,
 slack, drc, lvs, ir at 1.61%, gatesim, crossings, bench, coverage 100% and 100%, mutants 28 of 30 and 19
 of 20) and failed the record only, at the three figures that 1.2 moves (setup +27.5 ps against +77.9,
-wire length, excepted endpoints); those figures were then recorded with `--record`. Release 1.2 is not
-signed off: no whole run has passed with the renewed record, no `--release` run from a clean clone has
-been made, the own exception report fails in shift mode at one new cell's pin (eco12_cell_588/C1, an
+wire length, excepted endpoints); those figures were then recorded with `--record`, and a second whole
+sign-off run on commit 5e3956d gave **SIGNOFF PASS** (31 passed, record 22 of 22). Release 1.2 is still
+not released: no `--release` run from a clean clone has been made, the own exception report fails in shift mode at one new cell's pin (eco12_cell_588/C1, an
 input that shift mode's constants block), and mutant 30 keeps the score at 28 of 30.
 
 Views of 1.2 are in views/ (`make eco-1.2-views-commit`; the abstract is unchanged from 1.1, the timing
@@ -155,8 +155,8 @@ Open:
   above). Its RTL, tests, reset-domain rule and specification are in eco/1.2 and doc/: the FIFO, host
   and MAC port tests fail on the 1.1 RTL and pass on 1.2, and `make reset-domains` fails on the 1.1
   netlist (426 bits and pins in 14 lines) and passes on 1.2. The ECO layout passes equiv, rtl, frozen
-  and the goals on the frozen figures. Open: a whole run with the renewed record and a clean clone's
-  `--release` run; the own exception report's shift-mode miss at eco12_cell_588/C1 (the comment of the
+  and the goals on the frozen figures, and the whole sign-off passes (SIGNOFF PASS, 31 passed, without
+  the release bars). Open: a clean clone's `--release` run; the own exception report's shift-mode miss at eco12_cell_588/C1 (the comment of the
   functional-input exceptions does not name it); mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives,
   below the 1.1 score of 29 of 30: every snoop is one beat, so rd_continuing is never set in this design,
   and the sign-off's proof of it timed out. The first 1.2 layout failed equiv through three faults of the
