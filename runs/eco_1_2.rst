@@ -261,18 +261,31 @@ of cells (56.6% of the core), 127.44 mW, clock skew 32.9 ps and latency 343.7 ps
 The project's own checks (``make eco-1.2-own-checks``, run by ``make signoff``): hold report PASS at
 every corner and mode (hold cells 4.30%), clock report PASS, cell report PASS (SLVT 0%), scan shift PASS
 (8 chains, 0 mismatches), X check PASS on RTL and netlist, reset domains PASS (0 register bits or macro
-pins read on another clock reached within the cycle). The exception report FAILS in shift mode: the
+pins read on another clock reached within the cycle). The exception report FAILED in shift mode: the
 shift constraints' functional-input exceptions (set_max_delay and set_false_path -hold from the host
-and MAC inputs) cover one endpoint that their comment does not name, eco12_cell_588/C1, an OA332 of the
-new request-FIFO write logic. In shift mode its C2 input is constant 1 (scan_mode at 1 holds the reset
-bypass; seen with the comparison's evaluator over random register states), so C1 cannot change the
-output, and timing ends the paths from the host inputs at that pin. The comment was not changed, so the
-check stays failed and is listed open. The view read-back checks (``make eco-1.2-check-views``) were run
+and MAC inputs) covered one endpoint that their comment did not name, eco12_cell_588/C1. That cell is the
+OA332 that gives u_host_port.req_ready its next state; its A1, B1 and C1 share one net (the next state of
+u_host_port.req_owed), and in shift mode its C2 input is constant 1 (scan_mode at 1; seen with the
+comparison's evaluator over random register states), so C1 cannot change the output, has no arc in that
+mode, and timing ends the paths from the host inputs at that pin.
+
+Fix (eco/1.2, constraints.patch and checks.patch): the comment of the shift constraints' functional-input
+exceptions now names that pin and why the paths end there, and the exception report's stated endpoints
+for those two exceptions take it as ``pin eco12_cell_588/C1``, a new pattern form that names one
+endpoint by its full name (a class would also take the C1 pin of every other eco12_cell). Only comments
+changed in the constraints, so the layout was not rebuilt for it; the views were written again
+(``make eco-1.2-views-commit``; only views/marostica_fmc.shift.sdc changed, in its comment). The report
+was then run alone on the same layout (``make exception-report`` in the copy, 3 min 28 s): PASS in both
+modes, func 20,152 endpoints in 26 exceptions, shift 21,336 in 8, 41,488 in all. The failing run above,
+on the same layout with the comment and entry missing, is the check seen failing on a bad input.
+
+The view read-back checks (``make eco-1.2-check-views``) were run
 separately: the abstract (check_lef), the three timing views at SS, TT and FF (check_liberty) and
 the two constraint files in six mode and corner sessions (check_views_sdc, no port group more lenient than
 the project's constraints by over 1 ps) all PASS.
 
-The 1.2 views in views/ (``make eco-1.2-views-commit``, rebuilt 7 of 7 in the whole run), sha256:
+The 1.2 views in views/ (``make eco-1.2-views-commit``; rebuilt 7 of 7 in the whole run, before the
+shift constraints' comment above changed), sha256:
 
 ::
 
@@ -281,7 +294,7 @@ The 1.2 views in views/ (``make eco-1.2-views-commit``, rebuilt 7 of 7 in the wh
     fb4c7f35ba5f391b66ca49abb9f793122ba10fad543829ecc70bcb0fce464160  views/marostica_fmc_ss.lib
     96c3eb781a594df42383519c10f80335b39adf8420bbc3ace1c6c0f876090d27  views/marostica_fmc_tt.lib
     165d95ff6a55db2dfd189734e636448061451606b92066310f902ccfbd76aabc  views/marostica_fmc.func.sdc
-    f8d5ff6a0eb42bffbe3fa71a82430aa4e9c039c78f39174b180cf0efba164888  views/marostica_fmc.shift.sdc
+    ead7b1bf934141237c5e6a9257da1833cd9e7e35946475969fcb7a00db94bb08  views/marostica_fmc.shift.sdc
     faaf34ed87d70d0405177ad40a7dd9f7a836019b1294ab93f51c91a7b2129bcf  views/marostica_fmc.v.gz
 
 The abstract equals 1.1's, since the ECO moved no pin and no blockage.

@@ -212,3 +212,38 @@
  RESET_NETLIST ?= $(SYNTH_NETLIST)
  RESET_DIR ?= $(CHECK_DIR)/reset_domains
  RESET_LOG = $(RESET_DIR)/$(subst /,_,$(basename $(RESET_NETLIST))).log
+--- a/scripts/exceptions_report.tcl
++++ b/scripts/exceptions_report.tcl
+@@ -17,7 +17,8 @@
+ # the endpoints that its comment names, as patterns on the class "kind tree instance/pin". The kind is
+ # scan, flop, latch, gate, macro or port, and the tree is the functional clock at the clock pin. The
+ # instance loses its indices and the synthesis suffix, so u_req_fifo.u_wr_count_sync.stage1[3]$_SDFF_PP0_/D
+-# reads u_req_fifo.u_wr_count_sync.stage1/D, and a port reads "port - name". An exception without an
++# reads u_req_fifo.u_wr_count_sync.stage1/D, and a port reads "port - name". A pattern "pin NAME" names
++# one endpoint by its full name, for a pin that no class describes. An exception without an
+ # entry, or an entry without an exception, is a miss, and so is an edited exception until its entry
+ # follows.
+ set reset_inputs {{flop clk_core u_core_reset_sync.stage*/RESETN} {flop clk_host u_host_reset_sync.stage*/RESETN}
+@@ -66,8 +67,11 @@
+ state shift {set_max_delay 10000 -ignore_clock_latency -to [get_pins -of_objects $scan_flops -filter "name == D"]} {{scan * */D}}
+ state shift {set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]} {{scan * */D}}
+ set port_gates {{gate clk_host u_host_port.u_rsp_out_gate.u_cell/ENA} {gate clk_mac u_mac_port.u_tx_out_gate.u_cell/ENA}}
+-state shift {set_max_delay 5000 -ignore_clock_latency -from [concat $host_inputs $mac_inputs]} [concat {{scan * */D}} $port_gates]
+-state shift {set_false_path -hold -from [concat $host_inputs $mac_inputs]} [concat {{scan * */D}} $port_gates]
++# In the 1.2 layout the inputs also end at C1 of eco12_cell_588, whose C2 scan_mode holds at 1, so that
++# C1 has no arc to the output in this mode.
++set input_ends [concat {{scan * */D}} $port_gates {{pin eco12_cell_588/C1}}]
++state shift {set_max_delay 5000 -ignore_clock_latency -from [concat $host_inputs $mac_inputs]} $input_ends
++state shift {set_false_path -hold -from [concat $host_inputs $mac_inputs]} $input_ends
+ state shift {set_max_delay 5000 -ignore_clock_latency -to [concat $host_outputs $mac_outputs]} {{port - host_*} {port - mac_*}}
+ state shift {set_false_path -hold -to [concat $host_outputs $mac_outputs]} {{port - host_*} {port - mac_*}}
+ 
+@@ -272,7 +276,7 @@
+     dict incr classes $class
+     set inside 0
+     foreach pattern $allowed {
+-      if {[string match $pattern $class]} {
++      if {[string match $pattern $class] || [string match $pattern [list pin $name]]} {
+         set inside 1
+         break
+       }

@@ -46,8 +46,10 @@ slack, drc, lvs, ir at 1.61%, gatesim, crossings, bench, coverage 100% and 100%,
 of 20) and failed the record only, at the three figures that 1.2 moves (setup +27.5 ps against +77.9,
 wire length, excepted endpoints); those figures were then recorded with `--record`, and a second whole
 sign-off run on commit 5e3956d gave **SIGNOFF PASS** (31 passed, record 22 of 22). Release 1.2 is still
-not released: no `--release` run from a clean clone has been made, the own exception report fails in shift mode at one new cell's pin (eco12_cell_588/C1, an
-input that shift mode's constants block), and mutant 30 keeps the score at 28 of 30.
+not released: no `--release` run from a clean clone has been made, and mutant 30 keeps the score at 28
+of 30. The own exception report, which failed in shift mode at one new cell's pin (eco12_cell_588/C1, an
+input that shift mode's constants block), passes since the shift constraints' comment and the report's
+entry name that pin (runs/eco_1_2.rst, Whole sign-off and own checks).
 
 Views of 1.2 are in views/ (`make eco-1.2-views-commit`; the abstract is unchanged from 1.1, the timing
 views, constraints and netlist are 1.2's). Release 1.1 keeps its commit, a8b389d, where `make signoff`
@@ -156,8 +158,7 @@ Open:
   and MAC port tests fail on the 1.1 RTL and pass on 1.2, and `make reset-domains` fails on the 1.1
   netlist (426 bits and pins in 14 lines) and passes on 1.2. The ECO layout passes equiv, rtl, frozen
   and the goals on the frozen figures, and the whole sign-off passes (SIGNOFF PASS, 31 passed, without
-  the release bars). Open: a clean clone's `--release` run; the own exception report's shift-mode miss at eco12_cell_588/C1 (the comment of the
-  functional-input exceptions does not name it); mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives,
+  the release bars). Open: a clean clone's `--release` run; mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives,
   below the 1.1 score of 29 of 30: every snoop is one beat, so rd_continuing is never set in this design,
   and the sign-off's proof of it timed out. The first 1.2 layout failed equiv through three faults of the
   ECO stage, fixed since (runs/eco_1_2.rst); the clean rebuild of 1.1 in runs/rebuild_1_1.rst was run
