@@ -255,6 +255,15 @@ signoff/marostica_fmc_1_2.toml`` on commit 5e3956d (the same layout and views; o
 gave SIGNOFF PASS: 31 passed (record 22 of 22), antenna, levels and faults not applicable. Not run: the
 release bars (``--release``) and a clean clone's rebuild.
 
+Survivors 30 and 110 and the proof's time limit: the sign-off replaces a mutant that its proof shows
+equivalent, and counts one still undecided as a survivor. The proof of each survivor ran in 20 s of CPU
+(the command line beside each proof's log, ``prlimit --cpu=20``) and gave no verdict for 30 and 110. A
+run of the mutants check alone with ``patience = 6`` added to a scratch copy of the 1.2 configuration
+(``signoff run ... --only mutants -j 7``, 542 s, not committed) kept the same 20 s limit and the same
+survivors, 21, 30 and 110, so patience does not reach that proof, and it was not added to the
+configuration. Mutant 30 (u_snp_fifo.rd_ending stuck at 1) is argued equivalent in the README (Status);
+no test was added for it, since no input sequence tells it from the design by that argument.
+
 Other figures of the run: 35,475 cells at synthesis, 9,975 registers, 45,066 placed cells, 7,089.7 um2
 of cells (56.6% of the core), 127.44 mW, clock skew 32.9 ps and latency 343.7 ps (sign-off clocks).
 

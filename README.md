@@ -159,8 +159,11 @@ Open:
   netlist (426 bits and pins in 14 lines) and passes on 1.2. The ECO layout passes equiv, rtl, frozen
   and the goals on the frozen figures, and the whole sign-off passes (SIGNOFF PASS, 31 passed, without
   the release bars). Open: a clean clone's `--release` run; mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives,
-  below the 1.1 score of 29 of 30: every snoop is one beat, so rd_continuing is never set in this design,
-  and the sign-off's proof of it timed out. The first 1.2 layout failed equiv through three faults of the
+  below the 1.1 score of 29 of 30. It is argued equivalent: every snoop is one beat, and rd_end is the
+  tag pipe's "stage 1 holds a snoop", true in every cycle after a snoop read except where the core reset
+  has just cleared stage 1; the FIFO's read end has then registered the same reset, which blocks rd_fire
+  and clears rd_in_transfer, so rd_continuing is never set. The sign-off's proof of it ran out of its
+  20 s limit, which patience does not lengthen (runs/eco_1_2.rst), so it stays a survivor. The first 1.2 layout failed equiv through three faults of the
   ECO stage, fixed since (runs/eco_1_2.rst); the clean rebuild of 1.1 in runs/rebuild_1_1.rst was run
   before those fixes, and the 1.1 edit was only re-run up to the edit with them (same netlist).
 - Detailed routing starts with 21 gcell edges one track over their adjusted capacity (runs/closure.rst,
