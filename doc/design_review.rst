@@ -241,8 +241,8 @@ with the status of a case that is still open.
        takes the place of the reset in those terms, as the release 1.2 ECO on the 1.1 layout.
      - fifo-test, host-port-test, mac-port-test and bench test=reset_* (seen failing on the 1.1 RTL);
        make reset-domains (fails on the 1.1 netlist with 426 register bits and macro pins in 14 lines,
-       passes on 1.2); the whole 1.2 sign-off (runs/eco_1_2.rst) passes bench 18 of 18 and gatesim 24 of
-       24; closed in the RTL, open until a release run of 1.2
+       passes on 1.2); the 1.2 release run (runs/release_1_2.rst) passes bench 18 of 18 and gatesim 24
+       of 24, and the reset-domain check among its own checks; closed
    * - E6
      - DRC ran on a third of the die's windows.
      - minor
@@ -256,8 +256,9 @@ with the status of a case that is still open.
      - Release 1.2 is a patch set in eco/1.2, applied after 1.1's to a copy of its own, with its own build
        folder, make targets and sign-off configuration, on the 1.1 database. The integration notes say
        where the release's RTL is.
-     - a clean rebuild of 1.1 to its recorded final DEF sha256 (runs/rebuild_1_1.rst), and the 1.2
-       release run; the rebuild was run before the stage's later fixes, and the release run is open
+     - a clean rebuild of 1.1 to its recorded final DEF sha256 (runs/rebuild_1_1.rst), done again with
+       the fixed stage within the 1.2 release run, which passed under its own configuration
+       (runs/release_1_2.rst); closed
    * - V2
      - wr_run and wr_flushing leave the FIFO and are read within the cycle by registers of the host port,
        the MAC port, the framer and the data array. A list of changed registers taken from the patched
@@ -266,8 +267,8 @@ with the status of a case that is still open.
      - serious
      - The changed registers come from a register-by-register comparison of the 1.1 and 1.2 netlists
        (flow/eco_compare.py), and the frozen bounds from that list.
-     - equiv 6 of 6 and frozen 7 of 7 in the whole 1.2 sign-off (runs/eco_1_2.rst), after the stage's
-       comparison took each macro output bit as a cut point of its own; open until a release run
+     - equiv 6 of 6 and frozen 7 of 7 in the 1.2 release run (runs/release_1_2.rst), after the stage's
+       comparison took each macro output bit as a cut point of its own (runs/eco_1_2.rst); closed
    * - V3
      - The 1.1 ECO stage replaces a register with its pre-scan master and connects only its clock,
        outputs and cone. On the Gray counts and pointers, which are scan flops, that would cut the chains
@@ -275,8 +276,8 @@ with the status of a case that is still open.
      - serious
      - A register that keeps its type keeps its instance, and only its changed input pins are
        reconnected, so the scan chains stay whole.
-     - scan shift simulation on the ECO layout: 8 chains, 0 mismatches (runs/eco_1_2.rst); open until a
-       release run
+     - scan shift simulation on the ECO layout: 8 chains, 0 mismatches (runs/eco_1_2.rst), and PASS
+       among the own checks of the 1.2 release run (runs/release_1_2.rst); closed
    * - V4
      - The 1.1 ECO stage names new cells and nets from eco_cell_0 and eco_net_0, and on the 1.1
        database the first of these names already exists. It also stops on a register that the database
@@ -284,14 +285,15 @@ with the status of a case that is still open.
      - serious
      - Names carry a prefix per release (``eco12_``), and a path creates, places and clocks new registers.
      - the ECO stage's run on the 1.1 database (runs/eco_1_2.rst): ten registers created and clocked,
-       eco12_ names; open until a release run
+       eco12_ names, the same in the 1.2 release run (runs/release_1_2.rst); closed
    * - V5
      - The 1.1 ECO stage, configuration and make targets are fixed to build/eco and release 1.1. Applying
        eco/1.2 to the same copy would rebuild 1.1 from 1.2 sources, and the frozen comparison would no
        longer start from the released DEF.
      - serious
      - 1.1's files and folders stay as they are, and 1.2 gets its own.
-     - run record of the 1.1 rebuild (runs/rebuild_1_1.rst); open until a release run
+     - run record of the 1.1 rebuild (runs/rebuild_1_1.rst); the 1.2 release run rebuilt 1.1 to the
+       same final DEF sha256 on the way (runs/release_1_2.rst); closed
    * - T1
      - A core reset of the minimum length ends before the port-side FIFO write ends (request, snoop, rx)
        have seen the core end's flush state. The port reopens, takes a request, snoop or rx frame, and

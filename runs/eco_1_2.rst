@@ -99,7 +99,10 @@ A change of this size needs three settings that 1.1 did not use, set for 1.2 onl
   80 ps of margin and without logic remapping.
 
 Only the new cells are legalized, with every start cell locked; no start cell moved. The nets whose pins
-changed are routed again (12,811), and detailed routing ended with no violation; flow/eco_reroute.tcl,
+changed are routed again (12,811). Their incremental global route left 742 gcell edges over their
+adjusted capacity, by 803 tracks in all, every one still within its free tracks (the change stage's
+log, read after the run); the 1.0 layout started detailed routing with 21 such edges (closure.rst), and
+no change to the ECO's global route was tried for it. Detailed routing ended with no violation; flow/eco_reroute.tcl,
 which routes again the nets named by violations that detailed routing leaves, found none to do. The 1.0
 repair round (flow/eco.tcl) then ran twice, the second time in build/eco/1.2/flow/round2, since one round
 left func SS at -9.4 ps: 113 and 27 cells new, moved or resized, 85 and 28 nets routed again, no router
@@ -131,7 +134,21 @@ faults were found and fixed:
 
 The random check had missed fault 2 because it compared only pins connected in both netlists; the
 check in the debug runs above now also lists register pins that the layout leaves unconnected (0 on the
-second layout). The two new errors of the stage were not seen to fail on a bad input in a run.
+second layout). The two new errors of the stage were later seen to fail on bad inputs: the change
+stage alone (flow/eco_change.tcl on the 1.1 database, SS only, THREADS=8, into scratch folders) was run
+with three hand-edited copies of the 1.2 cones file.
+
+- cell eco12_cell_588 removed with its six input cells (eco12_cell_589 to 594, which serve nothing
+  else): "Error: net eco12_net_601 is read but has no driver after the edit" (u_host_port.req_ready/D
+  reads it);
+- input CI of eco12_cell_589 named a net that no cell drives: "Error: net eco12_net_999999 is read but
+  has no driver after the edit";
+- the same seven cells removed and u_host_port.req_ready's D given a connection of no known kind:
+  "Error: u_host_port.req_ready/D is left unconnected".
+
+Each run stopped with exit status 1. Removing eco12_cell_588 alone stopped earlier, at
+the stage's older error for cone cells that serve no changed register. The edited files and runs are
+scratch work and not committed.
 The 1.1 ECO goes through the same edit with the fixed script: a copy of the stage that stops after the
 edit removes the same 12 cells in the same order and writes the same netlist (sha256 2cc16cc3...) as with
 the first fix alone, and 1.1 has no created registers and no macro output in its comparison. A clean

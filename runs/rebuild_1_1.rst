@@ -49,4 +49,8 @@ Result
    * - rebuilt in place
      - 83cb6fc73671b68b6509f549258b53e8c3a2c051113ddeac60bf9102612e09f8
 
-The release run of 1.2 rebuilds 1.1 once more from a clean checkout on the way (runs/release_1_2.rst).
+The three runs above used the scripts before the ECO stage's later fixes (a multi-output cell kept
+while one output is read, created registers joined to layout nets, one cut point per macro output bit).
+The release run of 1.2 (release_1_2.rst), from a clean checkout of f9ae527 with those fixes, rebuilt 1.1
+on the way with THREADS=8: its final DEF's sha256 was 83cb6fc73671b68b6509f549258b53e8c3a2c051113ddeac60bf9102612e09f8,
+equal to the released one.

@@ -27,3 +27,4 @@ signoff_whole_1,RTL,48,whole sign-off (FAIL: crossings; IR 6.0% VDD 9.7% VSS),44
 signoff_whole_2,RTL,48,whole sign-off (PASS),44338,128.6,0.0,10.9,,0,7020,56.3,signoff_whole.rst
 closure_1,RTL,48,whole sign-off (PASS; 1.5:1 die; 21 overflowed gcell edges),43919,77.9,0.0,12.2,21,0,6982,56.3,closure.rst
 release_1_1,RTL 1.1 (ECO),48,whole sign-off --release in a clean clone (PASS; ECO on 1.0; 21 overflowed gcell edges of the 1.0 global route),43917,77.9,0.0,12.1,21,0,6982,56.3,release_1_1.rst
+release_1_2,RTL 1.2 (ECO),48,whole sign-off --release in a clean clone (PASS; ECO on 1.1; 742 gcell edges over adjusted capacity in the change's global route),45066,27.5,0.0,12.0,742,0,7090,56.6,release_1_2.rst

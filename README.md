@@ -8,52 +8,74 @@ ASAP7 at 900 MHz, with three asynchronous clocks plus scan and 23 SRAM macros.
 
 ![routed layout](runs/closure_layout.png)
 
-The current release is 1.1: the 1.0 layout with a functional ECO that brings the core reset to the host
-and MAC ports at their own clock edges (runs/eco_1_1.rst). A clean clone of a8b389d with `make signoff
-SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** on it, and the project's own checks pass
-(runs/release_1_1.rst). The figures at the macros rest on their typical-only views
-and are estimates, and the items under Status are still open. The 1.0 RTL is frozen at commit 44e051d;
-release 1.1 changes it only through the patches in eco/1.1. Release 1.2, the FIFO ends' registered reset as an ECO on the 1.1
-layout, is what `make signoff` now builds; it is not yet signed off (section Release 1.2).
+The current release is 1.2: the 1.1 layout with a second functional ECO that registers each FIFO end's
+reset on its own clock (runs/eco_1_2.rst). A clean clone of f9ae527 with `make signoff
+SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** on it, and the project's own checks and the read-back of
+the views pass (runs/release_1_2.rst). The figures at the macros rest on their typical-only views and are
+estimates, and the items under Status are still open, among them the mutant score of 28 of 30 against
+this project's target of 29 of 30. The 1.0 RTL is frozen at commit 44e051d; releases 1.1 and 1.2 change
+it only through the patches in eco/1.1 and eco/1.2, which `make eco-1.2-source` applies to a copy of the
+project, build/eco/1.2/src, whose rtl/ and constraints/ are the release's RTL and constraints.
 
-## Release 1.2 (candidate; no --release run yet)
+## Release 1.2
 
-Release 1.2 registers each FIFO end's reset in one flop of its own clock, so that every FIFO register
-that another clock reads changes only at an edge of its own clock when its end's reset falls or rises.
-The fault was found by the reset-domain check's first rule on 1.1 and the design review's case E5 (the
-plan, Clocks, modes and resets): a reset falling in the setup window of a write edge could leave a
-Gray count more than one step off, or a two-clock macro's write pins with mixed bits, at which the far
-end could read an unwritten row. The port-side write ends also take the core reset as the port sees it
-(review T1). The change is the patch set eco/1.2, applied after eco/1.1 to a copy of the project
-(`make eco-1.2-source` writes build/eco/1.2/src, whose rtl/ and constraints/ are the release's), and an
-ECO on the routed 1.1 database (`make eco-1.2-layout`, flow/eco_change.tcl; runs/eco_1_2.rst). The 1.1
-sources, scripts and build folders are unchanged.
+Release 1.2 is the layout, views and sign-off that `make signoff` builds at commit f9ae527; later commits
+change records and documents only. It registers each FIFO end's reset in one flop of its own clock, so
+that every FIFO register that another clock reads changes only at an edge of its own clock when its end's
+reset falls or rises. The fault was found by the reset-domain check's first rule on 1.1 and the design
+review's case E5 (the plan, Clocks, modes and resets): a reset falling in the setup window of a write
+edge could leave a Gray count more than one step off, or a two-clock macro's write pins with mixed bits,
+at which the far end could read an unwritten row. The port-side write ends also take the core reset as
+the port sees it (review T1). The change is the patch set eco/1.2, applied after eco/1.1 to a copy of
+the project (`make eco-1.2-source` writes build/eco/1.2/src), and an ECO on the routed 1.1 database
+(`make eco-1.2-layout`, flow/eco_change.tcl; runs/eco_1_2.rst), judged by its own sign-off
+configuration, signoff/marostica_fmc_1_2.toml, with a `[frozen]` table against the 1.1 final DEF and
+goals on the frozen figures. The 1.1 sources, scripts, configuration and build folders are unchanged,
+and the release run rebuilt the 1.1 final DEF to the same sha256 (83cb6fc7...).
+
+A fresh clone of f9ae527, with no build folder and an empty HOME, ran `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` in 1 hour 5 minutes 22 seconds: SIGNOFF PASS under the release bars
+(31 passed, lock 2 of 2, record 22 of 22; antenna, levels and faults not applicable), and the own checks
+passed (hold, clock, cell, scan shift, X, exception report, reset domains); `make eco-1.2-check-views`
+in the clone passed too. Its final DEF equals the project's 1.2 layout, and all 110 figures of its report
+equal those of the project's whole sign-off of the same layout but the simulation's run time
+(runs/release_1_2.rst).
 
 | ECO figure | value | run |
 |---|---|---|
 | changed and new registers | 2,353 changed (not proved equal), 10 new, from a register-by-register comparison | `make eco-1.2` (runs/eco_1_2.rst) |
-| cells added, removed, resized, moved | 7,083, 5,934, 28, 0 (goals at most 8,814, 11,976, 2,507, 0, derived from the edit) | whole sign-off, frozen and goals |
-| nets routed again | 20,154 (goal at most 83,728) | whole sign-off, frozen |
-| setup, hold (sign-off) | +27.5 ps, +12.0 ps (1.1: +77.9, +12.1) | whole sign-off, slack |
-| setup, hold per mode and corner (flow's report) | func SS +2.6 / +13.7 ps, shift SS +756.6 / +46.2 ps; table in runs/eco_1_2.rst | `make eco-1.2-layout` |
-| hold cells | 3,844, 4.30% of cell area (1.1: 3,776, 4.29%) | `make eco-1.2-layout` |
-| clock skew and insertion at SS (flow's report) | clk_core 33.2 ps, 316.6 ps; the ten new registers on existing leaf nets, no clock buffer added or moved | `make eco-1.2-layout` |
-| reset-domain check | 1.1 netlist: FAIL, 426 register bits and macro pins in 14 lines; 1.2: PASS | `make reset-domains` in the copy |
+| cells added, removed, resized, moved | 7,083, 5,934, 28, 0 (goals at most 8,814, 11,976, 2,507, 0, derived from the edit) | release run, frozen and goals |
+| nets routed again | 20,154 (goal at most 83,728) | release run, frozen |
+| setup, hold (sign-off) | +27.5 ps, +12.0 ps (1.1: +77.9, +12.1) | release run, slack |
+| setup, hold per mode and corner (flow's report) | func SS +2.6 / +13.7 ps, shift SS +756.6 / +46.2 ps; table in runs/eco_1_2.rst | `make eco-1.2-layout`, same in the release run |
+| hold cells | 3,844, 4.30% of cell area (1.1: 3,776, 4.29%) | release run, hold report |
+| clock skew and insertion at SS (flow's report) | clk_core 33.2 ps, 316.6 ps; the ten new registers on existing leaf nets, no clock buffer added or moved | `make eco-1.2-layout`, same in the release run |
+| gcell edges over adjusted capacity when the change's detailed routing starts | 742 (by 803 tracks, all within their free tracks; 1.0: 21), then 0 router violations | `make eco-1.2-layout` (runs/eco_1_2.rst) |
+| reset-domain check | 1.1 netlist: FAIL, 426 register bits and macro pins in 14 lines; 1.2: PASS | `make reset-domains` in the copy; release run |
 
-A whole `make signoff THREADS=8` of 1.2 (runs/eco_1_2.rst, Whole sign-off and own checks) passed every
-design, layout and timing check (30 passed: equiv 6 of 6, rtl 6 of 6, frozen 7 of 7, goals 20 of 20,
-slack, drc, lvs, ir at 1.61%, gatesim, crossings, bench, coverage 100% and 100%, mutants 28 of 30 and 19
-of 20) and failed the record only, at the three figures that 1.2 moves (setup +27.5 ps against +77.9,
-wire length, excepted endpoints); those figures were then recorded with `--record`, and a second whole
-sign-off run on commit 5e3956d gave **SIGNOFF PASS** (31 passed, record 22 of 22). Release 1.2 is still
-not released: no `--release` run from a clean clone has been made, and mutant 30 keeps the score at 28
-of 30. The own exception report, which failed in shift mode at one new cell's pin (eco12_cell_588/C1, an
-input that shift mode's constants block), passes since the shift constraints' comment and the report's
-entry name that pin (runs/eco_1_2.rst, Whole sign-off and own checks).
+The views of 1.2 are in views/ (`make eco-1.2-views-commit`; rebuilt 7 of 7 in the release run). The
+abstract is 1.1's, since the ECO moved no pin and no blockage; the timing views, constraints and netlist
+are 1.2's. sha256:
 
-Views of 1.2 are in views/ (`make eco-1.2-views-commit`; the abstract is unchanged from 1.1, the timing
-views, constraints and netlist are 1.2's). Release 1.1 keeps its commit, a8b389d, where `make signoff`
-still rebuilds it and its views.
+    dd3a80a4abba308b5a23b061e7f15bf522f2e5bb476ee16997a106d087525023  views/marostica_fmc.lef
+    e88cdc2d4606fe12b1275a8f69d8d91d489908c3099be8c0ccbd97714caa4cba  views/marostica_fmc_ff.lib
+    fb4c7f35ba5f391b66ca49abb9f793122ba10fad543829ecc70bcb0fce464160  views/marostica_fmc_ss.lib
+    96c3eb781a594df42383519c10f80335b39adf8420bbc3ace1c6c0f876090d27  views/marostica_fmc_tt.lib
+    165d95ff6a55db2dfd189734e636448061451606b92066310f902ccfbd76aabc  views/marostica_fmc.func.sdc
+    ead7b1bf934141237c5e6a9257da1833cd9e7e35946475969fcb7a00db94bb08  views/marostica_fmc.shift.sdc
+    faaf34ed87d70d0405177ad40a7dd9f7a836019b1294ab93f51c91a7b2129bcf  views/marostica_fmc.v.gz
+
+The GDS and the SPEF of each corner are rebuilt by `make eco-1.2-views` into build/eco/1.2/handoff.
+
+Closed by 1.2: the FIFO ends' reset window in the RTL, the specification (doc/plan.rst, doc/interface.rst,
+Resets) and the tests; the reset-domain check's rule inside a domain, which fails on 1.1 and passes on
+1.2; review E5 and the release 1.2 review cases V1 to V5 (doc/design_review.rst); the generalized ECO
+stage, whose three faults that the first 1.2 layout showed (equiv failed) were fixed before the release
+(runs/eco_1_2.rst). Open after 1.2 (Status): mutant 30, which keeps the mutant score at 28 of 30, below this
+project's target of 29 of 30; control mutant 110; the 742 gcell edges over adjusted capacity in the
+change's global route; and the items carried from 1.1.
+
+Release 1.1 keeps its commit, a8b389d, where `make signoff` still rebuilds it and its views.
 
 ## Release 1.1
 
@@ -102,33 +124,32 @@ listed.
 
 ## Targets and results
 
-Figures are those of release 1.1: the sign-off and the own checks of its release run
-(runs/release_1_1.rst) unless a row names another run. Where 1.1 left a figure as in 1.0, the row names
-the 1.0 run that first gave it. Layout runs are recorded in runs/.
+Figures are those of release 1.2: the sign-off and the own checks of its release run
+(runs/release_1_2.rst) unless a row names another run. Layout runs are recorded in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells at synthesis | about 50,000 (estimate) | 35,584 (synth_cells), 9,965 registers, at MISS_ENTRIES = 48 | release run; runs/first_synthesis.rst has the sweep over 32 to 48 |
+| cells at synthesis | about 50,000 (estimate) | 35,475 (synth_cells), 9,975 registers, at MISS_ENTRIES = 48 | release run; runs/first_synthesis.rst has the sweep over 32 to 48 |
 | hit rate (bench_hit_interval_ps) | at most 4500 ps | 4443 ps | release run, bench test=workload |
 | a line at the host port (bench_line_host_cycles) | 4 consecutive host cycles | 4 | release run, bench test=workload |
 | miss rate (round trips a us an entry) | at least 0.9 | 0.95 (2919 MB/s at 48 entries, server at 1.0 us) | release run, bench test=workload |
-| hit latency, request FIFO to first response beat | within 6 core cycles | 6 | `make core-test` |
-| one lookup a core cycle | 1 a cycle | 1.00 over bursts of misses to 4 new lines and of 32 misses to one line | `make core-test` |
-| tag read and four-way compare | cycles 1 and 2 | cycles 1 and 2 for all 67 lookups | `make core-test` |
-| setup at SS, 5% OCV, 30 ps uncertainty (35 ps clk_mac) | met | +77.9 ps | release run, slack |
-| hold at SS, TT and FF in func and shift | met | +12.1 ps | release run, slack |
-| hold per corner, mode and endpoint class | met | worst +11.8 ps (FF, func, flop); macro pins +14.5 ps, chain crossings +41.8 ps (FF); every scan input behind a clock gate checked in shift | `make hold-report` |
-| hold buffers | under 10% of cell area | 4.29% (3,776 cells, 299.2 um2) | `make hold-report` |
-| skew, insertion a functional domain | 80 ps; 350 ps at the latest sink at SS with the 5% late derate | clk_core 35.3 ps, 336.4 ps; clk_host 17.4 ps, 224.0 ps; clk_mac 8.8 ps, 219.2 ps | `make clock-report` |
-| SLVT | at most 28% of cells | 0% | `make cell-report` |
-| outline, utilization | 1.5:1, 52% at the start | 255.744 x 170.496 um die (1.5000:1, 43,603 um2), 52.0% at the start, 56.3% routed | release run, goals; `make check-floorplan` (1.0 placement) |
-| static IR drop | 3% a rail | 1.61% (11.3 mV), at 127.2 mW with the macros at 115.3 mW | release run, ir |
-| crossings, equivalence, netlist simulations | pass | crossings 8 of 8, equiv 6 of 6, rtl 6 of 6, frozen 7 of 7, gatesim (release run) | release run |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30, 19 of 20 | release run |
-| reset-domain crossings, timing exceptions | none; every excepted endpoint named | none; 41,486 endpoints in 38 exceptions, all named | `make reset-domains`, `make exception-report` |
-| DRC, LVS, routing | clean | drc 3 of 3 (94 of 468 windows; 39,912 stock-rule markers), lvs 7 of 7, 0 router violations; 14 draws: no judged marker, 312 of 468 windows checked | release run; runs/drc_draws.rst |
-| scan shift through every chain, four-state reset | pass | 8 chains intact; no control output unknown after reset | `make scan-shift`, `make xcheck` |
-| hand-off views read back | pass; handed-off constraints no more lenient than the project's | abstract, three timing views, two constraint files; no port group more lenient (limit 1 ps) | `make eco-check-views` |
+| hit latency, request FIFO to first response beat | within 6 core cycles | 6 | `make core-test` in the 1.2 copy (build/eco/1.2/src) |
+| one lookup a core cycle | 1 a cycle | 1.00 over bursts of misses to 4 new lines and of 32 misses to one line | `make core-test` in the 1.2 copy |
+| tag read and four-way compare | cycles 1 and 2 | cycles 1 and 2 for all 67 lookups | `make core-test` in the 1.2 copy |
+| setup at SS, 5% OCV, 30 ps uncertainty (35 ps clk_mac) | met | +27.5 ps | release run, slack |
+| hold at SS, TT and FF in func and shift | met | +12.0 ps | release run, slack |
+| hold per corner, mode and endpoint class | met | worst +11.8 ps (FF, func, flop); macro pins +19.9 ps, chain crossings +43.7 ps (FF); every scan input behind a clock gate checked in shift (4,771 of 4,771) | release run, hold report |
+| hold buffers | under 10% of cell area | 4.30% (3,844 cells, 304.5 um2) | release run, hold report |
+| skew, insertion a functional domain | 80 ps; 350 ps at the latest sink at SS with the 5% late derate | clk_core 35.7 ps, 341.2 ps; clk_host 18.0 ps, 225.1 ps; clk_mac 8.2 ps, 220.0 ps | release run, clock report |
+| SLVT | at most 28% of cells | 0% | release run, cell report |
+| outline, utilization | 1.5:1, 52% at the start | 255.744 x 170.496 um die (1.5000:1, 43,603 um2), 52.0% at the start, 56.6% routed | release run, goals; `make check-floorplan` (1.0 placement) |
+| static IR drop | 3% a rail | 1.61% (11.3 mV), at 127.4 mW with the macros at 115.3 mW | release run, ir |
+| crossings, equivalence, netlist simulations | pass | crossings 8 of 8, equiv 6 of 6, rtl 6 of 6, frozen 7 of 7, goals 20 of 20, gatesim 24 of 24 | release run |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70%; this project's target for 1.2: 29 of 30 and 19 of 20 | pass; 100% and 100%; 28 of 30 (93.3%, below the project's 29 of 30: mutant 30, Status), 19 of 20 | release run |
+| reset-domain crossings, timing exceptions | none; every excepted endpoint named | none; 41,488 endpoints in 38 exceptions, all named | release run, reset domains and exception report |
+| DRC, LVS, routing | clean | drc 3 of 3 (94 of 468 windows; 47,822 stock-rule markers; 1.1: 39,912), lvs 7 of 7, 0 router violations; the further draws of runs/drc_draws.rst were made on the 1.1 layout only | release run; runs/drc_draws.rst |
+| scan shift through every chain, four-state reset | pass | 8 chains intact; no control output unknown after reset | release run, scan shift and X check |
+| hand-off views read back | pass; handed-off constraints no more lenient than the project's | abstract, three timing views, two constraint files; no port group more lenient (limit 1 ps) | `make eco-1.2-check-views` in the release clone |
 
 ## Status
 
@@ -137,8 +158,10 @@ whole RTL at 48 miss entries, frozen at commit 44e051d; the testbench, coverage 
 from floorplan to GDS and the hand-off views; release 1.0; the release 1.1 ECO of the core reset at the
 ports, with its RTL, specification and bench changes, the reset-domain check, the exception report (now
 passing and among the own checks), the hold report's shift sessions, and handed-off constraints that are
-no more lenient than the project's own; the sign-off and the project's own checks (`make signoff` runs
-both).
+no more lenient than the project's own; release 1.2, the ECO of the FIFO ends' registered reset, with
+its RTL, specification and test changes, the reset-domain check's rule inside a domain, its own sign-off
+configuration with goals on the frozen figures, and the generalized ECO stage; the sign-off and the
+project's own checks (`make signoff` runs both).
 
 RTL freeze: the 1.0 RTL is frozen at commit 44e051d. A later change needs a reason from a report, a review
 or a failing test, named in its commit, and comes as a patch in eco/ on a copy.
@@ -149,32 +172,32 @@ Open:
   only, DRC and LVS see no more of them, and timing, power and drop at them are estimates.
 - The locked macro power is added by the sign-off command to each macro's Liberty figure, so the power
   and IR checks load the grid with 115.3 mW of macros where the specification takes 31.5 mW
-  (signoff/pending, locked_macro_power, a fault of the command, seen again with signoff 1.6d). The grid
+  (signoff/pending, locked_macro_power, a fault of the command, seen again with signoff 1.6d in the 1.2 release run). The grid
   is judged at that higher load. A static drop is a resistive network's answer to its currents, and every
   node's drop grows with every current drawn, so a pass at 115.3 mW of macros bounds the drop at the
   specification's 31.5 mW.
-- Release 1.2 (the FIFO ends' registered reset, review E5 and T1) is not signed off (section Release 1.2
-  above). Its RTL, tests, reset-domain rule and specification are in eco/1.2 and doc/: the FIFO, host
-  and MAC port tests fail on the 1.1 RTL and pass on 1.2, and `make reset-domains` fails on the 1.1
-  netlist (426 bits and pins in 14 lines) and passes on 1.2. The ECO layout passes equiv, rtl, frozen
-  and the goals on the frozen figures, and the whole sign-off passes (SIGNOFF PASS, 31 passed, without
-  the release bars). Open: a clean clone's `--release` run; mutant 30 (u_snp_fifo.rd_ending stuck at 1) survives,
-  below the 1.1 score of 29 of 30. It is argued equivalent: every snoop is one beat, and rd_end is the
-  tag pipe's "stage 1 holds a snoop", true in every cycle after a snoop read except where the core reset
-  has just cleared stage 1; the FIFO's read end has then registered the same reset, which blocks rd_fire
-  and clears rd_in_transfer, so rd_continuing is never set. The sign-off's proof of it ran out of its
-  20 s limit, which patience does not lengthen (runs/eco_1_2.rst), so it stays a survivor. The first 1.2 layout failed equiv through three faults of the
-  ECO stage, fixed since (runs/eco_1_2.rst); the clean rebuild of 1.1 in runs/rebuild_1_1.rst was run
-  before those fixes, and the 1.1 edit was only re-run up to the edit with them (same netlist).
+- Mutant 30 of the 1.2 draw (fmc_async_fifo.sv, u_snp_fifo.rd_ending stuck at 1) survives, so the
+  mutant score is 28 of 30, below this project's target of 29 of 30 for 1.2 (1.1: 29 of 30); the
+  sign-off's bar of 85% passes. It is argued equivalent: every snoop is one beat, and rd_end is the tag
+  pipe's "stage 1 holds a snoop", true in every cycle after a snoop read except where the core reset has
+  just cleared stage 1; the FIFO's read end has then registered the same reset, which blocks rd_fire and
+  clears rd_in_transfer, so rd_continuing is never set. No test can then tell it from the design, and
+  none was added. The sign-off's proof of it ran out of its 20 s limit, which patience does not lengthen
+  (runs/eco_1_2.rst), so it stays a survivor; an undecided proof is not counted as a pass.
 - Detailed routing starts with 21 gcell edges one track over their adjusted capacity (runs/closure.rst,
   congestion map), at the data macros' pin edges and in the centre logic; the 1.1 ECO leaves them as
-  they were.
+  they were. The 1.2 change's incremental global route left 742 edges over their adjusted capacity (by
+  803 tracks, all within their free tracks) before its detailed routing, which ended with 0 violations
+  (runs/eco_1_2.rst); no congestion map of the 1.2 route was drawn.
 - DRC windows: the draws of the sign-off's DRC on the 1.1 layout and the windows that none reached are in
-  runs/drc_draws.rst. Markers of rules that stock blocks also break are not judged.
-- Control mutant 110 (fmc_miss_table.sv, count_q cleared inverted) survives on 1.1: the count is read only
-  for an entry in use, which allocation writes first; the sign-off's equivalence proof of it passed on the
-  1.0 sources and timed out on 1.1, so the control score is 19 of 20 against 20 of 20 in 1.0. Mutant 20
-  (fmc_eth_parser.sv, slot_free[27]) survives as in 1.0: at most four fill-buffer slots are ever in use.
+  runs/drc_draws.rst; on 1.2 only the sign-off's own draw of 94 windows ran. Markers of rules that stock
+  blocks also break are not judged (47,822 on 1.2).
+- Control mutant 110 (fmc_miss_table.sv, count_q cleared inverted) survives on 1.1 and 1.2: the count is
+  read only for an entry in use, which allocation writes first, so no test can tell it from the design;
+  the sign-off's equivalence proof of it passed on the 1.0 sources and ran out of its limit on 1.1 and
+  1.2, so the control score is 19 of 20 against 20 of 20 in 1.0. The mutant of slot_free[27]
+  (fmc_eth_parser.sv; number 20 in 1.0 and 1.1, 21 in 1.2) survives as in 1.0: at most four fill-buffer
+  slots are ever in use.
 - The core test measures one lookup a cycle over bursts of up to four new lines; a fifth new line in a
   row waits for a frame-queue slot.
 - A core reset shorter than one port cycle, with no port edge inside it, is not seen by the ports while
@@ -220,12 +243,13 @@ Other targets:
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
 | `make model` | the Murphi models and their seeded faults (about 10 to 17 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the layout stages, each saving a database and a DEF in build/flow |
-| `make signoff` | rebuilds the 1.0 layout, the 1.1 ECO on it and its views, runs the whole sign-off of 1.1 and then the project's own checks on it; `SIGNOFF_FLAGS=--release` makes it a release run |
+| `make signoff` | rebuilds the 1.0 layout, the 1.1 ECO on it, the 1.2 ECO on that and 1.2's views, runs the whole sign-off of 1.2 (signoff/marostica_fmc_1_2.toml) and then the project's own checks on it; `SIGNOFF_FLAGS=--release` makes it a release run |
+| `make eco-1.2-source`, `make eco-1.2`, `make eco-1.2-views`, `make eco-1.2-views-commit`, `make eco-1.2-own-checks`, `make eco-1.2-check-views`, `make eco-1.2-edge-tests`, `make eco-1.2-picture`, `make eco-1.2-frozen`, `make eco-1.2-goals` | the patched 1.2 copy in build/eco/1.2/src, the ECO's layout in build/eco/1.2/flow, its views and their copies in views/, own checks, view checks and unit tests (run in the copy), its picture with the new cells marked, and the generated `[frozen]` table and goals of its configuration |
 | `make eco-source`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco-check-views`, `make eco-picture` | the patched 1.1 copy in build/eco/src, the ECO's layout in build/eco/flow, its views, own checks and view checks (run in the copy), and its picture with the changed cells |
 | `make reset-domains` | the reset-domain check of a synthesized netlist (RESET_NETLIST; default the 1.0 synthesis, which fails) |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views from the final database, their copies in views/, and their read-back checks |
 | `make core-test`, `make core-test-fault` | the core's fixed timings (part of `make edge-tests`), and the same test failing on a copy with one more register |
-| `make exception-report` | the endpoints of every timing exception by mode, held to its comment (passes on 1.1 in the copy; the 1.0 constraints fail it) |
+| `make exception-report` | the endpoints of every timing exception by mode, held to its comment (passes on 1.1 and 1.2 in their copies; the 1.0 constraints fail it) |
 | `make congestion-map`, `make worst-paths`, `make drc-windows` | the congestion map before detailed routing, the five worst endpoints of each mode, the DRC windows checked by sign-off runs |
 
 Every result is rebuilt from the committed files. build/ is not committed.
