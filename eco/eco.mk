@@ -260,3 +260,136 @@ eco-1.2-frozen: $(ECO12_FLOW)/final.def eco/frozen_table.py
 eco-1.2-goals: $(ECO12_FLOW)/cones.tcl eco/frozen_bounds.py
 	@python3 eco/frozen_bounds.py signoff/$(DESIGN)_1_2.goals.toml $(ECO_FLOW)/final.v $(ECO12_FLOW)/cones.tcl $(ECO_LIBS)
 	@grep -h "^#\|^max\|^figure" signoff/$(DESIGN)_1_2.goals.toml | grep -v "^# generated"
+
+# Release 1.3 has the function of 1.2 and replaces its layout: the 1.1 database edited at the points of
+# change of eco/1.2. Its copy takes the patches of 1.2 and those of eco/1.3 (comments of the constraints
+# and the exception report's named endpoints only); its checks compare against 1.2's synthesized netlist.
+ECO13_RELEASE := 1.3
+ECO13_DIR := build/eco/1.3
+ECO13_SRC := $(ECO13_DIR)/src
+ECO13_PATCHES := $(ECO12_PATCHES) $(sort $(wildcard eco/$(ECO13_RELEASE)/*.patch))
+ECO13_DESIGN := $(ECO13_DIR)/design.json
+ECO13_CONFIG := signoff/$(DESIGN)_1_3.toml
+
+.PHONY: eco-1.3-source
+eco-1.3-source:
+	$(call eco_copy,$(ECO13_DIR),$(ECO13_SRC),$(ECO13_PATCHES),$(ECO13_DESIGN),$(ECO13_RELEASE))
+
+# layout of 1.3
+# The points are searched for on the 1.1 layout's netlist against 1.2's synthesized netlist by make
+# eco-1.3-search, which writes the edit list eco/1.3/points.tcl, committed, once the proof passes. The layout
+# stage applies that list; before placement, the list is applied to the 1.1 layout's netlist again and the
+# result proved equal to 1.2's netlist at every register input, macro pin and output, and an undecided
+# proof stops the stage.
+ECO13_FLOW := $(ECO13_DIR)/flow
+ECO13_FUNC_SDC := $(ECO13_SRC)/constraints/$(DESIGN).func.sdc
+ECO13_SHIFT_SDC := $(ECO13_SRC)/constraints/$(DESIGN).shift.sdc
+ECO13_PREFIX := eco13_
+ECO13_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(ECO13_FUNC_SDC) $(ECO13_SHIFT_SDC) $(addprefix $(FLOW_MK_DIR)/,clocks.tcl routed.tcl)
+ECO13_POINTS := eco/1.3/points.tcl
+ECO13_ENV = $(FLOW_ENV) FLOW_OUT=$(ECO13_FLOW) FLOW_FUNC_SDC=$(ECO13_FUNC_SDC) FLOW_SHIFT_SDC=$(ECO13_SHIFT_SDC) \
+  ECO_CONES=$(abspath $(ECO13_POINTS)) FLOW_ECO_PREFIX=$(ECO13_PREFIX)
+ECO13_REPORTS := $(foreach corner,ss tt ff,$(ECO13_FLOW)/reports/final_$(corner).slack.rpt)
+
+# stage, script, input, corners, environment
+define eco13_stage
+	@mkdir -p $(ECO13_FLOW)/logs $(ECO13_FLOW)/reports
+	@$(ECO13_ENV) $(5) FLOW_STAGE=$(1) FLOW_INPUT=$(3) FLOW_CORNERS="$(or $(4),ss)" FLOW_ECO= $(PNR_RUN) $(FLOW_MK_DIR)/$(2) \
+	  > $(ECO13_FLOW)/logs/$(1).log 2>&1 || (tail -30 $(ECO13_FLOW)/logs/$(1).log; exit 1)
+	@grep -h "^eco:\|^finish:\|^final:\|^points:" $(ECO13_FLOW)/logs/$(1).log \
+	  | grep -v "^eco: \(routed again\|placed\|moved or resized\) " || true
+endef
+
+.PHONY: eco-1.3 eco-1.3-layout eco-1.3-points eco-1.3-search
+eco-1.3: eco-synth eco-1.2-synth eco-1.3-source
+	@$(MAKE) --no-print-directory eco-1.3-layout
+
+eco-1.3-layout: $(ECO13_FLOW)/final.gds $(ECO13_REPORTS) $(ECO13_FLOW)/reports/final_layout.png
+
+eco-1.3-points: $(ECO13_FLOW)/points_proof.txt $(ECO13_FLOW)/reports/points_paths.rpt
+
+# the search for the points, which writes the committed edit list and its search report
+eco-1.3-search: $(ECO_FLOW)/final.v $(ECO12_SYNTH)
+	@mkdir -p $(ECO13_FLOW)
+	@python3 $(FLOW_MK_DIR)/eco_points.py --start $(ECO_FLOW)/final.v --prefix $(ECO13_PREFIX) --work $(ECO13_FLOW)/search \
+	  $(ECO12_SYNTH) $(ECO13_POINTS).part eco/1.3/points_search.txt $(ECO_LIBS) > $(ECO13_FLOW)/search.log 2>&1 \
+	  || { tail -25 $(ECO13_FLOW)/search.log; rm -f $(ECO13_POINTS).part; exit 1; }
+	@mv $(ECO13_POINTS).part $(ECO13_POINTS)
+	@grep -v "still differ" $(ECO13_FLOW)/search.log | tail -5
+
+# the committed edit list applied to the 1.1 layout's netlist and proved equal to 1.2's netlist
+$(ECO13_FLOW)/points_proof.txt: $(ECO13_POINTS) $(ECO_FLOW)/final.v $(ECO12_SYNTH) $(FLOW_MK_DIR)/eco_points.py \
+  $(FLOW_MK_DIR)/eco_compare.py $(FLOW_MK_DIR)/eco_cones.py
+	@mkdir -p $(@D)
+	@python3 $(FLOW_MK_DIR)/eco_points.py --check --start $(ECO_FLOW)/final.v --work $(@D)/proof $(ECO12_SYNTH) \
+	  $(ECO13_POINTS) $@.part $(ECO_LIBS) > $(@D)/points_proof.log 2>&1 \
+	  || { tail -25 $(@D)/points_proof.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@grep "^eco_points" $(@D)/points_proof.log
+
+# paths through every point, timed on the 1.1 database before the edit goes in
+$(ECO13_FLOW)/reports/points_paths.rpt: $(ECO13_POINTS) $(ECO_FLOW)/final.def $(FLOW_MK_DIR)/eco_point_paths.tcl \
+  $(ECO13_SETUP)
+	$(call eco13_stage,points_paths,eco_point_paths.tcl,$(ECO_FLOW)/final.odb,ss tt ff,FLOW_SPEF=$(ECO_FLOW)/final.spef FLOW_POINT_REPORT=$(abspath $@).part)
+	@mv $@.part $@
+
+$(ECO13_FLOW)/1_change.odb: $(ECO_FLOW)/final.def $(ECO13_FLOW)/points_proof.txt $(ECO13_FLOW)/reports/points_paths.rpt \
+  $(FLOW_MK_DIR)/eco_points.tcl $(ECO13_SETUP)
+	$(call eco13_stage,1_change,eco_points.tcl,$(ECO_FLOW)/final.odb,ss tt ff)
+
+$(ECO13_FLOW)/6_eco.odb: $(ECO13_FLOW)/1_change.odb $(FLOW_MK_DIR)/eco.tcl $(ECO13_SETUP)
+	$(call eco13_stage,6_eco,eco.tcl,$<,ss tt ff)
+
+$(ECO13_FLOW)/final.def: $(ECO13_FLOW)/6_eco.odb $(FLOW_MK_DIR)/finish.tcl $(ECO13_SETUP)
+	$(call eco13_stage,final,finish.tcl,$<,ss tt ff)
+
+$(ECO13_FLOW)/reports/final_%.slack.rpt: $(ECO13_FLOW)/final.def $(FLOW_MK_DIR)/report.tcl $(ECO13_SETUP)
+	$(call eco13_stage,final_$*,report.tcl,$(ECO13_FLOW)/final.odb,$*)
+
+$(ECO13_FLOW)/final.gds: $(ECO13_FLOW)/final.def $(FLOW_MK_DIR)/gds.py
+	$(call gds_merge,$(ECO13_FLOW))
+
+$(ECO13_FLOW)/reports/final_layout.png: $(ECO13_FLOW)/final.def $(FLOW_MK_DIR)/picture.tcl
+	$(call layout_picture,$(ECO13_FLOW))
+
+# views and checks of 1.3, in its copy, on its layout
+ECO13_HANDOFF := $(ECO13_DIR)/handoff
+ECO13_SIGNOFF_TIMING ?= $(abspath build/signoff/$(DESIGN)/timing)
+ECO13_IN_COPY = $(MAKE) -C $(ECO13_SRC) --no-print-directory THREADS=$(THREADS) LAYOUT_DIR=$(abspath $(ECO13_FLOW)) \
+  HANDOFF_DIR=$(abspath $(ECO13_HANDOFF)) CHECK_DEF=$(abspath $(ECO13_FLOW)/final.def) \
+  VIEW_DEF=$(abspath $(ECO13_FLOW)/final.def) CHECK_PLACED_DEF=$(abspath $(FLOW_DIR)/3_place.def) \
+  CHECK_CHAINS=$(abspath $(FLOW_DIR)/reports/scan_chains.txt) CHECK_SIGNOFF_TIMING=$(ECO13_SIGNOFF_TIMING) \
+  CHECK_CLOCK_SINKS="u_*_fifo.wr_reset* u_*_fifo.rd_reset*" RESET_NETLIST=$(abspath $(ECO12_SYNTH))
+
+.PHONY: eco-1.3-views eco-1.3-views-commit eco-1.3-own-checks eco-1.3-check-views eco-1.3-edge-tests
+eco-1.3-views: eco-1.3
+	@$(ECO13_IN_COPY) views
+
+eco-1.3-views-commit: eco-1.3-views
+	@mkdir -p views && cp $(addprefix $(ECO13_HANDOFF)/,$(VIEWS_COMMITTED)) views/
+	@ls -l $(addprefix views/,$(VIEWS_COMMITTED))
+
+eco-1.3-own-checks: eco-1.3-source
+	@$(ECO13_IN_COPY) own-checks
+
+eco-1.3-check-views: eco-1.3-source
+	@$(ECO13_IN_COPY) check-views
+
+eco-1.3-edge-tests: eco-1.3-source
+	@$(MAKE) -C $(ECO13_SRC) --no-print-directory edge-tests
+
+# the 1.3 layout with its new cells and registers highlighted
+.PHONY: eco-1.3-picture
+eco-1.3-picture: $(ECO13_FLOW)/final.def $(FLOW_MK_DIR)/eco_picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(ECO13_FLOW)/final.def \
+	  PICTURE_PREFIX=$(abspath $(ECO13_FLOW))/reports/eco PICTURE_MARK="$(ECO13_PREFIX)* u_*_fifo.wr_reset* u_*_fifo.rd_reset*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui $(FLOW_MK_DIR)/eco_picture.tcl > $(ECO13_FLOW)/logs/picture_eco.log 2>&1 \
+	  || (tail -20 $(ECO13_FLOW)/logs/picture_eco.log; exit 1)
+	@grep -h "^picture:" $(ECO13_FLOW)/logs/picture_eco.log | tail -3
+
+# the [frozen] table of the 1.3 configuration, from the 1.1 final DEF, the 1.3 final DEF and the reasons
+# that the points report gives each new cell
+.PHONY: eco-1.3-frozen
+eco-1.3-frozen: $(ECO13_FLOW)/final.def eco/frozen_table.py
+	@python3 eco/frozen_table.py signoff/$(DESIGN)_1_3.frozen.toml $(ECO_FLOW)/final.def $(ECO13_FLOW)/final.def \
+	  "release 1.3 makes the change of 1.2 at its points" eco/1.3/points_search.txt

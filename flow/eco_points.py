@@ -1,0 +1,1118 @@
+"""A functional ECO made at its points of change, from the layout's netlist and the new synthesis.
+
+The layout netlist (the start) is edited so that every register input, macro pin and output computes the
+function that the new synthesized netlist gives it, with registers, macros and inputs as cut points. The
+new netlist's registers that the start lacks are created in the start and are cut points too, matched to
+their counterparts by name. The edit is searched for among a few kinds of point, each a change at one
+load pin:
+
+- a reset read: a pin that reads one of the resets that the new registers' inputs read (or its inverse)
+  reads a signal of the change instead: a new register's output, the reset that a new register takes,
+  or the AND of a new register with such a reset, in the pin's polarity;
+- a split gate: a gate that reads the reset is copied with its reset pin changed, and only those of its
+  loads that need the new function move to the copy;
+- a term that reads no reset: a new two-input AND or OR gate combines a net with a new register's output,
+  and the loads that need the new function move to it.
+
+Values are bit vectors of random patterns over the cut points. Each round takes the moves that bring the
+edited netlist nearest to the new one, counted in differing pattern bits over every endpoint, until no
+endpoint differs. The edited netlist is then proved equal to the new one at every register input, macro
+pin and output by an equivalence sweep; a pin that the sweep does not prove, equal or not, stops the
+stage. Scan is off (scan_en and scan_mode 0), as in the functional mode that the change is made in.
+
+usage: eco_points.py --start LAYOUT.v --prefix PREFIX --work DIR [--limit N] NEW.v OUT.tcl REPORT.txt LIB...
+"""
+
+import collections
+import random
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_cones import Netlist, base_pin, is_boundary, liberty_directions, tcl_word  # noqa: E402
+from eco_compare import (MASK, PATTERNS, Evaluator, checked_pins, liberty_functions,  # noqa: E402
+                         prove, python_expression)
+
+HELD = {("port", "scan_en"): 0, ("port", "scan_mode"): 0}
+INVERTER = "INVx2_ASAP7_75t_R"
+GATES = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R"}
+# nets tried for a term in a round, those that reach the most differing endpoints first
+TERM_NETS = 1200
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def endpoints(netlist):
+    """Register and macro input pins (clocks left out) and output ports, with the nets that reach them."""
+    found = {}
+    for base in netlist.registers:
+        for pin, net in checked_pins(netlist, base).items():
+            found[(base, pin)] = net.lstrip("\\")
+    for port, kind in netlist.ports.items():
+        if kind != "output":
+            continue
+        if port in netlist.buses:
+            low, high = sorted(netlist.buses[port])
+            for index in range(low, high + 1):
+                found[("port", f"{port}[{index}]")] = f"{port}[{index}]"
+        else:
+            found[("port", port)] = port
+    return found
+
+
+class Edit:
+    """The start netlist under edit, with the values of its nets and its endpoints' targets."""
+
+    def __init__(self, start, new, directions, functions, variables, prefix):
+        self.nl = start
+        self.new = new
+        self.d = directions
+        self.f = functions
+        self.prefix = prefix
+        self.ev = Evaluator(start, functions, variables)
+        self.new_ev = Evaluator(new, functions, variables)
+        self.compiled = {}
+        self.loads = collections.defaultdict(set)
+        for name, (master, pins) in start.cells.items():
+            for pin, net in pins.items():
+                if directions[master].get(base_pin(pin)) != "output":
+                    self.loads[net.lstrip("\\")].add((name, pin))
+        self.levels = {}
+        self.cells_added = []
+        self.rewired = {}
+        self.net_count = 0
+        self.cell_count = 0
+        self.targets = {}
+        self.at_net = collections.defaultdict(list)
+
+    # values
+    def value(self, net):
+        return self.ev.value(net)
+
+    def outputs(self, cell):
+        master, pins = self.nl.cells[cell]
+        return [(pin, net.lstrip("\\")) for pin, net in pins.items()
+                if self.d[master].get(base_pin(pin)) == "output"]
+
+    def evaluate(self, cell, inputs):
+        master = self.nl.cells[cell][0]
+        return self.evaluate_master(master, inputs, [pin for pin, _ in self.outputs(cell)])
+
+    def evaluate_master(self, master, inputs, output_pins):
+        result = {}
+        for pin in output_pins:
+            key = (master, pin)
+            if key not in self.compiled:
+                self.compiled[key] = compile(python_expression(self.f[master][base_pin(pin)]), master, "eval")
+            result[pin] = eval(self.compiled[key], {"p": {base_pin(k): v for k, v in inputs.items()},
+                                                    "M": MASK}) & MASK
+        return result
+
+    def level(self, cell):
+        stack = [cell]
+        while stack:
+            current = stack[-1]
+            if current in self.levels:
+                stack.pop()
+                continue
+            master, pins = self.nl.cells[current]
+            if is_boundary(master, self.d):
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            pending = []
+            highest = 0
+            for pin, net in pins.items():
+                if self.d[master].get(base_pin(pin)) == "output":
+                    continue
+                source = self.nl.source(net)
+                if source[0] == "cell":
+                    if source[1] in self.levels:
+                        highest = max(highest, self.levels[source[1]])
+                    else:
+                        pending.append(source[1])
+            if pending:
+                stack.extend(pending)
+                continue
+            self.levels[current] = highest + 1
+            stack.pop()
+        return self.levels[cell]
+
+    def forward(self, overrides):
+        """Values of the nets that change when the given load pins read the given values instead."""
+        reached = set()
+        stack = [cell for cell, _ in overrides]
+        while stack:
+            cell = stack.pop()
+            if cell in reached:
+                continue
+            reached.add(cell)
+            if is_boundary(self.nl.cells[cell][0], self.d):
+                continue
+            for _, net in self.outputs(cell):
+                stack.extend(load for load, _ in self.loads[net])
+        order = sorted((cell for cell in reached if not is_boundary(self.nl.cells[cell][0], self.d)),
+                       key=self.level)
+        changed = {}
+        for cell in order:
+            master, pins = self.nl.cells[cell]
+            inputs = {}
+            dirty = False
+            for pin, net in pins.items():
+                if self.d[master].get(base_pin(pin)) == "output":
+                    continue
+                net = net.lstrip("\\")
+                if (cell, pin) in overrides:
+                    inputs[pin] = overrides[(cell, pin)]
+                    dirty = True
+                elif net in changed:
+                    inputs[pin] = changed[net]
+                    dirty = True
+                else:
+                    inputs[pin] = self.value(net)
+            if not dirty:
+                continue
+            for pin, value in self.evaluate(cell, inputs).items():
+                net = self.nl.cells[cell][1][pin].lstrip("\\")
+                if value != self.value(net):
+                    changed[net] = value
+        endpoint_values = {}
+        for cell, pin in overrides:
+            if is_boundary(self.nl.cells[cell][0], self.d) or cell not in self.nl.cells:
+                endpoint_values[(cell, pin)] = overrides[(cell, pin)]
+        return changed, endpoint_values
+
+    # targets
+    def set_targets(self, start_points, new_points):
+        for key, net in start_points.items():
+            if key in new_points:
+                self.targets[key] = self.new_ev.value(new_points[key])
+                self.at_net[net].append(key)
+        self.start_points = start_points
+
+    def mismatch(self, key):
+        return popcount(self.value(self.start_points[key]) ^ self.targets[key])
+
+    def delta(self, overrides, parts=False):
+        """Change of the differing pattern bits over all endpoints, for pin overrides; with parts, also
+        the sums over the endpoints that it brings nearer and over those that it takes further away."""
+        changed, direct = self.forward(overrides)
+        total = 0
+        better = 0
+        for net, value in changed.items():
+            for key in self.at_net.get(net, ()):
+                target = self.targets[key]
+                step = popcount(value ^ target) - popcount(self.value(net) ^ target)
+                total += step
+                better += min(step, 0)
+        for (cell, pin), value in direct.items():
+            base = re.sub(r"\$_[A-Za-z0-9_]+_$", "", cell)
+            key = (base, pin)
+            if key in self.targets:
+                net = self.nl.cells[cell][1][pin].lstrip("\\")
+                step = popcount(value ^ self.targets[key]) - popcount(self.value(net) ^ self.targets[key])
+                total += step
+                better += min(step, 0)
+        return (total, better, total - better) if parts else total
+
+    def total_mismatch(self):
+        return sum(self.mismatch(key) for key in self.targets)
+
+    # edits
+    def new_net(self):
+        self.net_count += 1
+        return f"{self.prefix}net_{self.net_count}"
+
+    def add_cell(self, master, inputs, reason, name=None):
+        """A new cell reading the given nets; returns its output net."""
+        if name is None:
+            self.cell_count += 1
+            name = f"{self.prefix}cell_{self.cell_count}"
+        pins = dict(inputs)
+        output_pins = [pin for pin, direction in self.d[master].items() if direction == "output"]
+        for pin in output_pins:
+            pins[pin] = self.new_net()
+        self.nl.cells[name] = (master, pins)
+        for pin, net in inputs.items():
+            self.loads[net.lstrip("\\")].add((name, pin))
+        for pin in output_pins:
+            self.nl.driver[pins[pin]] = (name, pin)
+        if is_boundary(master, self.d):
+            self.nl.registers[re.sub(r"\$_[A-Za-z0-9_]+_$", "", name)] = name
+        self.cells_added.append((name, reason))
+        self.levels = {}
+        for pin in output_pins:
+            self.ev.values.pop(pins[pin], None)
+        return pins[output_pins[0]] if len(output_pins) == 1 else {pin: pins[pin] for pin in output_pins}
+
+    def sweep(self):
+        """Removes new cells that the later moves left without loads; returns how many."""
+        removed = 0
+        while True:
+            dead = [name for name, _ in self.cells_added
+                    if not is_boundary(self.nl.cells[name][0], self.d)
+                    and all(not self.loads[net] for _, net in self.outputs(name))]
+            if not dead:
+                return removed
+            for name in dead:
+                master, pins = self.nl.cells[name]
+                for pin, net in pins.items():
+                    if self.d[master].get(base_pin(pin)) == "output":
+                        self.nl.driver.pop(net, None)
+                    else:
+                        self.loads[net.lstrip("\\")].discard((name, pin))
+                del self.nl.cells[name]
+                removed += 1
+            self.cells_added = [(name, reason) for name, reason in self.cells_added if name not in dead]
+            self.levels = {}
+
+    def rewire(self, cell, pin, net, reason):
+        """Moves a load pin to another net and updates the values that follow."""
+        old = self.nl.cells[cell][1][pin].lstrip("\\")
+        changed, _ = self.forward({(cell, pin): self.value(net)})
+        self.loads[old].discard((cell, pin))
+        self.loads[net].add((cell, pin))
+        self.nl.cells[cell][1][pin] = net
+        if is_boundary(self.nl.cells[cell][0], self.d):
+            key = (re.sub(r"\$_[A-Za-z0-9_]+_$", "", cell), pin)
+            if key in self.targets:
+                self.at_net[old].remove(key)
+                self.at_net[net].append(key)
+                self.start_points[key] = net
+        self.levels = {}
+        self.nl.memo = {}
+        self.ev.values.update(changed)
+        original = self.rewired.get((cell, pin), (old, None))[0]
+        self.rewired[(cell, pin)] = (original, reason)
+
+
+def reset_sources(new, new_registers, directions):
+    """The cut points that the new registers' inputs read, scan controls left out."""
+    found = set()
+    for base in new_registers:
+        stack = [net for pin, net in checked_pins(new, base).items()]
+        seen = set()
+        while stack:
+            net = stack.pop().lstrip("\\")
+            if net in seen:
+                continue
+            seen.add(net)
+            kind, *rest = new.source(net)
+            if kind == "cell":
+                stack.extend(inner for _, inner in new.inputs(rest[0]))
+            elif kind in ("reg", "port"):
+                key = ("reg", rest[0], rest[1]) if kind == "reg" else ("port", rest[0])
+                if key not in HELD:
+                    found.add(key)
+    return sorted(found)
+
+
+def versions_of(edit, new, sources, source_values, candidates, domain, signals, created, start_points,
+                new_points):
+    """Endpoints whose new function is the start's with one reset replaced by one signal of the change:
+    {(source, label): [endpoint, ...]}."""
+    found = {}
+    polarities = {}
+    taken = set()
+    differing = [key for key in edit.targets if edit.mismatch(key)]
+    for key in sorted(sources):
+        cut = source_values[key]
+        # the value of the reset as the start reads it, in the polarity of the new registers' outputs
+        polarity = None
+        for base in created:
+            if key in {k for k in domain.get(f"{base}/D", ())}:
+                data = edit.value(signals[f"{base}/D"])
+                if data == (~cut) & MASK:
+                    polarity = 0
+                elif data == cut:
+                    polarity = 1
+        labels = [label for label in candidates if key in domain[label] and not label.startswith("!")
+                  and (label.endswith("/QN") or label.count("&") == 1 and label.split("&")[1].endswith("/QN"))]
+        labels += [label for label in candidates if key in domain[label] and label.startswith("!")
+                   and label.endswith("/D")]
+        if polarity is None:
+            continue
+        polarities[key] = polarity
+        for label in labels:
+            value = candidates[label][0]
+            replaced = dict(edit.ev.variables)
+            replaced[key] = value if polarity == 0 else (~value) & MASK
+            evaluator = Evaluator(edit.nl, edit.f, replaced)
+            for endpoint in differing:
+                if endpoint in taken:
+                    continue
+                if evaluator.value(start_points[endpoint]) == edit.targets[endpoint]:
+                    found.setdefault((key, label), []).append(endpoint)
+                    taken.add(endpoint)
+    return found, polarities
+
+
+def realize_versions(edit, versions, polarities, reset_nets, make, prefix, log):
+    directions = edit.d
+    counts = {"copies": 0, "moved": 0}
+    for (key, label), endpoints_of in sorted(versions.items()):
+        # nets that depend on the reset: its tree and what it reaches
+        depends = set()
+        stack = [net for net, (k, _) in reset_nets.items() if k == key]
+        tree = set(stack)
+        while stack:
+            net = stack.pop()
+            if net in depends:
+                continue
+            depends.add(net)
+            for cell, pin in edit.loads.get(net, ()):
+                master = edit.nl.cells[cell][0]
+                if is_boundary(master, directions):
+                    continue
+                stack.extend(out for _, out in edit.outputs(cell))
+        wanted = {}
+        for endpoint in endpoints_of:
+            wanted[(endpoint[0], endpoint[1])] = True
+        # the versions that each net's loads need: this one, or the old function
+        order = sorted((net for net in depends if net not in tree and edit.nl.source(net)[0] == "cell"),
+                       key=lambda net: -edit.level(edit.nl.source(net)[1]))
+        needs = {}
+        endpoint_of_cell = {}
+        for endpoint in endpoints_of:
+            cell = edit.nl.registers.get(endpoint[0], endpoint[0])
+            endpoint_of_cell[(cell, endpoint[1])] = endpoint
+
+        def load_needs(cell, pin):
+            master = edit.nl.cells[cell][0]
+            if is_boundary(master, directions):
+                return {"new"} if (cell, pin) in endpoint_of_cell else {"old"}
+            result = set()
+            for _, out in edit.outputs(cell):
+                result |= needs.get(out, {"old"})
+            return result
+
+        for net in order:
+            result = set()
+            for cell, pin in edit.loads.get(net, ()):
+                result |= load_needs(cell, pin)
+            needs[net] = result or {"old"}
+        versioned = {}
+
+        def version_net(net):
+            if net not in depends:
+                return net
+            if net in tree:
+                # the tree net reads the reset in the polarity of the new registers' outputs where its
+                # own polarity against the cut point is the source's
+                if reset_nets[net][1] == polarities[key]:
+                    return make(label)
+                return make(label[1:] if label.startswith("!") else "!" + label)
+            if net in versioned:
+                return versioned[net]
+            cell, _ = edit.nl.source(net)[1:]
+            master, pins = edit.nl.cells[cell]
+            inputs = {pin: n.lstrip("\\") for pin, n in pins.items() if directions[master].get(base_pin(pin)) != "output"}
+            if needs.get(net) == {"new"}:
+                versioned[net] = net
+                for pin, inner in sorted(inputs.items()):
+                    if inner in depends:
+                        target = version_net(inner)
+                        if target != inner:
+                            edit.rewire(cell, pin, target, f"reads the {label} version")
+                            counts["moved"] += 1
+                return net
+            copy_inputs = {pin: version_net(inner) for pin, inner in inputs.items()}
+            outputs = edit.add_cell(master, copy_inputs, f"copy of {cell} reading {label} for its version")
+            counts["copies"] += 1
+            out_pin = [pin for pin, n in pins.items() if n.lstrip("\\") == net][0]
+            copy = outputs[out_pin] if isinstance(outputs, dict) else outputs
+            versioned[net] = copy
+            return copy
+
+        for (cell, pin), endpoint in sorted(endpoint_of_cell.items()):
+            net = edit.nl.cells[cell][1][pin].lstrip("\\")
+            target = version_net(net)
+            if target != net:
+                edit.rewire(cell, pin, target, f"takes the {label} version")
+                counts["moved"] += 1
+        log.append(f"version: {len(endpoints_of)} endpoints take {label} for {key[1]}")
+    return counts
+
+
+def main(arguments):
+    options = {}
+    while arguments and arguments[0].startswith("--"):
+        options[arguments[0][2:]] = arguments[1]
+        arguments = arguments[2:]
+    new_path, out_path, report_path, *libraries = arguments
+    prefix = options["prefix"]
+    work = Path(options["work"])
+    limit = int(options.get("limit", "60"))
+    work.mkdir(parents=True, exist_ok=True)
+    random.seed(3)
+    directions = liberty_directions(libraries)
+    functions = liberty_functions(libraries)
+    new = Netlist(new_path, directions)
+    start = Netlist(options["start"], directions, physical=True)
+    report = []
+
+    def say(text):
+        print(f"eco_points: {text}", flush=True)
+        report.append(text)
+
+    variables = dict(HELD)
+    edit = Edit(start, new, directions, functions, variables, prefix)
+    created = sorted(set(new.registers) - set(start.registers))
+    gone = sorted(base for base in set(start.registers) - set(new.registers)
+                  if not base.startswith("scan_lockup_"))
+    if gone:
+        raise SystemExit(f"eco_points: registers of the start that the new netlist lacks: {gone[:5]}")
+    say(f"{len(new.registers)} registers, clock gates and macros in the new netlist, {len(created)} new: "
+        + " ".join(created))
+
+    # the new registers, each with its input built from start nets of equal value where there are some
+    by_value = {}
+    for net, (name, _) in start.driver.items():
+        if is_boundary(start.cells[name][0], directions):
+            continue
+        value = edit.value(net)
+        if 0 < popcount(value) < PATTERNS:
+            by_value.setdefault(value, net)
+    for port, kind in start.ports.items():
+        if kind == "input" and port not in start.buses:
+            by_value.setdefault(edit.value(port), port)
+    for base in sorted(set(start.registers) - {b for b in start.registers if b.startswith("scan_lockup_")}):
+        name = start.registers[base]
+        for pin, net in edit.outputs(name):
+            value = edit.value(net)
+            by_value.setdefault(value, net)
+
+    def build(new_net, reason):
+        """A start net that computes a new-netlist net, copying cells of its cone where none does."""
+        new_net = new_net.lstrip("\\")
+        value = edit.new_ev.value(new_net)
+        if value in by_value:
+            return by_value[value]
+        kind, *rest = new.source(new_net)
+        if kind != "cell":
+            raise SystemExit(f"eco_points: no start net for {new_net} ({kind})")
+        master, pins = new.cells[rest[0]]
+        inputs = {pin: build(net, reason) for pin, net in new.inputs(rest[0])}
+        outputs = edit.add_cell(master, inputs, reason)
+        net = outputs[rest[1]] if isinstance(outputs, dict) else outputs
+        by_value[edit.value(net)] = net
+        return net
+
+    signals = {}
+    sources = reset_sources(new, created, directions)
+    say("resets that the new registers read: " + ", ".join(key[1] for key in sources))
+    register_masters = {}
+    for base in created:
+        name = new.registers[base]
+        master, pins = new.cells[name]
+        if set(checked_pins(new, base)) != {"D"}:
+            raise SystemExit(f"eco_points: new register {base} has inputs other than D")
+        data = build(pins["D"], f"input of the new register {base}")
+        outputs = edit.add_cell(master, {"D": data}, f"new register {base}", name=base)
+        register_masters[base] = master
+        output_pins = outputs if isinstance(outputs, dict) else {pin: outputs for pin, direction
+                                                                  in directions[master].items()
+                                                                  if direction == "output"}
+        for pin, net in output_pins.items():
+            signals[f"{base}/{pin}"] = net
+    # Each new register's own value must be its counterpart's, so its outputs take the cut values.
+    for base in created:
+        for pin, net in edit.outputs(base):
+            if edit.value(net) != edit.new_ev.value(new.cells[new.registers[base]][1][pin]):
+                raise SystemExit(f"eco_points: {base}/{pin} does not take its counterpart's value")
+
+    source_values = {}
+    for key in sources:
+        source_values[key] = edit.ev.cut(key)
+    # the reset that each new register takes, as the start would compute it
+    for base in created:
+        data = edit.nl.cells[base][1]["D"]
+        signals[f"{base}/D"] = data
+
+    # candidate signals by value, each with what it costs to make
+    def signal_value(name):
+        return edit.value(signals[name])
+
+    reads = {base: set(reset_sources(new, [base], directions)) for base in created}
+    candidates = {}
+    domain = {}
+    for name in signals:
+        candidates[name] = (signal_value(name), [name], 0)
+        candidates["!" + name] = ((~signal_value(name)) & MASK, [name, "inv"], 1)
+        domain[name] = domain["!" + name] = reads[name.split("/")[0]]
+    for base in created:
+        output = f"{base}/QN" if f"{base}/QN" in signals else f"{base}/Q"
+        for key in sorted(reads[base]):
+            for polarity in (0, 1):
+                value = source_values[key] ^ (MASK if polarity else 0)
+                combined = signal_value(output) & value
+                label = f"{output}&{'!' if polarity else ''}{key[1]}"
+                candidates[label] = (combined, [output, key, polarity, "and"], 1)
+                candidates["!" + label] = ((~combined) & MASK, [output, key, polarity, "nand"], 1)
+                domain[label] = domain["!" + label] = reads[base]
+    # a gate that serves two ends of one domain reads both registered resets
+    outputs_of = {base: (f"{base}/QN" if f"{base}/QN" in signals else f"{base}/Q") for base in created}
+    for first in created:
+        for second in created:
+            if first >= second or not reads[first] & reads[second]:
+                continue
+            combined = signal_value(outputs_of[first]) & signal_value(outputs_of[second])
+            label = f"{outputs_of[first]}&{outputs_of[second]}"
+            candidates[label] = (combined, [outputs_of[first], outputs_of[second], "and2"], 1)
+            candidates["!" + label] = ((~combined) & MASK, [outputs_of[first], outputs_of[second], "nand2"], 1)
+            domain[label] = domain["!" + label] = reads[first] & reads[second]
+
+    start_points = endpoints(start)
+    new_points = endpoints(new)
+    for base in created:
+        start_points[(base, "D")] = edit.nl.cells[base][1]["D"]
+    start_points = {key: net for key, net in start_points.items() if key in new_points}
+    edit.set_targets(start_points, new_points)
+    differing = [key for key in edit.targets if edit.mismatch(key)]
+    say(f"{len(edit.targets)} endpoints compared, {len(differing)} differ before the edit "
+        f"({edit.total_mismatch()} pattern bits)")
+
+    # pins that read a reset source or its inverse
+    reset_nets = {}
+    for net in list(edit.nl.driver) + [net for name in start.registers.values() for _, net in edit.outputs(name)]:
+        value = edit.value(net)
+        for key, source in source_values.items():
+            if value == source:
+                reset_nets[net] = (key, 0)
+            elif value == (~source) & MASK:
+                reset_nets[net] = (key, 1)
+
+    def reset_pins():
+        found = []
+        for net, (key, polarity) in reset_nets.items():
+            for cell, pin in sorted(edit.loads.get(net, ())):
+                if cell.startswith(prefix) or is_boundary(edit.nl.cells[cell][0], directions):
+                    continue
+                outputs = edit.outputs(cell)
+                if outputs and all(out in reset_nets for _, out in outputs):
+                    continue
+                found.append((cell, pin, net, key))
+        # pins already moved to a signal of the change may move to another one
+        for (cell, pin), (original, _) in sorted(edit.rewired.items()):
+            if cell.startswith(prefix) or original not in reset_nets:
+                continue
+            if is_boundary(edit.nl.cells[cell][0], directions):
+                continue
+            current = edit.nl.cells[cell][1][pin].lstrip("\\")
+            if current in made.values():
+                found.append((cell, pin, current, reset_nets[original][0]))
+        return found
+
+    made = {}
+
+    def make(label):
+        """The net of a candidate signal, making its cells the first time."""
+        if label in made:
+            return made[label]
+        value, recipe, _ = candidates[label]
+        if len(recipe) == 1:
+            net = signals[recipe[0]]
+        elif recipe[-1] == "inv":
+            net = edit.add_cell(INVERTER, {"A": signals[recipe[0]]}, f"inverse of {recipe[0]}")
+        elif recipe[-1] in ("and2", "nand2"):
+            master = "AND2x2_ASAP7_75t_R" if recipe[-1] == "and2" else "NAND2xp5_ASAP7_75t_R"
+            net = edit.add_cell(master, {"A": signals[recipe[0]], "B": signals[recipe[1]]}, f"{label}")
+        else:
+            output, key, polarity, kind = recipe
+            source = next(n for n, (k, p) in reset_nets.items() if k == key and p == polarity
+                          and not n.startswith(prefix))
+            master = "AND2x2_ASAP7_75t_R" if kind == "and" else "NAND2xp5_ASAP7_75t_R"
+            net = edit.add_cell(master, {"A": signals[output], "B": source}, f"{label}")
+        if edit.value(net) != value:
+            raise SystemExit(f"eco_points: signal {label} does not take its value")
+        made[label] = net
+        return net
+
+    def clean(overrides):
+        """The gain of overrides that take no endpoint further from the new netlist, else 0."""
+        gain, _, worse = edit.delta(overrides, parts=True)
+        return gain if worse == 0 else 0
+
+    def cost(label):
+        return 0 if label in made else candidates[label][2]
+
+    def split_plan(cell, pin, value, depth):
+        """A copy of the cell with the pin reading the value; each load moves to the copy where that
+        alone brings the endpoints nearer, or, up to the depth, its own gate is copied in turn.
+        Returns the gain, the copies and the tree of moves."""
+        outputs = edit.outputs(cell)
+        master = edit.nl.cells[cell][0]
+        if len(outputs) != 1 or is_boundary(master, directions):
+            return None
+        out_pin, out_net = outputs[0]
+        loads = sorted(edit.loads[out_net])
+        if len(loads) < 2:
+            return None
+        inputs = {p: edit.value(n) for p, n in edit.nl.cells[cell][1].items()
+                  if directions[master].get(base_pin(p)) != "output"}
+        inputs[pin] = value
+        copy = edit.evaluate(cell, inputs)[out_pin]
+        tree = []
+        overrides = {}
+        copies = 1
+        for load in loads:
+            if clean({load: copy}) < 0:
+                tree.append(("move", load))
+                overrides[load] = copy
+            elif depth > 0:
+                # buffers and inverters on the way do not count against the depth
+                through = edit.nl.cells[load[0]][0].startswith(("BUF", "INV", "HB"))
+                sub = split_plan(load[0], load[1], copy, depth - (0 if through else 1))
+                if sub and sub[0] < 0:
+                    tree.append(("copy", load, sub[2]))
+                    overrides.update(sub[3])
+                    copies += sub[1]
+        if not tree or (len(tree) == len(loads) and all(kind == "move" for kind, *_ in tree)):
+            return None
+        return clean(overrides), copies, tree, overrides
+
+    copies_made = {}
+
+    def apply_split(cell, pin, net, tree, label):
+        master, pins_of = edit.nl.cells[cell]
+        inputs = {p: n for p, n in pins_of.items() if directions[master].get(base_pin(p)) != "output"}
+        inputs[pin] = net
+        # a copy with the same inputs serves again
+        signature = (master, tuple(sorted(inputs.items())))
+        count = 0
+        if signature in copies_made and copies_made[signature] in edit.nl.driver:
+            copy = copies_made[signature]
+        else:
+            copy = edit.add_cell(master, inputs, f"copy of {cell} with {pin} reading {label}")
+            copies_made[signature] = copy
+            count = 1
+        for entry in tree:
+            if entry[0] == "move":
+                edit.rewire(entry[1][0], entry[1][1], copy, f"reads the copy of {cell}")
+            else:
+                count += apply_split(entry[1][0], entry[1][1], copy, entry[2], label)
+        return count
+
+    # Versions first. For each reset that the new registers read, the start is simulated with that
+    # reset replaced everywhere by one signal of the change; an endpoint whose new function is its start
+    # function under one such replacement takes that version of the reset. Its input logic that reads
+    # the reset is changed in place where every load of a net takes the same version, and copied where
+    # some loads keep the old reset or take another.
+    log = []
+    versions, polarities = {}, {}
+    if "versions" in options:
+        versions, polarities = versions_of(edit, new, sources, source_values, candidates, domain, signals, created,
+                                           start_points, new_points)
+    realized = realize_versions(edit, versions, polarities, reset_nets, make, prefix, log)
+    if "debug" in options:
+        import pickle
+        sys.setrecursionlimit(100000)
+        edit.compiled = {}
+        edit.ev.compiled = {}
+        edit.new_ev.compiled = {}
+        with open(work / "versions.pkl", "wb") as handle:
+            pickle.dump({"edit": edit, "versions": versions, "log": log}, handle)
+    differing = [key for key in edit.targets if edit.mismatch(key)]
+    say(f"versions: {sum(len(keys) for keys in versions.values())} endpoints take one version of a reset, "
+        f"{realized['copies']} gates copied, {realized['moved']} pins moved; {len(differing)} endpoints "
+        f"differ ({edit.total_mismatch()} pattern bits), {len(edit.cells_added)} cells so far")
+
+    rounds = 0
+    if "resume" in options:
+        import pickle
+        sys.setrecursionlimit(100000)
+        with open(options["resume"], "rb") as handle:
+            saved = pickle.load(handle)
+        edit, made, rounds, log, report[:] = (saved["edit"], saved["made"], saved["rounds"], saved["log"],
+                                              saved["report"])
+        start_points = edit.start_points
+        start = edit.nl
+        say(f"resumed at round {rounds} from {options['resume']}")
+    while True:
+        rounds += 1
+        if rounds > limit:
+            raise SystemExit(f"eco_points: no edit found in {limit} rounds, {len(differing)} endpoints differ")
+        moves = []
+        # reset reads moved to a signal of the change
+        mixed = []
+        for cell, pin, net, key in reset_pins():
+            best = None
+            best_mixed = None
+            for label, (value, _, _) in candidates.items():
+                if key not in domain[label] or value == edit.value(net):
+                    continue
+                gain, better, worse = edit.delta({(cell, pin): value}, parts=True)
+                if gain < 0 and worse == 0 and (best is None or (gain, cost(label)) < best[:2]):
+                    best = (gain, cost(label), ("pin", cell, pin, label))
+                if better < 0 and worse > 0 and (best_mixed is None or better < best_mixed[0]):
+                    best_mixed = (better, cell, pin, net, label)
+            if best:
+                moves.append(best)
+            elif best_mixed:
+                mixed.append(best_mixed[1:])
+        kind = "pin"
+        if not moves:
+            kind = "split"
+            for cell, pin, net, label in mixed:
+                plan = split_plan(cell, pin, candidates[label][0], 3)
+                if plan and plan[0] < 0:
+                    moves.append((plan[0], plan[1] + cost(label), ("split", cell, pin, label, plan[2])))
+        if not moves:
+            kind = "term"
+            live = [key for key in edit.targets if edit.mismatch(key)]
+            # A term of a new register r can mend an endpoint only where the endpoint already agrees on
+            # the patterns that the term leaves alone: AND with r's output or OR with its inverse leave
+            # the net as it is where the output is 1, the other two where it is 0.
+            feasible = {}
+            for key in live:
+                wrong = edit.value(start_points[key]) ^ edit.targets[key]
+                labels = set()
+                for name in signals:
+                    if not name.endswith(("/QN", "/Q")):
+                        continue
+                    output = signal_value(name)
+                    if not wrong & output:
+                        labels |= {(name, "and"), ("!" + name, "or")}
+                    if not wrong & ~output & MASK:
+                        labels |= {("!" + name, "and"), (name, "or")}
+                feasible[key] = labels
+            reach = collections.defaultdict(set)
+            for key in live:
+                stack = [(start_points[key], 0)]
+                seen = set()
+                while stack:
+                    net, depth = stack.pop()
+                    if net in seen or depth > 10:
+                        continue
+                    seen.add(net)
+                    reach[net].add(key)
+                    source = edit.nl.source(net)
+                    if source[0] == "cell":
+                        stack.extend((inner.lstrip("\\"), depth + 1) for _, inner in edit.nl.inputs(source[1]))
+            # the nets that reach the most differing endpoints first
+            ranked = sorted(reach, key=lambda net: (-len(reach[net]), net))
+            for index, net in enumerate(ranked[:TERM_NETS]):
+                if index % 100 == 0:
+                    print(f"eco_points: term round, {index} of {min(len(ranked), TERM_NETS)} nets, {len(moves)} moves",
+                          flush=True)
+                if net in reset_nets or net not in edit.loads or edit.nl.source(net)[0] not in ("cell", "reg"):
+                    continue
+                # the terms that most of the endpoints behind the net allow, at most four
+                tally = collections.Counter(label for key in reach[net] for label in feasible[key])
+                labels = [label for label, count in tally.most_common(4) if 2 * count >= len(reach[net])]
+                loads = sorted(edit.loads[net])
+                for label, gate in labels:
+                    value = candidates[label][0]
+                    combined = (edit.value(net) & value) if gate == "and" else (edit.value(net) | value)
+                    if combined == edit.value(net):
+                        continue
+                    chosen = loads
+                    gain, better, worse = edit.delta({load: combined for load in loads}, parts=True)
+                    if better == 0:
+                        continue
+                    if worse:
+                        gain = 0
+                        if 1 < len(loads) <= 8:
+                            chosen = [load for load in loads if clean({load: combined}) < 0]
+                            gain = clean({load: combined for load in chosen}) if chosen else 0
+                    if gain < 0:
+                        moves.append((gain, 1 + cost(label), ("term", net, label, gate, tuple(chosen))))
+        if not moves:
+            live = [key for key in edit.targets if edit.mismatch(key)]
+            if not live:
+                break
+            # Last, an endpoint that no point mends takes the new netlist's logic for its input, built
+            # from start nets of equal value where there are some, as the new registers' inputs are.
+            kind = "cone"
+            by_value.clear()
+            for net, (name, _) in edit.nl.driver.items():
+                value = edit.value(net)
+                if 0 < popcount(value) < PATTERNS and not is_boundary(edit.nl.cells[name][0], directions):
+                    by_value.setdefault(value, net)
+            for name in edit.nl.registers.values():
+                for _, net in edit.outputs(name):
+                    by_value.setdefault(edit.value(net), net)
+            before = len(edit.cells_added)
+            for key in live:
+                if key[0] == "port" or key not in new_points:
+                    say(f"no move improves {key[0]}/{key[1]}")
+                    raise SystemExit(f"eco_points: no move improves the {len(live)} endpoints that still differ")
+                cell = edit.nl.registers.get(key[0], key[0])
+                net = build(new_points[key], f"input logic of {key[0]}/{key[1]}, which no point mends")
+                edit.rewire(cell, key[1], net, "takes the new logic")
+                log.append(f"cone: {key[0]}/{key[1]} takes the new netlist's logic")
+            say(f"round {rounds} (cone): {len(live)} endpoints take new logic, "
+                f"{len(edit.cells_added) - before} cells")
+            continue
+        moves.sort(key=lambda move: (move[0] / (1 + move[1]), move[1]))
+        taken = 0
+        used = set()
+        for gain, _, move in moves:
+            pins = {(move[1], move[2])} if move[0] in ("pin", "split") else set(move[4])
+            if pins & used:
+                continue
+            if move[0] == "pin":
+                _, cell, pin, label = move
+                value = candidates[label][0]
+                if clean({(cell, pin): value}) >= 0:
+                    continue
+                edit.rewire(cell, pin, make(label), f"reads {label}")
+                log.append(f"point: {cell}/{pin} ({edit.nl.cells[cell][0]}) reads {label}")
+            elif move[0] == "split":
+                _, cell, pin, label, tree = move
+                plan = split_plan(cell, pin, candidates[label][0], 3)
+                if not plan or plan[0] >= 0:
+                    continue
+                copies = apply_split(cell, pin, make(label), plan[2], label)
+                log.append(f"point: split {cell} ({edit.nl.cells[cell][0]}) with {pin} reading {label}: "
+                           f"{copies} copies")
+                used |= {(cell, pin)}
+            else:
+                _, net, label, gate, chosen = move
+                value = candidates[label][0]
+                combined = (edit.value(net) & value) if gate == "and" else (edit.value(net) | value)
+                if clean({load: combined for load in chosen}) >= 0:
+                    continue
+                term = edit.add_cell(GATES[gate], {"A": net, "B": make(label)}, f"{net} {gate} {label}")
+                for load in chosen:
+                    edit.rewire(load[0], load[1], term, f"reads {net} {gate} {label}")
+                log.append(f"point: term {net} {gate.upper()} {label} for {len(chosen)} of "
+                           f"{len(chosen) + len(edit.loads[net])} loads")
+            used |= pins
+            taken += 1
+        differing = [key for key in edit.targets if edit.mismatch(key)]
+        say(f"round {rounds} ({kind}): {taken} moves, {len(differing)} endpoints differ "
+            f"({edit.total_mismatch()} pattern bits)")
+        groups = collections.Counter(re.sub(r"\[\d+\]", "", f"{key[0]}/{key[1]}") for key in differing)
+        print("eco_points: still differ: " + ", ".join(f"{name} {count}" for name, count in groups.most_common(12)),
+              flush=True)
+        if "stop" in options:
+            import pickle
+            sys.setrecursionlimit(100000)
+            edit.compiled = {}
+            edit.ev.compiled = {}
+            edit.new_ev.compiled = {}
+            with open(work / "state.pkl", "wb") as handle:
+                pickle.dump({"edit": edit, "made": made, "rounds": rounds, "log": log, "report": report}, handle)
+            if rounds >= int(options["stop"]):
+                raise SystemExit("eco_points: stopped for inspection")
+        if not differing:
+            break
+
+    swept = edit.sweep()
+    made = {label: net for label, net in made.items() if net in edit.nl.driver}
+    if swept:
+        say(f"{swept} new cells that later moves left without loads removed")
+    # a second, independent set of patterns before the proof
+    fresh = dict(HELD)
+    check_start = Evaluator(start, functions, fresh)
+    check_new = Evaluator(new, functions, fresh)
+    again = [key for key in edit.targets
+             if check_start.value(start_points[key]) != check_new.value(new_points[key])]
+    say(f"fresh patterns: {len(again)} endpoints differ")
+    start.memo = {}
+    pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(edit.targets)]
+    failed = prove(work, start, new, functions, pairs, dict(variables), set(HELD))
+    if failed or again:
+        for base, pin in failed[:20]:
+            say(f"not proved equal at {base}/{pin}")
+        raise SystemExit(f"eco_points: {len(failed)} endpoints not proved equal to the new netlist")
+    say(f"proved: the edited start equals the new netlist at all {len(pairs)} register inputs, "
+        f"macro pins and outputs")
+    report.extend(log)
+    moved_pins = [entry for entry in sorted(edit.rewired.items()) if entry[0][0] not in
+                  {name for name, _ in edit.cells_added}]
+    report.append(f"cells added {len(edit.cells_added)}, load pins of start cells moved {len(moved_pins)}")
+    for name, reason in edit.cells_added:
+        report.append(f"cell {name} {edit.nl.cells[name][0]}: {reason}")
+    for (cell, pin), (old, reason) in moved_pins:
+        report.append(f"pin {cell}/{pin} from {old} to {edit.nl.cells[cell][1][pin]}: {reason}")
+
+    # the edit list for the layout: new cells with their final connections, and the moved pins of
+    # start cells
+    added_names = {name for name, _ in edit.cells_added}
+    with open(out_path, "w") as handle:
+        handle.write(f"# generated by flow/eco_points.py from {options['start']} and {new_path}; do not edit\n")
+        handle.write("set eco_new_cells {\n")
+        for name, reason in edit.cells_added:
+            master, pins = edit.nl.cells[name]
+            peers = ""
+            if is_boundary(master, directions):
+                clock = new.cells[new.registers[name]][1].get("CLK")
+                owner = name.split(".")[0]
+                peers = " ".join(tcl_word(other) for other in sorted(start.registers)
+                                 if other.split(".")[0] == owner and other not in created and other in new.registers
+                                 and new.cells[new.registers[other]][1].get("CLK") == clock)
+                if not peers:
+                    raise SystemExit(f"eco_points: no register of {owner} shares the clock of {name}")
+            connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
+            # a new register takes its counterpart's instance name
+            out_name = new.registers[name] if name in created else name
+            handle.write(f"  {{{tcl_word(out_name)} {master} {{{connections}}} {{{peers}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_rewired {\n")
+        for (cell, pin), (old, _) in sorted(edit.rewired.items()):
+            if cell in added_names:
+                continue
+            handle.write(f"  {{{tcl_word(cell)} {pin} {tcl_word(old)} {tcl_word(edit.nl.cells[cell][1][pin])}}}\n")
+        handle.write("}\n")
+    Path(report_path).write_text("\n".join(report) + "\n")
+    say(f"{len(edit.cells_added)} cells added, {len(moved_pins)} load pins of start cells moved")
+
+
+def tcl_list(text):
+    """Words of a Tcl list of braced or plain words, as the edit list writes them."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+            continue
+        if text[index] == "{":
+            depth = 0
+            for end in range(index, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise SystemExit("eco_points: unbalanced braces in the edit list")
+            words.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
+def read_edit(path):
+    text = Path(path).read_text()
+    sections = {}
+    for name in ("eco_new_cells", "eco_rewired"):
+        match = re.search(r"^set " + name + r" \{\n(.*?)^\}", text, re.M | re.S)
+        if not match:
+            raise SystemExit(f"eco_points: {path} has no {name}")
+        sections[name] = [tcl_list(entry) for entry in tcl_list(match.group(1))]
+    return sections["eco_new_cells"], sections["eco_rewired"]
+
+
+def check_main(arguments):
+    """Applies a committed edit list to the start netlist and proves the result equal to the new one."""
+    options = {}
+    while arguments and arguments[0].startswith("--"):
+        options[arguments[0][2:]] = arguments[1]
+        arguments = arguments[2:]
+    new_path, edit_path, report_path, *libraries = arguments
+    work = Path(options["work"])
+    work.mkdir(parents=True, exist_ok=True)
+    random.seed(4)
+    directions = liberty_directions(libraries)
+    functions = liberty_functions(libraries)
+    new = Netlist(new_path, directions)
+    start = Netlist(options["start"], directions, physical=True)
+    cells, rewired = read_edit(edit_path)
+    report = []
+
+    def say(text):
+        print(f"eco_points: {text}", flush=True)
+        report.append(text)
+
+    for name, master, pins, _ in cells:
+        if name in start.cells:
+            raise SystemExit(f"eco_points: the start already holds a cell {name}")
+        if master not in directions:
+            raise SystemExit(f"eco_points: no Liberty view of {master} ({name})")
+        words = tcl_list(pins)
+        connections = dict(zip(words[::2], words[1::2]))
+        start.cells[name] = (master, connections)
+        for pin, net in connections.items():
+            if directions[master].get(base_pin(pin)) == "output":
+                start.driver[net] = (name, pin)
+        if is_boundary(master, directions):
+            start.registers[re.sub(r"\$_[A-Za-z0-9_]+_$", "", name)] = name
+    for cell, pin, old, net in rewired:
+        if cell not in start.cells or pin not in start.cells[cell][1]:
+            raise SystemExit(f"eco_points: the start has no pin {cell}/{pin}")
+        if start.cells[cell][1][pin].lstrip("\\") != old.lstrip("\\"):
+            raise SystemExit(f"eco_points: {cell}/{pin} is not on {old} in the start")
+        start.cells[cell][1][pin] = net
+    for net in {net for _, _, _, net in rewired} | {net for _, _, pins, _ in cells
+                                                     for net in tcl_list(pins)[1::2]}:
+        if net.lstrip("\\") not in start.driver and not (net in start.ports and start.ports[net] == "input"):
+            raise SystemExit(f"eco_points: the edit reads a net {net} that nothing drives")
+    start.memo = {}
+    say(f"edit list {edit_path}: {len(cells)} cells added, {len(rewired)} load pins moved")
+    missing = sorted(set(new.registers) - set(start.registers))
+    if missing:
+        raise SystemExit(f"eco_points: registers of the new netlist that the edited start lacks: {missing[:5]}")
+    start_points = endpoints(start)
+    new_points = endpoints(new)
+    pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(new_points)
+             if key in start_points]
+    unmatched = sorted(key for key in new_points if key not in start_points)
+    if unmatched:
+        raise SystemExit(f"eco_points: endpoints of the new netlist that the edited start lacks: {unmatched[:5]}")
+    variables = dict(HELD)
+    start_values = Evaluator(start, functions, variables)
+    new_values = Evaluator(new, functions, variables)
+    differing = [entry for entry in pairs if start_values.value(entry[2]) != new_values.value(entry[3])]
+    say(f"random patterns: {len(differing)} of {len(pairs)} endpoints differ")
+    for base, pin, _, _ in differing[:20]:
+        say(f"differs at {base}/{pin}")
+    failed = prove(work, start, new, functions, pairs, dict(variables), set(HELD))
+    for base, pin in failed[:20]:
+        say(f"not proved equal at {base}/{pin}")
+    if differing or failed:
+        Path(report_path).write_text("\n".join(report) + "\n")
+        raise SystemExit(f"eco_points: {len(failed)} of {len(pairs)} endpoints not proved equal to the new netlist")
+    say(f"proved: the edited 1.1 netlist equals the new netlist at all {len(pairs)} register inputs, macro "
+        f"pins and outputs (scan_en and scan_mode at 0)")
+
+    # what each point reaches, for the record
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in start.cells.items():
+        for pin, net in pins.items():
+            if directions[master].get(base_pin(pin)) != "output":
+                loads[net.lstrip("\\")].append((name, pin))
+
+    def reached(net):
+        groups = collections.Counter()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, pin in loads[current]:
+                master = start.cells[cell][0]
+                if is_boundary(master, directions):
+                    base = re.sub(r"\$_[A-Za-z0-9_]+_$", "", cell)
+                    groups[re.sub(r"\[\d+\]", "", base) + "/" + re.sub(r"\[\d+\]", "", pin)] += 1
+                    continue
+                stack.extend(out.lstrip("\\") for out_pin, out in start.cells[cell][1].items()
+                             if directions[master].get(base_pin(out_pin)) == "output")
+        return groups
+
+    for cell, pin, old, net in rewired:
+        groups = reached(net)
+        report.append(f"moved {cell}/{pin} ({start.cells[cell][0]}) from {old} to {net}; reaches "
+                      + ", ".join(f"{name} {count}" for name, count in groups.most_common(6)))
+    for name, master, pins, _ in cells:
+        words = tcl_list(pins)
+        inputs = [f"{pin}={net}" for pin, net in zip(words[::2], words[1::2])
+                  if directions[master].get(base_pin(pin)) != "output"]
+        report.append(f"cell {name} {master} ({' '.join(inputs)})")
+    Path(report_path).write_text("\n".join(report) + "\n")
+
+
+if __name__ == "__main__":
+    if sys.argv[1] == "--check":
+        check_main(sys.argv[2:])
+    else:
+        main(sys.argv[1:])

@@ -1,0 +1,388 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_FUNC_SDC) func
+read_constraints $::env(FLOW_SHIFT_SDC) shift
+set_routing_layers -signal M2-M7 -clock M5-M6
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $out/reports
+
+# A functional ECO at its points of change on the routed database: new cells (registers, their input
+# gates and the gates at the points) and load pins moved from one net to another, as the edit list names
+# them. Every start cell keeps its master and place; the new cells are legalized with every start cell
+# locked, fill is taken out only where a new cell lands, and only the nets whose pins change are routed
+# again.
+source $::env(ECO_CONES)
+
+proc is_fill {inst} {
+  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
+}
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}
+}
+proc base_name {name} {
+  regsub {\$_[A-Za-z0-9_]+_$} [string map {\\ {}} $name] {} base
+  return $base
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+# the net and its copies through buffers, and the one whose driver is nearest to a point
+proc copies {net} {
+  set found [list $net]
+  set index 0
+  while {$index < [llength $found]} {
+    set current [lindex $found $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+proc nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  set best_distance inf
+  foreach copy [copies $net] {
+    set driver [driver_point $copy]
+    if {$driver eq ""} continue
+    set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set pins_before [net_pins]
+set places_before [cell_places]
+global_route -start_incremental
+
+# new cells, unplaced, and the nets that the edit names
+set new_nets [dict create]
+proc edit_net {name} {
+  global new_nets prefix
+  if {[dict exists $new_nets $name]} {
+    return [dict get $new_nets $name]
+  }
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    puts "Error: the edit names a net $name that the database lacks"
+    exit 1
+  }
+  return $net
+}
+set prefix $::env(FLOW_ECO_PREFIX)
+set new_insts {}
+set peers [dict create]
+foreach entry $eco_new_cells {
+  lassign $entry name master pins peer_list
+  if {[find_inst $name] ne "NULL"} {
+    puts "Error: the database already holds a cell $name"
+    exit 1
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    puts "Error: cannot create $name of $master"
+    exit 1
+  }
+  lappend new_insts $inst
+  dict set peers $inst $peer_list
+  foreach {pin net} $pins {
+    if {[[$inst findITerm $pin] isOutputSignal] && ![dict exists $new_nets $net]} {
+      if {![string match $prefix* $net]} {
+        puts "Error: new net $net lacks the prefix $prefix"
+        exit 1
+      }
+      dict set new_nets $net [odb::dbNet_create $block $net]
+    }
+  }
+}
+# outputs and the inputs that read new nets are connected now, the others once the cells have places
+foreach entry $eco_new_cells {
+  lassign $entry name master pins peer_list
+  set inst [find_inst $name]
+  foreach {pin net} $pins {
+    if {[dict exists $new_nets $net]} {
+      [$inst findITerm $pin] connect [dict get $new_nets $net]
+    }
+  }
+}
+# moved load pins, each checked against the net that the edit read it on
+set moved_pins 0
+foreach entry $eco_rewired {
+  lassign $entry cell pin old new
+  set inst [find_inst $cell]
+  if {$inst eq "NULL"} {
+    puts "Error: no cell $cell in the database"
+    exit 1
+  }
+  set iterm [$inst findITerm $pin]
+  set current [$iterm getNet]
+  if {$current eq "NULL" || [$current getName] ne [string map {\\ {}} $old]} {
+    puts "Error: $cell/$pin is not on the net $old that the edit read"
+    exit 1
+  }
+  $iterm disconnect
+  $iterm connect [edit_net $new]
+  incr moved_pins
+}
+# Each new cell stands at the centre of the start cells that it connects to; cells that only meet other
+# new cells follow them.
+set anchor [dict create]
+proc cell_points {inst} {
+  global anchor places_before
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst} continue
+      if {[dict exists $anchor $peer]} {
+        lappend points [dict get $anchor $peer]
+      } elseif {[dict exists $places_before [$peer getName]] && ![is_fill $peer]} {
+        # the driver of a wide net, a reset tree's say, does not pull the cell away from its loads
+        if {[$other isOutputSignal] && [llength [$net getITerms]] > 8} {
+          continue
+        }
+        lappend points [centre $peer]
+      }
+    }
+  }
+  return $points
+}
+set pending $new_insts
+while {[llength $pending]} {
+  set left {}
+  foreach inst $pending {
+    set points [cell_points $inst]
+    if {![llength $points]} {
+      lappend left $inst
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set anchor $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  if {[llength $left] == [llength $pending]} {
+    puts "Error: new cells that meet no placed cell: [lmap inst $left {$inst getName}]"
+    exit 1
+  }
+  set pending $left
+}
+# inputs of the new cells from the nearest buffered copy of the net that the edit names
+foreach entry $eco_new_cells {
+  lassign $entry name master pins peer_list
+  set inst [find_inst $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[dict exists $new_nets $net]} {
+      continue
+    } else {
+      $iterm connect [nearest_copy [edit_net $net] [dict get $anchor $inst]]
+    }
+  }
+}
+# a new register takes the clock leaf net of the nearest register of its own end
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    dict set registers [base_name [$inst getName]] $inst
+  }
+}
+foreach inst $new_insts {
+  if {![llength [dict get $peers $inst]]} continue
+  lassign [dict get $anchor $inst] x y
+  set best ""
+  set best_distance inf
+  foreach peer [dict get $peers $inst] {
+    if {![dict exists $registers $peer]} continue
+    lassign [centre [dict get $registers $peer]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "Error: no register to take the clock of [$inst getName] from"
+    exit 1
+  }
+  set clock [[[dict get $registers $best] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  puts "eco: register [$inst getName] on clock net [$clock getName] of $best"
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      puts "Error: [$inst getName]/[[$iterm getMTerm] getName] is left unconnected"
+      exit 1
+    }
+  }
+  lassign [dict get $anchor $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+# every net that is read keeps a driver; start cells that the moves left without loads stay, and are
+# counted
+set unloaded 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driven 0
+  set read 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal]} {
+      set read 1
+    }
+  }
+  if {$read && !$driven} {
+    puts "Error: net [$net getName] is read but has no driver after the edit"
+    exit 1
+  }
+  if {$driven && !$read && [dict exists $pins_before [$net getName]]
+      && [llength [dict get $pins_before [$net getName]]] > 1} {
+    incr unloaded
+  }
+}
+puts "eco: [llength $new_insts] cells added, $moved_pins load pins moved, $unloaded start nets left without loads"
+
+# Fill goes only where a new cell lands: the sites under it and a cell's width beside it.
+set fill_removed 0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x0 [expr {$x - $width}]
+  set x1 [expr {$x + 2 * $width}]
+  foreach other [$block getInsts] {
+    if {![is_fill $other]} continue
+    set box [$other getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y + $height} {
+      odb::dbInst_destroy $other
+      incr fill_removed
+    }
+  }
+}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set displacement 0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  lassign [dict get $anchor $inst] ax ay
+  set distance [expr {(abs($x - $ax) + abs($y - $ay)) / 1000.0}]
+  set displacement [expr {max($displacement, $distance)}]
+  puts [format "eco: placed %s %s at %.2f %.2f um, %.2f um from its anchor" [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance]
+}
+puts [format "eco: %d fill cells taken out where new cells land; largest move from an anchor %.2f um" \
+  $fill_removed $displacement]
+
+# Wires go from every net whose pins changed or whose cells moved or changed master.
+set places_after [cell_places]
+set moved_cells 0
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place
+      && ![is_fill [$block findInst $name]]} {
+    puts "eco: moved or resized $name"
+    incr moved_cells
+  }
+}
+set rerouted 0
+dict for {name names} [net_pins] {
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
+  if {$touched} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: routed again $name"
+    incr rerouted
+  }
+}
+puts "eco: $moved_cells start cells moved or resized; $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+filler_placement [fill_cells]
+global_connect
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64
+puts "eco: [router_violations $reports/${stage}_drc.rpt] router violations after detailed routing"
+save_stage $stage
+extract_and_report eco $reports/${stage}
