@@ -469,13 +469,19 @@ def main(arguments):
         + " ".join(created))
 
     # the new registers, each with its input built from start nets of equal value where there are some
+    # Of the start nets of one value, a new cell reads the one with the strongest driver, so that its
+    # load falls on a cell that can take it.
+    def drive(net):
+        match = re.search(r"x(\d+)", start.cells[start.driver[net][0]][0].split("_ASAP7")[0])
+        return int(match.group(1)) if match else 0
+
     by_value = {}
-    for net, (name, _) in start.driver.items():
+    for net, (name, _) in sorted(start.driver.items()):
         if is_boundary(start.cells[name][0], directions):
             continue
         value = edit.value(net)
-        if 0 < popcount(value) < PATTERNS:
-            by_value.setdefault(value, net)
+        if 0 < popcount(value) < PATTERNS and (value not in by_value or drive(net) > drive(by_value[value])):
+            by_value[value] = net
     for port, kind in start.ports.items():
         if kind == "input" and port not in start.buses:
             by_value.setdefault(edit.value(port), port)
@@ -622,8 +628,10 @@ def main(arguments):
             net = edit.add_cell(master, {"A": signals[recipe[0]], "B": signals[recipe[1]]}, f"{label}")
         else:
             output, key, polarity, kind = recipe
-            source = next(n for n, (k, p) in reset_nets.items() if k == key and p == polarity
-                          and not n.startswith(prefix))
+            source = max(sorted(n for n, (k, p) in reset_nets.items() if k == key and p == polarity
+                                and not n.startswith(prefix) and n in start.driver
+                                and not is_boundary(start.cells[start.driver[n][0]][0], directions)),
+                         key=drive)
             master = "AND2x2_ASAP7_75t_R" if kind == "and" else "NAND2xp5_ASAP7_75t_R"
             net = edit.add_cell(master, {"A": signals[output], "B": source}, f"{label}")
         if edit.value(net) != value:
@@ -719,6 +727,112 @@ def main(arguments):
     say(f"versions: {sum(len(keys) for keys in versions.values())} endpoints take one version of a reset, "
         f"{realized['copies']} gates copied, {realized['moved']} pins moved; {len(differing)} endpoints "
         f"differ ({edit.total_mismatch()} pattern bits), {len(edit.cells_added)} cells so far")
+
+    version_cache = {}
+    uniform = {}
+    for source in sources:
+        cut = source_values[source]
+        for base in created:
+            if source in reads[base]:
+                data = edit.value(signals[f"{base}/D"])
+                if data == (~cut) & MASK:
+                    uniform[source] = 0
+                elif data == cut:
+                    uniform[source] = 1
+
+    def substitutions():
+        """Evaluators of the edited start with one reset replaced everywhere by one signal."""
+        if not version_cache:
+            for source, polarity in sorted(uniform.items()):
+                for label in sorted(candidates):
+                    if source not in domain[label] or label.startswith("!"):
+                        continue
+                    if not (label.endswith("/QN") or label.count("&") == 1 and label.split("&")[1].endswith("/QN")):
+                        continue
+                    value = candidates[label][0]
+                    replaced = dict(edit.ev.variables)
+                    replaced[source] = value if polarity == 0 else (~value) & MASK
+                    version_cache[(source, label)] = Evaluator(edit.nl, functions, replaced)
+        return version_cache
+
+    copies_of = {}
+
+    def version_in_place(net, source, label):
+        """The nets of the version's logic whose every load is inside it: their gates change in place
+        (the top net's loads all take the version), the others are copied."""
+        evaluator = substitutions()[(source, label)]
+        region = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current in reset_nets or edit.nl.source(current)[0] != "cell":
+                continue
+            seen.add(current)
+            if evaluator.value(current) == edit.value(current):
+                continue
+            region.append(current)
+            stack.extend(inner.lstrip("\\") for _, inner in edit.nl.inputs(edit.nl.source(current)[1]))
+        region.sort(key=lambda current: -edit.level(edit.nl.source(current)[1]))
+        inside = {net}
+        for current in region:
+            if current == net:
+                continue
+            readers = edit.loads.get(current, ())
+            if readers and all(not is_boundary(edit.nl.cells[cell][0], directions)
+                               and all(out in inside for _, out in edit.outputs(cell))
+                               for cell, _ in readers):
+                inside.add(current)
+        return inside
+
+    def version_copy(net, source, label, inside=frozenset()):
+        """The net computed with the reset replaced by the signal: gates whose loads all lie inside
+        change in place, the others are copied."""
+        if net in reset_nets and reset_nets[net][0] == source:
+            if reset_nets[net][1] == uniform[source]:
+                return make(label)
+            return make(label[1:] if label.startswith("!") else "!" + label)
+        evaluator = substitutions()[(source, label)]
+        if evaluator.value(net) == edit.value(net) or edit.nl.source(net)[0] != "cell":
+            return net
+        if net in inside:
+            cell = edit.nl.source(net)[1]
+            master, pins = edit.nl.cells[cell]
+            targets = {pin: version_copy(inner.lstrip("\\"), source, label, inside)
+                       for pin, inner in pins.items() if directions[master].get(base_pin(pin)) != "output"}
+            for pin, target in sorted(targets.items()):
+                if target != pins[pin].lstrip("\\"):
+                    edit.rewire(cell, pin, target, f"{cell} with {source[1]} as {label}")
+            return net
+        if (net, source, label) in copies_of and copies_of[(net, source, label)] in edit.nl.driver:
+            return copies_of[(net, source, label)]
+        cell = edit.nl.source(net)[1]
+        master, pins = edit.nl.cells[cell]
+        inputs = {pin: version_copy(inner.lstrip("\\"), source, label, inside) for pin, inner in pins.items()
+                  if directions[master].get(base_pin(pin)) != "output"}
+        outputs = edit.add_cell(master, inputs, f"copy of {cell} with {source[1]} as {label}")
+        out_pin = edit.nl.source(net)[2]
+        copy = outputs[out_pin] if isinstance(outputs, dict) else outputs
+        copies_of[(net, source, label)] = copy
+        return copy
+
+    def version_cost(net, source, label):
+        """Gates between the reset and the net that a version copies."""
+        inside = version_in_place(net, source, label)
+        evaluator = substitutions()[(source, label)]
+        count = -len(inside)
+        stack = [net]
+        seen = set()
+        while stack and count <= 50:
+            current = stack.pop()
+            if current in seen or current in reset_nets or edit.nl.source(current)[0] != "cell":
+                continue
+            seen.add(current)
+            if evaluator.value(current) == edit.value(current):
+                continue
+            count += 1
+            stack.extend(inner.lstrip("\\") for _, inner in edit.nl.inputs(edit.nl.source(current)[1]))
+        return count
 
     rounds = 0
     if "resume" in options:
@@ -821,6 +935,41 @@ def main(arguments):
                     if gain < 0:
                         moves.append((gain, 1 + cost(label), ("term", net, label, gate, tuple(chosen))))
         if not moves:
+            kind = "version"
+            live = [key for key in edit.targets if edit.mismatch(key)]
+            # A net whose loads need it computed with one reset replaced everywhere in its input logic
+            # by one signal of the change: that logic is copied with the signal in place of the reset.
+            fixes = collections.defaultdict(list)
+            for (source, label), evaluator in substitutions().items():
+                for key in live:
+                    if evaluator.value(start_points[key]) == edit.targets[key]:
+                        fixes[(source, label)].append(key)
+            for (source, label), keys in sorted(fixes.items(), key=lambda item: -len(item[1])):
+                evaluator = substitutions()[(source, label)]
+                reach = collections.Counter()
+                for key in keys:
+                    stack = [(start_points[key], 0)]
+                    seen = set()
+                    while stack:
+                        net, depth = stack.pop()
+                        if net in seen or depth > 12 or net in reset_nets:
+                            continue
+                        seen.add(net)
+                        if evaluator.value(net) == edit.value(net):
+                            continue
+                        reach[net] += 1
+                        driver = edit.nl.source(net)
+                        if driver[0] == "cell":
+                            stack.extend((inner.lstrip("\\"), depth + 1) for _, inner in edit.nl.inputs(driver[1]))
+                for net, _ in reach.most_common(300):
+                    loads = sorted(edit.loads.get(net, ()))
+                    if not loads:
+                        continue
+                    gain = clean({load: evaluator.value(net) for load in loads})
+                    if gain < 0:
+                        moves.append((gain, version_cost(net, source, label), ("version", net, source, label,
+                                                                         tuple(loads))))
+        if not moves:
             live = [key for key in edit.targets if edit.mismatch(key)]
             if not live:
                 break
@@ -845,7 +994,7 @@ def main(arguments):
                 edit.rewire(cell, key[1], net, "takes the new logic")
                 log.append(f"cone: {key[0]}/{key[1]} takes the new netlist's logic")
             say(f"round {rounds} (cone): {len(live)} endpoints take new logic, "
-                f"{len(edit.cells_added) - before} cells")
+                f"{len(edit.cells_added) - before} cells, {len(edit.cells_added)} in all")
             continue
         moves.sort(key=lambda move: (move[0] / (1 + move[1]), move[1]))
         taken = 0
@@ -870,6 +1019,20 @@ def main(arguments):
                 log.append(f"point: split {cell} ({edit.nl.cells[cell][0]}) with {pin} reading {label}: "
                            f"{copies} copies")
                 used |= {(cell, pin)}
+            elif move[0] == "version":
+                _, net, source, label, chosen = move
+                value = substitutions()[(source, label)].value(net)
+                if clean({load: value for load in chosen}) >= 0:
+                    continue
+                before = len(edit.cells_added)
+                inside = version_in_place(net, source, label)
+                copy = version_copy(net, source, label, inside)
+                if copy != net:
+                    for load in chosen:
+                        edit.rewire(load[0], load[1], copy, f"reads {net} with {source[1]} as {label}")
+                log.append(f"point: version of {net} with {source[1]} as {label} for {len(chosen)} loads, "
+                           f"{len(edit.cells_added) - before} copies")
+                version_cache.clear()
             else:
                 _, net, label, gate, chosen = move
                 value = candidates[label][0]
@@ -885,7 +1048,7 @@ def main(arguments):
             taken += 1
         differing = [key for key in edit.targets if edit.mismatch(key)]
         say(f"round {rounds} ({kind}): {taken} moves, {len(differing)} endpoints differ "
-            f"({edit.total_mismatch()} pattern bits)")
+            f"({edit.total_mismatch()} pattern bits), {len(edit.cells_added)} cells")
         groups = collections.Counter(re.sub(r"\[\d+\]", "", f"{key[0]}/{key[1]}") for key in differing)
         print("eco_points: still differ: " + ", ".join(f"{name} {count}" for name, count in groups.most_common(12)),
               flush=True)
