@@ -5,7 +5,8 @@ The plan was read against the requirements by readers who had no part in it, who
 through it. A second reading of the plan added cases S1 to S6, and a reading of the first signed-off
 layout, its records and reports added cases L1 to L11, and the reports of release 1.0 added cases E1 to
 E6, which releases 1.1 and 1.2 answer. A reading of the release 1.2 plan added cases V1 to V5, and the
-release 1.2 port tests case T1. Each finding is listed with its failing case, severity, the fix taken or
+release 1.2 port tests case T1. A reading of the 1.2 layout and its records added cases W1 to W3, and a
+reading of the release 1.3 plan cases W4 to W8. Each finding is listed with its failing case, severity, the fix taken or
 the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, the
 protocol models by their name in protocol/, and layout checks by their make target. The last column ends
 with the status of a case that is still open.
@@ -285,7 +286,7 @@ with the status of a case that is still open.
      - serious
      - Names carry a prefix per release (``eco12_``), and a path creates, places and clocks new registers.
      - the ECO stage's run on the 1.1 database (runs/eco_1_2.rst): ten registers created and clocked,
-       eco12_ names, the same in the 1.2 release run (runs/release_1_2.rst); closed
+       ``eco12_`` names, the same in the 1.2 release run (runs/release_1_2.rst); closed
    * - V5
      - The 1.1 ECO stage, configuration and make targets are fixed to build/eco and release 1.1. Applying
        eco/1.2 to the same copy would rebuild 1.1 from 1.2 sources, and the frozen comparison would no
@@ -305,3 +306,61 @@ with the status of a case that is still open.
        registers are not set in a cycle in which the port sees the core reset.
      - host-port-test and mac-port-test (16 core resets of the minimum length each, a transfer taken
        after the port reopens must reach the core); bench test=reset_core
+   * - W1
+     - The 1.2 edit rebuilt the input cones of 2,353 registers for a change of ten registers and five
+       terms: 7,083 cells added, 5,934 removed, 20,154 nets routed again, all fill placed again, 742 gcell
+       edges over capacity before detailed routing, and sign-off setup from +77.9 ps to +27.5 ps.
+     - serious
+     - Release 1.3 edits the 1.1 database only at the nets whose function changed.
+     - the 1.3 ECO's figures against its goals; open: the search for the points (runs/eco_1_3_search.rst)
+       has not yet found an edit proved equal to 1.2 within the goals
+   * - W2
+     - 1.2's goals on the frozen figures were generated from the edit's output, so no edit could fail
+       them.
+     - serious
+     - The goals of 1.3 are derived from the RTL change and the netlist facts before the edit runs.
+     - signoff/marostica_fmc_1_3.goals.toml and runs/eco_1_3_search.rst, section "Targets before the
+       edit"; open until a 1.3 edit runs against them
+   * - W3
+     - The README put three release narratives ahead of the targets table, and its picture (1 MB) was of
+       the 1.0 layout.
+     - minor
+     - A short README with a small picture of the released layout and a release table; the narratives in
+       the release notes.
+     - README and doc/release_notes.rst; closed for release 1.2 (its layout pictured at 172 kB); the
+       picture follows the release
+   * - W4
+     - Keeping every FIFO-end register whose D only reads the reset leaves the port-side write ends'
+       synchronizers and rd_beats_seen on the port's reset, where 1.2 gives them the AND with the core
+       reset as the port sees it.
+     - serious
+     - The exemption holds for the seven other ends only; those of the port-side ends move to the AND.
+     - the search's pin moves: the port-side synchronizers and rd_beats_seen take the AND and agree with
+       1.2 on the search's random patterns, not yet proved (runs/eco_1_3_search.rst); open until the
+       whole edit is proved
+   * - W5
+     - The ready terms need the registered reset in the run term and the core reset at the port
+       together, so neither point passes alone.
+     - serious
+     - Points are chosen and proved together over the union of their fan-outs.
+     - the search scores every move over all endpoints and proves the edit as a whole; open until an
+       edit is proved
+   * - W6
+     - A gate can feed old and new readers (u_rsp_fifo's read-end AND2 _39806_), and a run term can read
+       no reset at all (u_req_fifo's rd_run AND3 _37573_).
+     - serious
+     - Gates are copied where their loads split, and terms that read no reset take an AND or OR with the
+       registered reset; paths through every point are timed on the 1.1 database first.
+     - the search's split and term moves (runs/eco_1_3_search.rst); the timing of the points before the
+       edit (make eco-1.3-points) waits for an edit; open
+   * - W7
+     - 1.2's patches name eco12_cell_588/C1 in the shift constraints' comment and in the exception
+       report, a cell that a layout built on 1.1 does not hold.
+     - minor
+     - 1.3 gets a patch of its own for those comments and the report's entries.
+     - the exception report on the 1.3 layout; open, no 1.3 layout yet
+   * - W8
+     - runs/signoff.csv holds 1.2's figures, which a 1.3 layout falls outside of by design.
+     - minor
+     - The record is renewed on the 1.3 layout before its release run.
+     - the 1.3 release run's record check; open, no 1.3 layout yet

@@ -1,0 +1,153 @@
+Release notes
+=============
+
+This document keeps the notes of each release of Marostica-FMC as they were recorded at the release,
+newest first.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout, views and sign-off that ``make signoff`` builds at commit f9ae527; later commits
+change records and documents only. It registers each FIFO end's reset in one flop of its own clock, so
+that every FIFO register that another clock reads changes only at an edge of its own clock when its end's
+reset falls or rises. The fault was found by the reset-domain check's first rule on 1.1 and the design
+review's case E5 (the plan, Clocks, modes and resets): a reset falling in the setup window of a write
+edge could leave a Gray count more than one step off, or a two-clock macro's write pins with mixed bits,
+at which the far end could read an unwritten row. The port-side write ends also take the core reset as
+the port sees it (review T1). The change is the patch set eco/1.2, applied after eco/1.1 to a copy of
+the project (``make eco-1.2-source`` writes build/eco/1.2/src), and an ECO on the routed 1.1 database
+(``make eco-1.2-layout``, flow/eco_change.tcl; runs/eco_1_2.rst), judged by its own sign-off
+configuration, signoff/marostica_fmc_1_2.toml, with a ``[frozen]`` table against the 1.1 final DEF and
+goals on the frozen figures. The 1.1 sources, scripts, configuration and build folders are unchanged,
+and the release run rebuilt the 1.1 final DEF to the same sha256 (83cb6fc7...).
+
+A fresh clone of f9ae527, with no build folder and an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` in 1 hour 5 minutes 22 seconds: SIGNOFF PASS under the release bars
+(31 passed, lock 2 of 2, record 22 of 22; antenna, levels and faults not applicable), and the own checks
+passed (hold, clock, cell, scan shift, X, exception report, reset domains); ``make eco-1.2-check-views``
+in the clone passed too. Its final DEF equals the project's 1.2 layout, and all 110 figures of its report
+equal those of the project's whole sign-off of the same layout but the simulation's run time
+(runs/release_1_2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - value
+     - run
+   * - changed and new registers
+     - 2,353 changed (not proved equal), 10 new, from a register-by-register comparison
+     - ``make eco-1.2`` (runs/eco_1_2.rst)
+   * - cells added, removed, resized, moved
+     - 7,083, 5,934, 28, 0 (goals at most 8,814, 11,976, 2,507, 0, derived from the edit)
+     - release run, frozen and goals
+   * - nets routed again
+     - 20,154 (goal at most 83,728)
+     - release run, frozen
+   * - setup, hold (sign-off)
+     - +27.5 ps, +12.0 ps (1.1: +77.9, +12.1)
+     - release run, slack
+   * - setup, hold per mode and corner (flow's report)
+     - func SS +2.6 / +13.7 ps, shift SS +756.6 / +46.2 ps; table in runs/eco_1_2.rst
+     - ``make eco-1.2-layout``, same in the release run
+   * - hold cells
+     - 3,844, 4.30% of cell area (1.1: 3,776, 4.29%)
+     - release run, hold report
+   * - clock skew and insertion at SS (flow's report)
+     - clk_core 33.2 ps, 316.6 ps; the ten new registers on existing leaf nets, no clock buffer added or
+       moved
+     - ``make eco-1.2-layout``, same in the release run
+   * - gcell edges over adjusted capacity when the change's detailed routing starts
+     - 742 (by 803 tracks, all within their free tracks; 1.0: 21), then 0 router violations
+     - ``make eco-1.2-layout`` (runs/eco_1_2.rst)
+   * - reset-domain check
+     - 1.1 netlist: FAIL, 426 register bits and macro pins in 14 lines; 1.2: PASS
+     - ``make reset-domains`` in the copy; release run
+
+The views of 1.2 are in views/ (``make eco-1.2-views-commit``; rebuilt 7 of 7 in the release run). The
+abstract is 1.1's, since the ECO moved no pin and no blockage; the timing views, constraints and netlist
+are 1.2's. sha256::
+
+    dd3a80a4abba308b5a23b061e7f15bf522f2e5bb476ee16997a106d087525023  views/marostica_fmc.lef
+    e88cdc2d4606fe12b1275a8f69d8d91d489908c3099be8c0ccbd97714caa4cba  views/marostica_fmc_ff.lib
+    fb4c7f35ba5f391b66ca49abb9f793122ba10fad543829ecc70bcb0fce464160  views/marostica_fmc_ss.lib
+    96c3eb781a594df42383519c10f80335b39adf8420bbc3ace1c6c0f876090d27  views/marostica_fmc_tt.lib
+    165d95ff6a55db2dfd189734e636448061451606b92066310f902ccfbd76aabc  views/marostica_fmc.func.sdc
+    ead7b1bf934141237c5e6a9257da1833cd9e7e35946475969fcb7a00db94bb08  views/marostica_fmc.shift.sdc
+    faaf34ed87d70d0405177ad40a7dd9f7a836019b1294ab93f51c91a7b2129bcf  views/marostica_fmc.v.gz
+
+The GDS and the SPEF of each corner are rebuilt by ``make eco-1.2-views`` into build/eco/1.2/handoff.
+
+Closed by 1.2: the FIFO ends' reset window in the RTL, the specification (doc/plan.rst, doc/interface.rst,
+Resets) and the tests; the reset-domain check's rule inside a domain, which fails on 1.1 and passes on
+1.2; review E5 and the release 1.2 review cases V1 to V5 (doc/design_review.rst); the generalized ECO
+stage, whose three faults that the first 1.2 layout showed (equiv failed) were fixed before the release
+(runs/eco_1_2.rst). Open after 1.2 (Status): mutant 30, which keeps the mutant score at 28 of 30, below this
+project's target of 29 of 30; control mutant 110; the 742 gcell edges over adjusted capacity in the
+change's global route; and the items carried from 1.1.
+
+Release 1.1 keeps its commit, a8b389d, where ``make signoff`` still rebuilds it and its views.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout, views and sign-off that ``make signoff`` builds at commit a8b389d; later commits
+change records and documents only. A fresh clone of a8b389d ran ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` in 46 minutes 21 seconds: SIGNOFF PASS under the release bars (30 passed; the lock, which the
+clone cannot see, passed in the project), the own checks passed, and every recorded figure came out
+within the record (runs/release_1_1.rst). The exception
+report of release 1.0 (runs/exceptions.rst, Findings) showed that rst_core_n cleared the ports'
+core-reset synchronizers at once, so host_req_ready, host_snp_ready, mac_rx_tready and 23 bits of port
+registers changed at any point of their clock's cycle, which no output budget can meet and a port
+register could sample metastable. In 1.1 the ports sample rst_core_n through two plain flops of their own
+clock (``fmc_reset_edge_sync``): they take transfers at the first two edges after the fall, drop them by
+the flush, and refuse from the third edge (doc/interface.rst, Resets).
+
+The change is an ECO on the 1.0 database. The 1.0 sources and stage scripts are unchanged, so ``make``
+still rebuilds the 1.0 layout; the RTL, constraint and test changes of 1.1 are patches in eco/1.1 that
+``make eco-source`` applies to a copy of the project (build/eco/src), whose synthesis feeds the ECO stage
+(eco/eco.mk, flow/eco_change.tcl). The sign-off configuration judges the copy and the ECO's layout, with a
+``[frozen]`` table against the 1.0 final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - value
+     - run
+   * - cells added, removed, resized, moved
+     - 14, 16, 0, 0
+     - sign-off frozen (runs/eco_1_1.rst)
+   * - nets routed again
+     - 24 by the ECO stage, 37 changed in the sign-off's count
+     - ``make eco``, sign-off frozen
+   * - setup, hold (sign-off)
+     - +77.9 ps, +12.1 ps (1.0: +77.9, +12.2)
+     - release run
+   * - setup, hold per mode and corner (flow's report)
+     - func SS +66.3 / +13.5 ps, shift SS +796.9 / +46.5 ps (1.0: +66.3 / +13.4, +546.1 / +45.8); table
+       in runs/eco_1_1.rst
+     - ``make eco``
+   * - gcell edges over capacity at the start of detailed routing
+     - 21, from the 1.0 global route; the ECO's incremental route adds none
+     - runs/eco_1_1.rst
+   * - reset-domain check
+     - 1.0: FAIL, 29 crossings in 20 lines; 1.1: PASS
+     - ``make reset-domains``
+
+Views of 1.1 are in views/ at its commit (checksums in runs/release_1_1.rst); views/ now holds 1.2's.
+Release 1.0 keeps its commit, 4867bc2, where ``make signoff`` still rebuilds it.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout, views and sign-off of commit 4867bc2 (runs/release.rst); the later commits
+change records, documents and the floorplan check script (163dbcf), none of which
+is an input of ``make signoff``. A fresh clone of 4867bc2 ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` in 45 minutes 44 seconds: SIGNOFF PASS under the release bars, the own
+checks passed, and every figure of runs/signoff.csv came out equal.
+The hand-off views are in views/ (abstract, timing views at SS, TT and FF, per-mode
+constraints, compressed netlist, checksums in runs/release.rst); the GDS and the SPEF of each corner are
+rebuilt with ``make views`` into build/handoff. To rebuild every result from a clean checkout, run
+``make signoff``. Closed and open items are under Status; the block is signed off with those open items
+listed.

@@ -6,121 +6,15 @@ four-way, 32 KB cache of 64-byte lines. Lines that miss are read from a memory s
 MAC on the east edge, with up to 48 misses in flight. The block is one flat level, `marostica_fmc`, on
 ASAP7 at 900 MHz, with three asynchronous clocks plus scan and 23 SRAM macros.
 
-![routed layout](runs/closure_layout.png)
+The functional clocks are clk_core (1111 ps, north), clk_host (1000 ps, west) and clk_mac (1241 ps,
+east), and scan_clk (10000 ps) clocks every flip-flop in mode shift. The macros hold the tags, the data,
+the miss entries' state and waiter records, the fill buffer and the FIFO payloads.
 
-The current release is 1.2: the 1.1 layout with a second functional ECO that registers each FIFO end's
-reset on its own clock (runs/eco_1_2.rst). A clean clone of f9ae527 with `make signoff
-SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** on it, and the project's own checks and the read-back of
-the views pass (runs/release_1_2.rst). The figures at the macros rest on their typical-only views and are
-estimates, and the items under Status are still open, among them the mutant score of 28 of 30 against
-this project's target of 29 of 30. The 1.0 RTL is frozen at commit 44e051d; releases 1.1 and 1.2 change
-it only through the patches in eco/1.1 and eco/1.2, which `make eco-1.2-source` applies to a copy of the
-project, build/eco/1.2/src, whose rtl/ and constraints/ are the release's RTL and constraints.
+![routed layout of release 1.2](runs/release_1_2_layout.png)
 
-## Release 1.2
-
-Release 1.2 is the layout, views and sign-off that `make signoff` builds at commit f9ae527; later commits
-change records and documents only. It registers each FIFO end's reset in one flop of its own clock, so
-that every FIFO register that another clock reads changes only at an edge of its own clock when its end's
-reset falls or rises. The fault was found by the reset-domain check's first rule on 1.1 and the design
-review's case E5 (the plan, Clocks, modes and resets): a reset falling in the setup window of a write
-edge could leave a Gray count more than one step off, or a two-clock macro's write pins with mixed bits,
-at which the far end could read an unwritten row. The port-side write ends also take the core reset as
-the port sees it (review T1). The change is the patch set eco/1.2, applied after eco/1.1 to a copy of
-the project (`make eco-1.2-source` writes build/eco/1.2/src), and an ECO on the routed 1.1 database
-(`make eco-1.2-layout`, flow/eco_change.tcl; runs/eco_1_2.rst), judged by its own sign-off
-configuration, signoff/marostica_fmc_1_2.toml, with a `[frozen]` table against the 1.1 final DEF and
-goals on the frozen figures. The 1.1 sources, scripts, configuration and build folders are unchanged,
-and the release run rebuilt the 1.1 final DEF to the same sha256 (83cb6fc7...).
-
-A fresh clone of f9ae527, with no build folder and an empty HOME, ran `make signoff
-SIGNOFF_FLAGS=--release THREADS=8` in 1 hour 5 minutes 22 seconds: SIGNOFF PASS under the release bars
-(31 passed, lock 2 of 2, record 22 of 22; antenna, levels and faults not applicable), and the own checks
-passed (hold, clock, cell, scan shift, X, exception report, reset domains); `make eco-1.2-check-views`
-in the clone passed too. Its final DEF equals the project's 1.2 layout, and all 110 figures of its report
-equal those of the project's whole sign-off of the same layout but the simulation's run time
-(runs/release_1_2.rst).
-
-| ECO figure | value | run |
-|---|---|---|
-| changed and new registers | 2,353 changed (not proved equal), 10 new, from a register-by-register comparison | `make eco-1.2` (runs/eco_1_2.rst) |
-| cells added, removed, resized, moved | 7,083, 5,934, 28, 0 (goals at most 8,814, 11,976, 2,507, 0, derived from the edit) | release run, frozen and goals |
-| nets routed again | 20,154 (goal at most 83,728) | release run, frozen |
-| setup, hold (sign-off) | +27.5 ps, +12.0 ps (1.1: +77.9, +12.1) | release run, slack |
-| setup, hold per mode and corner (flow's report) | func SS +2.6 / +13.7 ps, shift SS +756.6 / +46.2 ps; table in runs/eco_1_2.rst | `make eco-1.2-layout`, same in the release run |
-| hold cells | 3,844, 4.30% of cell area (1.1: 3,776, 4.29%) | release run, hold report |
-| clock skew and insertion at SS (flow's report) | clk_core 33.2 ps, 316.6 ps; the ten new registers on existing leaf nets, no clock buffer added or moved | `make eco-1.2-layout`, same in the release run |
-| gcell edges over adjusted capacity when the change's detailed routing starts | 742 (by 803 tracks, all within their free tracks; 1.0: 21), then 0 router violations | `make eco-1.2-layout` (runs/eco_1_2.rst) |
-| reset-domain check | 1.1 netlist: FAIL, 426 register bits and macro pins in 14 lines; 1.2: PASS | `make reset-domains` in the copy; release run |
-
-The views of 1.2 are in views/ (`make eco-1.2-views-commit`; rebuilt 7 of 7 in the release run). The
-abstract is 1.1's, since the ECO moved no pin and no blockage; the timing views, constraints and netlist
-are 1.2's. sha256:
-
-    dd3a80a4abba308b5a23b061e7f15bf522f2e5bb476ee16997a106d087525023  views/marostica_fmc.lef
-    e88cdc2d4606fe12b1275a8f69d8d91d489908c3099be8c0ccbd97714caa4cba  views/marostica_fmc_ff.lib
-    fb4c7f35ba5f391b66ca49abb9f793122ba10fad543829ecc70bcb0fce464160  views/marostica_fmc_ss.lib
-    96c3eb781a594df42383519c10f80335b39adf8420bbc3ace1c6c0f876090d27  views/marostica_fmc_tt.lib
-    165d95ff6a55db2dfd189734e636448061451606b92066310f902ccfbd76aabc  views/marostica_fmc.func.sdc
-    ead7b1bf934141237c5e6a9257da1833cd9e7e35946475969fcb7a00db94bb08  views/marostica_fmc.shift.sdc
-    faaf34ed87d70d0405177ad40a7dd9f7a836019b1294ab93f51c91a7b2129bcf  views/marostica_fmc.v.gz
-
-The GDS and the SPEF of each corner are rebuilt by `make eco-1.2-views` into build/eco/1.2/handoff.
-
-Closed by 1.2: the FIFO ends' reset window in the RTL, the specification (doc/plan.rst, doc/interface.rst,
-Resets) and the tests; the reset-domain check's rule inside a domain, which fails on 1.1 and passes on
-1.2; review E5 and the release 1.2 review cases V1 to V5 (doc/design_review.rst); the generalized ECO
-stage, whose three faults that the first 1.2 layout showed (equiv failed) were fixed before the release
-(runs/eco_1_2.rst). Open after 1.2 (Status): mutant 30, which keeps the mutant score at 28 of 30, below this
-project's target of 29 of 30; control mutant 110; the 742 gcell edges over adjusted capacity in the
-change's global route; and the items carried from 1.1.
-
-Release 1.1 keeps its commit, a8b389d, where `make signoff` still rebuilds it and its views.
-
-## Release 1.1
-
-Release 1.1 is the layout, views and sign-off that `make signoff` builds at commit a8b389d; later commits
-change records and documents only. A fresh clone of a8b389d ran `make signoff SIGNOFF_FLAGS=--release
-THREADS=8` in 46 minutes 21 seconds: SIGNOFF PASS under the release bars (30 passed; the lock, which the
-clone cannot see, passed in the project), the own checks passed, and every recorded figure came out
-within the record (runs/release_1_1.rst). The exception
-report of release 1.0 (runs/exceptions.rst, Findings) showed that rst_core_n cleared the ports'
-core-reset synchronizers at once, so host_req_ready, host_snp_ready, mac_rx_tready and 23 bits of port
-registers changed at any point of their clock's cycle, which no output budget can meet and a port
-register could sample metastable. In 1.1 the ports sample rst_core_n through two plain flops of their own
-clock (`fmc_reset_edge_sync`): they take transfers at the first two edges after the fall, drop them by
-the flush, and refuse from the third edge (doc/interface.rst, Resets).
-
-The change is an ECO on the 1.0 database. The 1.0 sources and stage scripts are unchanged, so `make`
-still rebuilds the 1.0 layout; the RTL, constraint and test changes of 1.1 are patches in eco/1.1 that
-`make eco-source` applies to a copy of the project (build/eco/src), whose synthesis feeds the ECO stage
-(eco/eco.mk, flow/eco_change.tcl). The sign-off configuration judges the copy and the ECO's layout, with a
-`[frozen]` table against the 1.0 final DEF.
-
-| ECO figure | value | run |
-|---|---|---|
-| cells added, removed, resized, moved | 14, 16, 0, 0 | sign-off frozen (runs/eco_1_1.rst) |
-| nets routed again | 24 by the ECO stage, 37 changed in the sign-off's count | `make eco`, sign-off frozen |
-| setup, hold (sign-off) | +77.9 ps, +12.1 ps (1.0: +77.9, +12.2) | release run |
-| setup, hold per mode and corner (flow's report) | func SS +66.3 / +13.5 ps, shift SS +796.9 / +46.5 ps (1.0: +66.3 / +13.4, +546.1 / +45.8); table in runs/eco_1_1.rst | `make eco` |
-| gcell edges over capacity at the start of detailed routing | 21, from the 1.0 global route; the ECO's incremental route adds none | runs/eco_1_1.rst |
-| reset-domain check | 1.0: FAIL, 29 crossings in 20 lines; 1.1: PASS | `make reset-domains` |
-
-Views of 1.1 are in views/ at its commit (checksums in runs/release_1_1.rst); views/ now holds 1.2's. Release 1.0 keeps its commit, 4867bc2,
-where `make signoff` still rebuilds it.
-
-## Release 1.0
-
-Release 1.0 is the layout, views and sign-off of commit 4867bc2 (runs/release.rst); the later commits
-change records, documents and the floorplan check script (163dbcf), none of which
-is an input of `make signoff`. A fresh clone of 4867bc2 ran `make signoff
-SIGNOFF_FLAGS=--release THREADS=8` in 45 minutes 44 seconds: SIGNOFF PASS under the release bars, the own
-checks passed, and every figure of runs/signoff.csv came out equal.
-The hand-off views are in views/ (abstract, timing views at SS, TT and FF, per-mode
-constraints, compressed netlist, checksums in runs/release.rst); the GDS and the SPEF of each corner are
-rebuilt with `make views` into build/handoff. To rebuild every result from a clean checkout, run
-`make signoff`. Closed and open items are under Status; the block is signed off with those open items
-listed.
+The routed layout of release 1.2, the current release: the picture of `make eco-1.2-layout`
+(build/eco/1.2/flow/reports/final_layout.png), reduced to 172 kB with ImageMagick (`convert -resize 720x
+-colors 128`).
 
 ## Targets and results
 
@@ -151,6 +45,24 @@ Figures are those of release 1.2: the sign-off and the own checks of its release
 | scan shift through every chain, four-state reset | pass | 8 chains intact; no control output unknown after reset | release run, scan shift and X check |
 | hand-off views read back | pass; handed-off constraints no more lenient than the project's | abstract, three timing views, two constraint files; no port group more lenient (limit 1 ps) | `make eco-1.2-check-views` in the release clone |
 
+## Releases
+
+| release | commit | change | state |
+|---|---|---|---|
+| 1.0 | 4867bc2 | layout, views and sign-off of the 1.0 sources | released, signed off (SIGNOFF PASS) |
+| 1.1 | a8b389d | ECO on the 1.0 layout in which the host and MAC ports sample rst_core_n through two plain flops of their own clock (`fmc_reset_edge_sync`) | released, signed off (SIGNOFF PASS) |
+| 1.2 | f9ae527 | ECO on the 1.1 layout that registers each FIFO end's reset in one flop of its own clock | released, signed off (SIGNOFF PASS) |
+| 1.3 | none yet | the function of 1.2 as an edit of the 1.1 database at its points of change only | in progress, not released: no edit yet proved equal to 1.2 within its goals (runs/eco_1_3_search.rst) |
+
+The current release is 1.2. A clean clone of f9ae527 with `make signoff SIGNOFF_FLAGS=--release` gives
+**SIGNOFF PASS** on it, and the project's own checks and the read-back of the views pass
+(runs/release_1_2.rst). The figures at the macros rest on their typical-only views and are estimates, and
+the items under Status are still open, among them the mutant score of 28 of 30 against this project's
+target of 29 of 30. The 1.0 RTL is frozen at commit 44e051d; releases 1.1 and 1.2 change it only through
+the patches in eco/1.1 and eco/1.2, which `make eco-1.2-source` applies to a copy of the project,
+build/eco/1.2/src, whose rtl/ and constraints/ are the release's RTL and constraints. The notes of each
+release, with its release run, ECO figures and views, are in the release notes.
+
 ## Status
 
 Closed: the specification, interface, integration notes and review table; the Murphi models; the
@@ -168,6 +80,15 @@ or a failing test, named in its commit, and comes as a patch in eco/ on a copy.
 
 Open:
 
+- Release 1.3, the function of 1.2 as an edit of the 1.1 database at the nets whose function changed
+  (review cases W1 to W8), is in progress. The point search (`flow/eco_points.py`, `make eco-1.3-search`)
+  comes to 11 endpoints still differing from 1.2 on its random patterns, but 45 differ on a second
+  pattern set and the equivalence sweep does not prove 337, so it writes no edit list: its patterns miss
+  inputs that tell the functions apart. The layout stage for such an edit (`flow/eco_points.tcl`) ran once
+  on an earlier partial edit list: 0 router violations, 210 nets routed again, but setup at SS missed by
+  487 ps before repair, since the new cells' inputs came from weak inverters on the worst paths; the search
+  now takes the strongest driver of a value (runs/eco_1_3_search.rst). The goals of 1.3 are derived before
+  the edit (signoff/marostica_fmc_1_3.goals.toml); its configuration is a draft that has not run.
 - The fakeram and fakeregfile macros have no layout on this machine, so the GDS holds their LEF pins
   only, DRC and LVS see no more of them, and timing, power and drop at them are estimates.
 - The locked macro power is added by the sign-off command to each macro's Liberty figure, so the power
@@ -213,6 +134,7 @@ Open:
 | doc/integration.rst | what the link controller, the MAC and the memory server must do, and the physical hand-off |
 | views/ | the hand-off views kept in the repository: abstract, timing views at SS, TT and FF, per-mode constraints, compressed netlist |
 | doc/design_review.rst | the review table with the test or run that covers each finding |
+| doc/release_notes.rst | release notes: the change, release run, ECO figures and views of each release, newest first |
 | protocol/findings.rst | the protocol model checks: scope, results, findings, seeded faults |
 | runs/ | the table of layout runs (runs.csv) and a record of each run that decided something |
 | runs/signoff.csv | the figures of the whole sign-off, written by `signoff run --record`; later runs are held within 2% of them |
@@ -245,6 +167,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the layout stages, each saving a database and a DEF in build/flow |
 | `make signoff` | rebuilds the 1.0 layout, the 1.1 ECO on it, the 1.2 ECO on that and 1.2's views, runs the whole sign-off of 1.2 (signoff/marostica_fmc_1_2.toml) and then the project's own checks on it; `SIGNOFF_FLAGS=--release` makes it a release run |
 | `make eco-1.2-source`, `make eco-1.2`, `make eco-1.2-views`, `make eco-1.2-views-commit`, `make eco-1.2-own-checks`, `make eco-1.2-check-views`, `make eco-1.2-edge-tests`, `make eco-1.2-picture`, `make eco-1.2-frozen`, `make eco-1.2-goals` | the patched 1.2 copy in build/eco/1.2/src, the ECO's layout in build/eco/1.2/flow, its views and their copies in views/, own checks, view checks and unit tests (run in the copy), its picture with the new cells marked, and the generated `[frozen]` table and goals of its configuration |
+| `make eco-1.3-source`, `make eco-1.3-search`, `make eco-1.3-points` | the patched 1.3 copy in build/eco/1.3/src (1.2's patches and those of eco/1.3), the search for the points of the 1.3 edit (writes eco/1.3/points.tcl once it finds an edit that the proof passes; it has not yet), and the proof of a committed edit list with the timing of its points on the 1.1 database; the 1.3 layout targets (`make eco-1.3`) need that list |
 | `make eco-source`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco-check-views`, `make eco-picture` | the patched 1.1 copy in build/eco/src, the ECO's layout in build/eco/flow, its views, own checks and view checks (run in the copy), and its picture with the changed cells |
 | `make reset-domains` | the reset-domain check of a synthesized netlist (RESET_NETLIST; default the 1.0 synthesis, which fails) |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views from the final database, their copies in views/, and their read-back checks |
