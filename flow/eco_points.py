@@ -39,6 +39,8 @@ INVERTER = "INVx2_ASAP7_75t_R"
 GATES = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R"}
 # nets tried for a term in a round, those that reach the most differing endpoints first
 TERM_NETS = 1200
+# random patterns of the search (the register comparison uses 8,192)
+SEARCH_PATTERNS = 32768
 
 
 def popcount(value):
@@ -437,6 +439,15 @@ def realize_versions(edit, versions, polarities, reset_nets, make, prefix, log):
     return counts
 
 
+def set_patterns(count):
+    """The number of random patterns that values carry: more than the comparison's own, since the search
+    must also see the rare inputs that tell two functions apart."""
+    global PATTERNS, MASK
+    import eco_compare
+    eco_compare.PATTERNS = PATTERNS = count
+    eco_compare.MASK = MASK = (1 << count) - 1
+
+
 def main(arguments):
     options = {}
     while arguments and arguments[0].startswith("--"):
@@ -447,6 +458,7 @@ def main(arguments):
     work = Path(options["work"])
     limit = int(options.get("limit", "60"))
     work.mkdir(parents=True, exist_ok=True)
+    set_patterns(int(options.get("patterns", str(SEARCH_PATTERNS))))
     random.seed(3)
     directions = liberty_directions(libraries)
     functions = liberty_functions(libraries)
