@@ -70,6 +70,26 @@ second pattern set 45 endpoints still differ, and the sweep left 337 endpoints n
 the first pattern set agreed with 1.2 where the functions differ only on rare inputs. So the moves were
 judged on too few of the inputs that tell the functions apart, and no edit list was written.
 
+The same search with four times the patterns (``--patterns``, now 32,768 by default; ``make
+eco-1.3-search`` at 2026-12-24 23:47, about 25 minutes):
+
+.. code-block:: text
+
+   eco_points: 13429 endpoints compared, 1542 differ before the edit (1039137 pattern bits)
+   eco_points: round 1 (pin): 119 moves, 1359 endpoints differ (389546 pattern bits), 36 cells
+   eco_points: round 3 (split): 11 moves, 479 endpoints differ (186153 pattern bits), 82 cells
+   eco_points: round 4 (split): 7 moves, 290 endpoints differ (31687 pattern bits), 85 cells
+   eco_points: round 8 (term): 2 moves, 272 endpoints differ (23282 pattern bits), 93 cells
+   eco_points: round 9 (version): 135 moves, 36 endpoints differ (3332 pattern bits), 232 cells
+   eco_points: round 11 (term): 13 moves, 21 endpoints differ (2686 pattern bits), 253 cells
+   eco_points: round 12 (term): 2 moves, 21 endpoints differ (2670 pattern bits), 255 cells
+   eco_points: round 13 (cone): 21 endpoints take new logic, 107 cells, 362 in all
+   eco_points: fresh patterns: 48 endpoints differ
+
+More patterns found 105 more endpoints that differ before the edit, but the edit still misses on a
+second set of the same size (48 endpoints), and the version moves copied 139 gates, so the edit is
+over the goals (146 cells with repair) before repair. The run stopped at the second pattern set.
+
 An earlier run of the same search without version moves (first inputs of equal value rather than the
 strongest):
 
@@ -146,11 +166,13 @@ cells with 362 endpoints still differing, and missed setup at SS by 487 ps befor
 What stays open
 ---------------
 
-- No edit list proved equal to 1.2 within the goals. With version moves the search comes to 11
-  differing endpoints, but its patterns miss rare inputs: 45 endpoints differ on a second pattern set
-  and 337 are not proved. The next step is to add the equivalence sweep's counterexamples (or a second
-  pattern set) to the search's patterns and repeat until the proof passes, and to print and hold the
-  cell count against the goals in every round.
+- No edit list proved equal to 1.2 within the goals. With version moves the search comes to 11 to 21
+  differing endpoints, but a second pattern set still finds 45 to 48 that differ (with 8,192 or 32,768
+  patterns), and the sweep does not prove 337; and with 32,768 patterns the version moves copy 139 gates,
+  which puts the edit over its goals. Random patterns, however many, do not reach the inputs that tell
+  these functions apart. The next steps: take counterexamples from the equivalence proof of each
+  endpoint as patterns (a rectification loop), prefer moves in place over copies, and hold the cell
+  count against the goals in every round.
 - A new cell's inputs must come from a start net that can take the load (or through a buffer), and the
   registered resets need a small buffer tree each; the stage does neither yet.
 - The 1.3 sign-off configuration, goals, views, record renewal and release run wait for the edit.
