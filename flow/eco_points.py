@@ -846,6 +846,64 @@ def main(arguments):
             stack.extend(inner.lstrip("\\") for _, inner in edit.nl.inputs(edit.nl.source(current)[1]))
         return count
 
+    attempts = []
+
+    def candidate_value(label):
+        recipe = candidates[label][1]
+        if len(recipe) == 1:
+            return signal_value(recipe[0])
+        if recipe[-1] == "inv":
+            return (~signal_value(recipe[0])) & MASK
+        if recipe[-1] in ("and2", "nand2"):
+            value = signal_value(recipe[0]) & signal_value(recipe[1])
+        else:
+            output, key, polarity, _ = recipe
+            value = signal_value(output) & (source_values[key] ^ (MASK if polarity else 0))
+        return (~value) & MASK if recipe[-1].startswith("nand") else value
+
+    def extend_or_done():
+        """Once no endpoint differs, a fresh pattern set is tried; the patterns on which some endpoint
+        still differs join the search's own, and the search goes on. Returns True when none differs."""
+        if len(attempts) >= int(options.get("extend", "6")):
+            return True
+        random.seed(1000 + len(attempts))
+        fresh = dict(HELD)
+        fresh_start = Evaluator(edit.nl, functions, fresh)
+        fresh_new = Evaluator(new, functions, fresh)
+        wrong = 0
+        for key in edit.targets:
+            wrong |= fresh_start.value(start_points[key]) ^ fresh_new.value(new_points[key])
+        positions = [index for index in range(PATTERNS) if wrong >> index & 1][:1024]
+        attempts.append(len(positions))
+        say(f"fresh patterns {len(attempts)}: {len(positions)} patterns on which some endpoint differs")
+        if not positions:
+            return True
+        width = PATTERNS
+        extended = {}
+        for key, value in edit.ev.variables.items():
+            if key in HELD:
+                extended[key] = 0
+                continue
+            other = fresh.get(key, 0)
+            extra = 0
+            for place, index in enumerate(positions):
+                extra |= ((other >> index) & 1) << place
+            extended[key] = value | (extra << width)
+        set_patterns(width + len(positions))
+        edit.ev = Evaluator(edit.nl, functions, extended)
+        edit.new_ev = Evaluator(new, functions, extended)
+        for key in edit.targets:
+            edit.targets[key] = edit.new_ev.value(new_points[key])
+        for key in source_values:
+            source_values[key] = extended[key]
+        for label in list(candidates):
+            candidates[label] = (candidate_value(label),) + tuple(candidates[label][1:])
+        version_cache.clear()
+        edit.levels = {}
+        say(f"search goes on with {PATTERNS} patterns, "
+            f"{sum(1 for key in edit.targets if edit.mismatch(key))} endpoints differ")
+        return False
+
     rounds = 0
     if "resume" in options:
         import pickle
@@ -984,7 +1042,9 @@ def main(arguments):
         if not moves:
             live = [key for key in edit.targets if edit.mismatch(key)]
             if not live:
-                break
+                if extend_or_done():
+                    break
+                continue
             # Last, an endpoint that no point mends takes the new netlist's logic for its input, built
             # from start nets of equal value where there are some, as the new registers' inputs are.
             kind = "cone"
@@ -1075,7 +1135,8 @@ def main(arguments):
             if rounds >= int(options["stop"]):
                 raise SystemExit("eco_points: stopped for inspection")
         if not differing:
-            break
+            if extend_or_done():
+                break
 
     swept = edit.sweep()
     made = {label: net for label, net in made.items() if net in edit.nl.driver}
@@ -1090,7 +1151,7 @@ def main(arguments):
     say(f"fresh patterns: {len(again)} endpoints differ")
     start.memo = {}
     pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(edit.targets)]
-    failed = prove(work, start, new, functions, pairs, dict(variables), set(HELD))
+    failed = prove(work, start, new, functions, pairs, dict(edit.ev.variables), set(HELD))
     if failed or again:
         for base, pin in failed[:20]:
             say(f"not proved equal at {base}/{pin}")
