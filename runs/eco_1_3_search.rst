@@ -90,6 +90,29 @@ More patterns found 105 more endpoints that differ before the edit, but the edit
 second set of the same size (48 endpoints), and the version moves copied 139 gates, so the edit is
 over the goals (146 cells with repair) before repair. The run stopped at the second pattern set.
 
+Fresh patterns as counterexamples (``extend_or_done`` in the search, committed with this record): once
+no endpoint differs, a new pattern set of the same size is drawn, the patterns on which some endpoint
+differs join the search's own, and the rounds go on. ``make eco-1.3-search`` at 2026-12-25 00:13 with
+32,768 patterns, stopped by hand after four such steps at 01:00 (about 47 minutes):
+
+.. code-block:: text
+
+   eco_points: round 12 (cone): 21 endpoints take new logic, 107 cells, 360 in all
+   eco_points: fresh patterns 1: 32 patterns on which some endpoint differs
+   eco_points: round 18 (version): 12 moves, 11 endpoints differ (16 pattern bits), 376 cells
+   eco_points: round 19 (cone): 11 endpoints take new logic, 24 cells, 400 in all
+   eco_points: fresh patterns 2: 23 patterns on which some endpoint differs
+   eco_points: round 25 (cone): 7 endpoints take new logic, 19 cells, 426 in all
+   eco_points: fresh patterns 3: 19 patterns on which some endpoint differs
+   eco_points: round 31 (cone): 6 endpoints take new logic, 15 cells, 450 in all
+   eco_points: fresh patterns 4: 18 patterns on which some endpoint differs
+   eco_points: round 34 (term): 5 moves, 15 endpoints differ (22 pattern bits), 455 cells
+
+Each fresh set still finds about 20 patterns on which the edit differs from 1.2, and each step adds 20 to
+40 cells. A likely cause, not yet shown: the moves and the fallback's reuse of start nets are accepted on
+pattern agreement alone, so each step can bring in new differences on rare inputs; 1.2's cone edit
+proved every start net that it reused, and the point search does not yet.
+
 An earlier run of the same search without version moves (first inputs of equal value rather than the
 strongest):
 
@@ -119,6 +142,14 @@ with a copy of every gate whose loads need two versions or the old reset, took 4
 endpoints differing. The core reset reaches the FIFO ends' run and fire terms through gates that the tag
 pipe, data array and miss table share, so most copies fall there; the version moves above take a net at
 a time instead.
+
+Proof of an edit list on a bad input
+------------------------------------
+
+``eco_points.py --check`` (the step that ``make eco-1.3-points`` runs before placement) was run on the
+partial edit list of the stage trial below, which is not equal to 1.2: it failed as it should, exit 1,
+with "random patterns: 377 of 13429 endpoints differ" and "1610 of 13429 endpoints not proved equal to
+the new netlist". It has not yet run on an edit that is equal, since none exists.
 
 Change stage on the partial edit list
 -------------------------------------
@@ -170,9 +201,10 @@ What stays open
   differing endpoints, but a second pattern set still finds 45 to 48 that differ (with 8,192 or 32,768
   patterns), and the sweep does not prove 337; and with 32,768 patterns the version moves copy 139 gates,
   which puts the edit over its goals. Random patterns, however many, do not reach the inputs that tell
-  these functions apart. The next steps: take counterexamples from the equivalence proof of each
-  endpoint as patterns (a rectification loop), prefer moves in place over copies, and hold the cell
-  count against the goals in every round.
+  these functions apart. The next steps: prove each move and each reused start net before taking it,
+  take counterexamples from the equivalence proof of each endpoint as patterns, prefer moves in place over copies, and hold the cell
+  count against the goals in every round. Fresh-pattern counterexamples (above) do not converge: about
+  20 per set, and the edit grows to 455 cells.
 - A new cell's inputs must come from a start net that can take the load (or through a buffer), and the
   registered resets need a small buffer tree each; the stage does neither yet.
 - The 1.3 sign-off configuration, goals, views, record renewal and release run wait for the edit.

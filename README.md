@@ -83,8 +83,8 @@ Open:
 - Release 1.3, the function of 1.2 as an edit of the 1.1 database at the nets whose function changed
   (review cases W1 to W8), is in progress. The point search (`flow/eco_points.py`, `make eco-1.3-search`)
   comes to 11 to 21 endpoints still differing from 1.2 on its random patterns, but a second pattern set
-  finds 45 to 48 that differ (8,192 or 32,768 patterns), and with 32,768 patterns the edit grows to 362
-  cells, so it writes no edit list: its patterns miss inputs that tell the functions apart. The layout stage for such an edit (`flow/eco_points.tcl`) ran once
+  finds 45 to 48 that differ (8,192 or 32,768 patterns); adding each fresh set's differing patterns to
+  the search finds about 20 more each time while the edit grows to 455 cells, so it writes no edit list. The layout stage for such an edit (`flow/eco_points.tcl`) ran once
   on an earlier partial edit list: 0 router violations, 210 nets routed again, but setup at SS missed by
   487 ps before repair, since the new cells' inputs came from weak inverters on the worst paths; the search
   now takes the strongest driver of a value (runs/eco_1_3_search.rst). The goals of 1.3 are derived before
