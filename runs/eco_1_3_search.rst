@@ -199,12 +199,12 @@ What stays open
 
 - No edit list proved equal to 1.2 within the goals. With version moves the search comes to 11 to 21
   differing endpoints, but a second pattern set still finds 45 to 48 that differ (with 8,192 or 32,768
-  patterns), and the sweep does not prove 337; and with 32,768 patterns the version moves copy 139 gates,
-  which puts the edit over its goals. Random patterns, however many, do not reach the inputs that tell
-  these functions apart. The next steps: prove each move and each reused start net before taking it,
-  take counterexamples from the equivalence proof of each endpoint as patterns, prefer moves in place over copies, and hold the cell
-  count against the goals in every round. Fresh-pattern counterexamples (above) do not converge: about
-  20 per set, and the edit grows to 455 cells.
-- A new cell's inputs must come from a start net that can take the load (or through a buffer), and the
-  registered resets need a small buffer tree each; the stage does neither yet.
+  patterns), and the sweep does not prove 337; with 32,768 patterns the version moves copy 139 gates,
+  which puts the edit over its goals. Fresh-pattern counterexamples (above) do not converge: about 20 per
+  set, and the edit grows to 455 cells. Random patterns at these counts do not reach the inputs that tell
+  these functions apart. The next steps: prove each move and each reused start net before taking it, take
+  counterexamples from the equivalence proof of each endpoint as patterns, prefer moves in place over
+  copies, and hold the cell count against the goals in every round.
+- The search now takes the strongest driver of a value as a new cell's input, but the stage adds no
+  buffer: a registered reset that drives up to a hundred pins needs a small buffer tree of its own.
 - The 1.3 sign-off configuration, goals, views, record renewal and release run wait for the edit.
