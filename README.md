@@ -167,7 +167,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the layout stages, each saving a database and a DEF in build/flow |
 | `make signoff` | rebuilds the 1.0 layout, the 1.1 ECO on it, the 1.2 ECO on that and 1.2's views, runs the whole sign-off of 1.2 (signoff/marostica_fmc_1_2.toml) and then the project's own checks on it; `SIGNOFF_FLAGS=--release` makes it a release run |
 | `make eco-1.2-source`, `make eco-1.2`, `make eco-1.2-views`, `make eco-1.2-views-commit`, `make eco-1.2-own-checks`, `make eco-1.2-check-views`, `make eco-1.2-edge-tests`, `make eco-1.2-picture`, `make eco-1.2-frozen`, `make eco-1.2-goals` | the patched 1.2 copy in build/eco/1.2/src, the ECO's layout in build/eco/1.2/flow, its views and their copies in views/, own checks, view checks and unit tests (run in the copy), its picture with the new cells marked, and the generated `[frozen]` table and goals of its configuration |
-| `make eco-1.3-source`, `make eco-1.3-search`, `make eco-1.3-points` | the patched 1.3 copy in build/eco/1.3/src (1.2's patches and those of eco/1.3), the search for the points of the 1.3 edit (writes eco/1.3/points.tcl once it finds an edit that the proof passes; it has not yet), and the proof of a committed edit list with the timing of its points on the 1.1 database; the 1.3 layout targets (`make eco-1.3`) need that list |
+| `make eco-1.3-source`, `make eco-1.3-search`, `make eco-1.3-points` | the patched 1.3 copy in build/eco/1.3/src (1.2's patches, and those of eco/1.3, of which there are none yet), the search for the points of the 1.3 edit (writes eco/1.3/points.tcl once it finds an edit that the proof passes; it has not yet), and the proof of a committed edit list with the timing of its points on the 1.1 database; the 1.3 layout targets (`make eco-1.3`) need that list |
 | `make eco-source`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco-check-views`, `make eco-picture` | the patched 1.1 copy in build/eco/src, the ECO's layout in build/eco/flow, its views, own checks and view checks (run in the copy), and its picture with the changed cells |
 | `make reset-domains` | the reset-domain check of a synthesized netlist (RESET_NETLIST; default the 1.0 synthesis, which fails) |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views from the final database, their copies in views/, and their read-back checks |
