@@ -166,7 +166,10 @@ start cells; not equivalent to 1.2), on the 1.1 final database, to see the layou
    eco: func_ss setup WNS -486.9 ps, TNS -47121.1 ps, hold WNS 12.3 ps, TNS 0.0 ps
    eco: func_ff setup WNS 362.0 ps, TNS 0.0 ps, hold WNS 11.4 ps, TNS 0.0 ps
 
-The stage took about a minute and a half. The worst setup path runs from the core reset synchronizer
+The stage took about a minute and a half. runs/eco_1_3_trial_marked.png is the trial's layout with its
+new cells and the registered resets marked (flow/eco_picture.tcl on the trial's DEF, reduced with
+ImageMagick ``convert -resize 720x -colors 128``): they lie in small groups beside the FIFO ends, the
+largest 16 cells near (213, 112) um. The worst setup path runs from the core reset synchronizer
 through INVx1 _37571_ (242 ps), whose net the search took as the input of the five core-side registered
 resets and of a pair gate, and through INVx1 _41264_ (347 ps) to u_miss_table.remaining_q: the search
 takes the first start net of equal value as a new cell's input, and those are weak inverters on the
