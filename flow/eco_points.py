@@ -14,16 +14,31 @@ load pin:
 - a term that reads no reset: a new two-input AND or OR gate combines a net with a new register's output,
   and the loads that need the new function move to it.
 
-Values are bit vectors of random patterns over the cut points. Each round takes the moves that bring the
-edited netlist nearest to the new one, counted in differing pattern bits over every endpoint, until no
-endpoint differs. The edited netlist is then proved equal to the new one at every register input, macro
-pin and output by an equivalence sweep; a pin that the sweep does not prove, equal or not, stops the
-stage. Scan is off (scan_en and scan_mode 0), as in the functional mode that the change is made in.
+Values are bit vectors of random patterns over the cut points, widened by patterns that SAT finds: before
+the first round, the start (with the new registers) and the new netlist are compared by an equivalence
+sweep, and for up to `--seed` endpoints that it leaves, SAT on the endpoint's cone of the swept network
+gives an input that tells the two apart; patterns of earlier runs can be given with `--cex`. Each round
+takes the moves that bring the edited netlist nearest to the new one, counted in differing pattern bits
+over every endpoint, until no endpoint differs. The edited netlist is then proved by the sweep; for up to
+`--counterexamples` endpoints that it does not prove, SAT gives a pattern, the patterns join the search's
+own and the rounds go on, up to `--extend` proofs. A pattern that does not tell its endpoint apart in the
+search's own values, an undecided SAT call or a pin that the last proof leaves stops the stage. Scan is
+off (scan_en and scan_mode 0), as in the functional mode that the change is made in.
 
-usage: eco_points.py --start LAYOUT.v --prefix PREFIX --work DIR [--limit N] NEW.v OUT.tcl REPORT.txt LIB...
+A signal of the change reaches only endpoints clocked as its registers are: a pin, split, term or
+version move is taken only where every endpoint that the moved pin reaches within the cycle is in the
+clock domain of the registers that the signal reads. The proof is combinational, and a path from another
+clock that the logic masks would pass it while timing and the crossings see it. `--check` also fails on
+any endpoint that a new register reaches in another clock domain.
+
+usage: eco_points.py --start LAYOUT.v --prefix PREFIX --work DIR [--limit N] [--patterns N] [--seed N]
+         [--cex FILE] [--counterexamples N] [--extend N] NEW.v OUT.tcl REPORT.txt LIB...
+       eco_points.py --check --start LAYOUT.v --work DIR NEW.v EDIT.tcl REPORT.txt LIB...
+       eco_points.py --pack RECORD.jsonl OUT.gz
 """
 
 import collections
+import json
 import random
 import re
 import sys
@@ -31,7 +46,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_cones import Netlist, base_pin, is_boundary, liberty_directions, tcl_word  # noqa: E402
-from eco_compare import (MASK, PATTERNS, Evaluator, checked_pins, liberty_functions,  # noqa: E402
+from eco_compare import (MASK, PATTERNS, Evaluator, blif_name, checked_pins, liberty_functions,  # noqa: E402
                          prove, python_expression)
 
 HELD = {("port", "scan_en"): 0, ("port", "scan_mode"): 0}
@@ -439,6 +454,149 @@ def realize_versions(edit, versions, polarities, reset_nets, make, prefix, log):
     return counts
 
 
+def sat_patterns(work, pairs, failed, variables, limit):
+    """Input patterns on which the edited start and the new netlist differ, one for each of up to
+    `limit` endpoints that the last sweep (work/swept.blif) left, found by SAT on that endpoint's cone
+    of the swept network. Returns the patterns, as maps from cut-point keys to bits, and the endpoints
+    whose cone SAT found equal (the sweep's conflict limit had left them)."""
+    import subprocess
+    text = (work / "swept.blif").read_text().replace("\\\n", " ")
+    outputs = re.search(r"^\.outputs (.*)$", text, re.M).group(1).split()
+    index = {name: place for place, name in enumerate(outputs)}
+    names = {(base, pin): "m_" + blif_name(f"o_{base}_{pin}") for base, pin, _, _ in pairs}
+    keys = {blif_name("_".join(("cut",) + tuple(str(part) for part in key))): key for key in variables}
+    # one endpoint of each register bus first, so that the patterns spread over the differences
+    firsts, rest = [], []
+    buses = set()
+    for entry in sorted(failed):
+        bus = (re.sub(r"\[\d+\]", "", entry[0]), entry[1])
+        (rest if bus in buses else firsts).append(entry)
+        buses.add(bus)
+    chosen = (firsts + rest)[:limit]
+    script = []
+    for number, entry in enumerate(chosen):
+        (work / f"cex{number}.txt").unlink(missing_ok=True)
+        script.append(f"read_blif swept.blif; strash; cone -O {index[names[entry]]}; strash; "
+                      f"sat -C 500000; write_cex -n cex{number}.txt")
+    (work / "cex.script").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys-abc", "-f", "cex.script"], cwd=work, capture_output=True, text=True,
+                            timeout=7200)
+    (work / "cex.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise SystemExit(f"eco_points: the counterexample search did not run, see {work}/cex.log")
+    verdicts = re.findall(r"^(SATISFIABLE|UNSATISFIABLE|UNDECIDED)", result.stdout, re.M)
+    if len(verdicts) != len(chosen):
+        raise SystemExit(f"eco_points: {len(verdicts)} SAT verdicts for {len(chosen)} cones, see {work}/cex.log")
+    patterns = []
+    equal = []
+    for number, (entry, verdict) in enumerate(zip(chosen, verdicts)):
+        if verdict == "UNSATISFIABLE":
+            equal.append(entry)
+            continue
+        if verdict != "SATISFIABLE":
+            raise SystemExit(f"eco_points: SAT undecided on the cone of {entry[0]}/{entry[1]}")
+        pattern = {}
+        for line in (work / f"cex{number}.txt").read_text().split():
+            match = re.match(r"(\S+)=([01])$", line)
+            if not match:
+                raise SystemExit(f"eco_points: unparsed counterexample line {line!r} in cex{number}.txt")
+            if match.group(1) not in keys:
+                raise SystemExit(f"eco_points: counterexample names an unknown input {match.group(1)}")
+            pattern[keys[match.group(1)]] = int(match.group(2))
+        patterns.append((entry, pattern))
+    return patterns, equal
+
+
+def add_patterns(variables, patterns, width):
+    """Appends patterns (maps from cut-point keys to bits; other keys random) after `width` bits."""
+    for key in list(variables):
+        extra = 0
+        for place, pattern in enumerate(patterns):
+            bit = pattern.get(key, random.getrandbits(1))
+            extra |= bit << place
+        variables[key] = variables[key] | (extra << width)
+
+
+def read_counterexamples(path):
+    """Patterns of an earlier search, in order: either its own record (one JSON list of [key, bit] pairs
+    a line) or the packed form that --pack writes (gzip; a JSON list of keys, then one line of 0, 1 or -
+    for each pattern, - where the pattern leaves the key free)."""
+    import gzip
+    if path.endswith(".gz"):
+        with gzip.open(path, "rt") as handle:
+            lines = handle.read().splitlines()
+        keys = [tuple(key) for key in json.loads(lines[0])]
+        patterns = []
+        for line in lines[1:]:
+            if len(line) != len(keys) or set(line) - set("01-"):
+                raise SystemExit(f"eco_points: unparsed line {len(patterns) + 2} in {path}")
+            patterns.append({key: int(bit) for key, bit in zip(keys, line) if bit != "-"})
+        return patterns
+    patterns = []
+    for line in Path(path).read_text().splitlines():
+        if line.strip():
+            patterns.append({tuple(key): bit for key, bit in json.loads(line)})
+    return patterns
+
+
+def pack_main(arguments):
+    """--pack IN OUT.gz: the packed form of a search's record of patterns, in the same order."""
+    import gzip
+    source, target = arguments
+    patterns = read_counterexamples(source)
+    keys = sorted({key for pattern in patterns for key in pattern})
+    with gzip.open(target, "wt") as handle:
+        handle.write(json.dumps([list(key) for key in keys]) + "\n")
+        for pattern in patterns:
+            handle.write("".join(str(pattern[key]) if key in pattern else "-" for key in keys) + "\n")
+    again = read_counterexamples(target)
+    if again != patterns:
+        raise SystemExit("eco_points: the packed patterns do not read back equal")
+    print(f"eco_points: {len(patterns)} patterns over {len(keys)} cut points packed into {target}")
+
+
+def clock_of_net(netlist, directions, net):
+    """The functional clock port (clk_*) that a clock net comes from, through buffers, inverters, clock
+    gates and the scan clock muxes; None where there is not exactly one."""
+    found = set()
+    stack = [(net.lstrip("\\"), 0)]
+    seen = set()
+    while stack:
+        net, depth = stack.pop()
+        if net in seen or depth > 64:
+            continue
+        seen.add(net)
+        if net in netlist.ports:
+            if net.startswith("clk"):
+                found.add(net)
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            continue
+        master, pins = netlist.cells[driver[0]]
+        if is_boundary(master, directions):
+            inputs = [n for p, n in pins.items() if base_pin(p) in ("CLK", "clk")]
+        else:
+            inputs = [n for p, n in pins.items() if directions[master].get(base_pin(p)) != "output"]
+        stack.extend((inner.lstrip("\\"), depth + 1) for inner in inputs)
+    return found.pop() if len(found) == 1 else None
+
+
+def endpoint_clock(netlist, directions, cell, pin):
+    """The clock of a register, clock gate or macro input pin: a macro's write pins take its write
+    clock, its read pins its read clock."""
+    pins = netlist.cells[cell][1]
+    names = {base_pin(p): n for p, n in pins.items()}
+    low = base_pin(pin).lower()
+    for prefix, clock in (("w", "wclk"), ("r", "rclk")):
+        if low.startswith(prefix) and clock in names:
+            return clock_of_net(netlist, directions, names[clock])
+    for clock in ("CLK", "clk"):
+        if clock in names:
+            return clock_of_net(netlist, directions, names[clock])
+    return None
+
+
 def set_patterns(count):
     """The number of random patterns that values carry: more than the comparison's own, since the search
     must also see the rare inputs that tell two functions apart."""
@@ -503,32 +661,57 @@ def main(arguments):
             value = edit.value(net)
             by_value.setdefault(value, net)
 
-    def build(new_net, reason):
+    def build(new_net, reason, table=None):
         """A start net that computes a new-netlist net, copying cells of its cone where none does."""
+        table = by_value if table is None else table
         new_net = new_net.lstrip("\\")
         value = edit.new_ev.value(new_net)
-        if value in by_value:
-            return by_value[value]
+        if value in table:
+            return table[value]
         kind, *rest = new.source(new_net)
         if kind != "cell":
             raise SystemExit(f"eco_points: no start net for {new_net} ({kind})")
         master, pins = new.cells[rest[0]]
-        inputs = {pin: build(net, reason) for pin, net in new.inputs(rest[0])}
+        inputs = {pin: build(net, reason, table) for pin, net in new.inputs(rest[0])}
         outputs = edit.add_cell(master, inputs, reason)
         net = outputs[rest[1]] if isinstance(outputs, dict) else outputs
-        by_value[edit.value(net)] = net
+        table[edit.value(net)] = net
         return net
 
     signals = {}
     sources = reset_sources(new, created, directions)
     say("resets that the new registers read: " + ", ".join(key[1] for key in sources))
+    # A new register's input is built from the reset trees alone: the sources' own nets and those of the
+    # buffers and inverters that they drive, the strongest driver of each value first, so that the input
+    # is the reset itself and not some net of the logic that agrees with it on the patterns.
+    tree_values = {}
+    for key in sources:
+        if key[0] == "reg":
+            roots = [net for pin, net in edit.outputs(start.registers[key[1]]) if base_pin(pin) == key[2]]
+        else:
+            roots = [key[1]]
+        stack = list(roots)
+        seen = set()
+        while stack:
+            net = stack.pop().lstrip("\\")
+            if net in seen:
+                continue
+            seen.add(net)
+            value = edit.value(net)
+            if value not in tree_values or (net in start.driver and tree_values[value] in start.driver
+                                            and drive(net) > drive(tree_values[value])):
+                tree_values[value] = net
+            for cell, pin in edit.loads.get(net, ()):
+                master = start.cells[cell][0]
+                if re.match(r"(BUF|INV|HB)", master) and len(edit.outputs(cell)) == 1:
+                    stack.append(edit.outputs(cell)[0][1])
     register_masters = {}
     for base in created:
         name = new.registers[base]
         master, pins = new.cells[name]
         if set(checked_pins(new, base)) != {"D"}:
             raise SystemExit(f"eco_points: new register {base} has inputs other than D")
-        data = build(pins["D"], f"input of the new register {base}")
+        data = build(pins["D"], f"input of the new register {base}", tree_values)
         outputs = edit.add_cell(master, {"D": data}, f"new register {base}", name=base)
         register_masters[base] = master
         output_pins = outputs if isinstance(outputs, dict) else {pin: outputs for pin, direction
@@ -582,6 +765,75 @@ def main(arguments):
             candidates[label] = (combined, [outputs_of[first], outputs_of[second], "and2"], 1)
             candidates["!" + label] = ((~combined) & MASK, [outputs_of[first], outputs_of[second], "nand2"], 1)
             domain[label] = domain["!" + label] = reads[first] & reads[second]
+
+    # Clock domains: a signal of the change may only reach endpoints of its own registers' clock, so
+    # that the edit adds no path from one clock domain to another (the proof, being combinational, would
+    # not see one that is logically masked).
+    register_clock = {}
+    for base in created:
+        register_clock[base] = clock_of_net(new, directions, new.cells[new.registers[base]][1]["CLK"])
+    for key in sources:
+        if key[0] == "reg":
+            name = start.registers[key[1]]
+            register_clock[key[1]] = clock_of_net(start, directions, start.cells[name][1]["CLK"])
+    for name, clock in sorted(register_clock.items()):
+        if clock is None:
+            raise SystemExit(f"eco_points: no clock found for {name}")
+    say("clocks: " + ", ".join(f"{name} {clock}" for name, clock in sorted(register_clock.items())))
+
+    def label_clocks(label):
+        found = set()
+        for base in created:
+            if base + "/" in label:
+                found.add(register_clock[base])
+                if base + "/D" in label:
+                    found |= {register_clock[key[1]] for key in reads[base] if key[0] == "reg"}
+        for key in sources:
+            if key[0] == "reg" and re.search(r"&!?" + re.escape(key[1]) + r"$", label):
+                found.add(register_clock[key[1]])
+        return found
+
+    reach_cache = {}
+
+    def reach_clocks(cell):
+        """Clocks of the endpoints that a cell's outputs reach within the cycle ("port" for an output)."""
+        if cell in reach_cache:
+            return reach_cache[cell]
+        found = set()
+        master = edit.nl.cells[cell][0]
+        stack = [net for _, net in edit.outputs(cell)] if not is_boundary(master, directions) else []
+        if is_boundary(master, directions):
+            found.add(None)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in edit.nl.ports:
+                found.add("port")
+            for load, pin in edit.loads.get(net, ()):
+                load_master = edit.nl.cells[load][0]
+                if is_boundary(load_master, directions):
+                    if load in created:
+                        found.add(register_clock[load])
+                    else:
+                        found.add(endpoint_clock(edit.nl, directions, load, pin))
+                else:
+                    stack.extend(out for _, out in edit.outputs(load))
+        reach_cache[cell] = found
+        return found
+
+    def allowed(cell, pin, label):
+        """Whether the pin may read the signal: its endpoints all in the signal's one clock domain."""
+        clocks = label_clocks(label)
+        if len(clocks) != 1:
+            return False
+        master = edit.nl.cells[cell][0]
+        if is_boundary(master, directions):
+            target = register_clock[cell] if cell in created else endpoint_clock(edit.nl, directions, cell, pin)
+            return {target} == clocks
+        return bool(reach_clocks(cell)) and reach_clocks(cell) <= clocks
 
     start_points = endpoints(start)
     new_points = endpoints(new)
@@ -659,7 +911,7 @@ def main(arguments):
     def cost(label):
         return 0 if label in made else candidates[label][2]
 
-    def split_plan(cell, pin, value, depth):
+    def split_plan(cell, pin, value, depth, label):
         """A copy of the cell with the pin reading the value; each load moves to the copy where that
         alone brings the endpoints nearer, or, up to the depth, its own gate is copied in turn.
         Returns the gain, the copies and the tree of moves."""
@@ -679,13 +931,15 @@ def main(arguments):
         overrides = {}
         copies = 1
         for load in loads:
+            if not allowed(load[0], load[1], label):
+                continue
             if clean({load: copy}) < 0:
                 tree.append(("move", load))
                 overrides[load] = copy
             elif depth > 0:
                 # buffers and inverters on the way do not count against the depth
                 through = edit.nl.cells[load[0]][0].startswith(("BUF", "INV", "HB"))
-                sub = split_plan(load[0], load[1], copy, depth - (0 if through else 1))
+                sub = split_plan(load[0], load[1], copy, depth - (0 if through else 1), label)
                 if sub and sub[0] < 0:
                     tree.append(("copy", load, sub[2]))
                     overrides.update(sub[3])
@@ -861,35 +1115,17 @@ def main(arguments):
             value = signal_value(output) & (source_values[key] ^ (MASK if polarity else 0))
         return (~value) & MASK if recipe[-1].startswith("nand") else value
 
-    def extend_or_done():
-        """Once no endpoint differs, a fresh pattern set is tried; the patterns on which some endpoint
-        still differs join the search's own, and the search goes on. Returns True when none differs."""
-        if len(attempts) >= int(options.get("extend", "6")):
-            return True
-        random.seed(1000 + len(attempts))
-        fresh = dict(HELD)
-        fresh_start = Evaluator(edit.nl, functions, fresh)
-        fresh_new = Evaluator(new, functions, fresh)
-        wrong = 0
-        for key in edit.targets:
-            wrong |= fresh_start.value(start_points[key]) ^ fresh_new.value(new_points[key])
-        positions = [index for index in range(PATTERNS) if wrong >> index & 1][:1024]
-        attempts.append(len(positions))
-        say(f"fresh patterns {len(attempts)}: {len(positions)} patterns on which some endpoint differs")
-        if not positions:
-            return True
+    def extend(found):
+        """The search's patterns grow by the given ones (maps from cut-point keys to bits, other keys
+        random, each with the endpoint that it tells apart or None), and every value, target and candidate
+        is computed again on the wider set. A pattern that does not tell its endpoint apart stops the search."""
         width = PATTERNS
-        extended = {}
-        for key, value in edit.ev.variables.items():
-            if key in HELD:
-                extended[key] = 0
-                continue
-            other = fresh.get(key, 0)
-            extra = 0
-            for place, index in enumerate(positions):
-                extra |= ((other >> index) & 1) << place
-            extended[key] = value | (extra << width)
-        set_patterns(width + len(positions))
+        patterns = [pattern for _, pattern in found]
+        extended = {key: value for key, value in edit.ev.variables.items()}
+        add_patterns(extended, patterns, width)
+        for key in HELD:
+            extended[key] = 0
+        set_patterns(width + len(patterns))
         edit.ev = Evaluator(edit.nl, functions, extended)
         edit.new_ev = Evaluator(new, functions, extended)
         for key in edit.targets:
@@ -900,9 +1136,66 @@ def main(arguments):
             candidates[label] = (candidate_value(label),) + tuple(candidates[label][1:])
         version_cache.clear()
         edit.levels = {}
+        for place, (entry, _) in enumerate(found):
+            if entry is not None and not ((edit.value(start_points[entry]) ^ edit.targets[entry]) >> (width + place)) & 1:
+                raise SystemExit(f"eco_points: the counterexample for {entry[0]}/{entry[1]} does not tell it apart "
+                                 "in the search's own values")
+        with open(work / "counterexamples.jsonl", "a") as handle:
+            for pattern in patterns:
+                handle.write(json.dumps(sorted([list(key), bit] for key, bit in pattern.items())) + "\n")
+
+    def extend_or_done():
+        """Once no endpoint differs on the patterns, the edit is proved by an equivalence sweep; SAT finds
+        a pattern for each of up to 64 endpoints that the sweep leaves, those join the search's patterns
+        and the search goes on. Returns True when the proof passes or the proofs allowed are spent."""
+        if len(attempts) >= int(options.get("extend", "12")):
+            return True
+        edit.nl.memo = {}
+        pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(edit.targets)]
+        failed = prove(work, edit.nl, new, functions, pairs, dict(edit.ev.variables), set(HELD))
+        if not failed:
+            attempts.append(0)
+            say(f"proof {len(attempts)}: all {len(pairs)} endpoints proved equal")
+            proved.append(True)
+            return True
+        limit = int(options.get("counterexamples", "128"))
+        patterns, equal = sat_patterns(work, pairs, failed, edit.ev.variables, limit)
+        attempts.append(len(patterns))
+        say(f"proof {len(attempts)}: {len(failed)} endpoints not proved by the sweep; SAT on {min(limit, len(failed))} "
+            f"of their cones: {len(patterns)} counterexamples, {len(equal)} equal")
+        if not patterns:
+            if len(equal) == len(failed):
+                proved.append(True)
+                return True
+            raise SystemExit("eco_points: the sweep left endpoints that SAT found equal, none with a pattern")
+        extend(patterns)
         say(f"search goes on with {PATTERNS} patterns, "
             f"{sum(1 for key in edit.targets if edit.mismatch(key))} endpoints differ")
         return False
+
+    proved = []
+    if "cex" in options:
+        loaded = read_counterexamples(options["cex"])
+        for pattern in loaded:
+            for key in pattern:
+                edit.ev.cut(key)
+        extend([(None, pattern) for pattern in loaded])
+        differing = [key for key in edit.targets if edit.mismatch(key)]
+        say(f"{len(loaded)} counterexamples of earlier runs added: {PATTERNS} patterns, {len(differing)} endpoints "
+            f"differ before the edit ({edit.total_mismatch()} pattern bits)")
+
+    # Before the first round, SAT finds a pattern for up to `seed` endpoints that differ, most of them on
+    # inputs too rare for random patterns, so that the first moves are judged on them too.
+    seed = int(options.get("seed", "256"))
+    if seed:
+        edit.nl.memo = {}
+        pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(edit.targets)]
+        failed = prove(work, edit.nl, new, functions, pairs, dict(edit.ev.variables), set(HELD))
+        found, equal = sat_patterns(work, pairs, failed, edit.ev.variables, seed)
+        extend(found)
+        differing = [key for key in edit.targets if edit.mismatch(key)]
+        say(f"before the edit: {len(failed)} endpoints not proved equal, SAT patterns for {len(found)} "
+            f"({len(equal)} equal); {len(differing)} endpoints differ on {PATTERNS} patterns")
 
     rounds = 0
     if "resume" in options:
@@ -917,6 +1210,7 @@ def main(arguments):
         say(f"resumed at round {rounds} from {options['resume']}")
     while True:
         rounds += 1
+        reach_cache.clear()
         if rounds > limit:
             raise SystemExit(f"eco_points: no edit found in {limit} rounds, {len(differing)} endpoints differ")
         moves = []
@@ -926,7 +1220,7 @@ def main(arguments):
             best = None
             best_mixed = None
             for label, (value, _, _) in candidates.items():
-                if key not in domain[label] or value == edit.value(net):
+                if key not in domain[label] or value == edit.value(net) or not allowed(cell, pin, label):
                     continue
                 gain, better, worse = edit.delta({(cell, pin): value}, parts=True)
                 if gain < 0 and worse == 0 and (best is None or (gain, cost(label)) < best[:2]):
@@ -941,7 +1235,7 @@ def main(arguments):
         if not moves:
             kind = "split"
             for cell, pin, net, label in mixed:
-                plan = split_plan(cell, pin, candidates[label][0], 3)
+                plan = split_plan(cell, pin, candidates[label][0], 3, label)
                 if plan and plan[0] < 0:
                     moves.append((plan[0], plan[1] + cost(label), ("split", cell, pin, label, plan[2])))
         if not moves:
@@ -987,8 +1281,11 @@ def main(arguments):
                 # the terms that most of the endpoints behind the net allow, at most four
                 tally = collections.Counter(label for key in reach[net] for label in feasible[key])
                 labels = [label for label, count in tally.most_common(4) if 2 * count >= len(reach[net])]
-                loads = sorted(edit.loads[net])
+                all_loads = sorted(edit.loads[net])
                 for label, gate in labels:
+                    loads = [load for load in all_loads if allowed(load[0], load[1], label)]
+                    if not loads:
+                        continue
                     value = candidates[label][0]
                     combined = (edit.value(net) & value) if gate == "and" else (edit.value(net) | value)
                     if combined == edit.value(net):
@@ -1033,7 +1330,7 @@ def main(arguments):
                             stack.extend((inner.lstrip("\\"), depth + 1) for _, inner in edit.nl.inputs(driver[1]))
                 for net, _ in reach.most_common(300):
                     loads = sorted(edit.loads.get(net, ()))
-                    if not loads:
+                    if not loads or not all(allowed(cell, pin, label) for cell, pin in loads):
                         continue
                     gain = clean({load: evaluator.value(net) for load in loads})
                     if gain < 0:
@@ -1084,7 +1381,7 @@ def main(arguments):
                 log.append(f"point: {cell}/{pin} ({edit.nl.cells[cell][0]}) reads {label}")
             elif move[0] == "split":
                 _, cell, pin, label, tree = move
-                plan = split_plan(cell, pin, candidates[label][0], 3)
+                plan = split_plan(cell, pin, candidates[label][0], 3, label)
                 if not plan or plan[0] >= 0:
                     continue
                 copies = apply_split(cell, pin, make(label), plan[2], label)
@@ -1152,6 +1449,11 @@ def main(arguments):
     start.memo = {}
     pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(edit.targets)]
     failed = prove(work, start, new, functions, pairs, dict(edit.ev.variables), set(HELD))
+    if failed:
+        # what the sweep leaves, SAT decides: equal where no pattern tells the two apart
+        _, equal = sat_patterns(work, pairs, failed, edit.ev.variables, len(failed))
+        say(f"SAT on the {len(failed)} endpoints that the sweep left: {len(equal)} equal")
+        failed = [entry for entry in failed if entry not in equal]
     if failed or again:
         for base, pin in failed[:20]:
             say(f"not proved equal at {base}/{pin}")
@@ -1283,6 +1585,49 @@ def check_main(arguments):
             raise SystemExit(f"eco_points: the edit reads a net {net} that nothing drives")
     start.memo = {}
     say(f"edit list {edit_path}: {len(cells)} cells added, {len(rewired)} load pins moved")
+    # No new path between clock domains: every endpoint that a new register reaches within the cycle is
+    # clocked as the register's counterpart in the new netlist is. The proof is combinational and would
+    # not see a path that the logic masks, but timing and the crossings would.
+    check_loads = collections.defaultdict(list)
+    for name, (master, pins) in start.cells.items():
+        for pin, net in pins.items():
+            if directions[master].get(base_pin(pin)) != "output":
+                check_loads[net.lstrip("\\")].append((name, pin))
+    crossings = []
+    for name, master, pins, _ in cells:
+        if not is_boundary(master, directions):
+            continue
+        base = re.sub(r"\$_[A-Za-z0-9_]+_$", "", name)
+        clock = clock_of_net(new, directions, new.cells[new.registers[base]][1]["CLK"])
+        if clock is None:
+            raise SystemExit(f"eco_points: no clock found for the new register {base}")
+        stack = [net.lstrip("\\") for pin, net in start.cells[name][1].items()
+                 if directions[master].get(base_pin(pin)) == "output"]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in start.ports:
+                crossings.append((base, "port", net))
+            for load, pin in check_loads.get(net, ()):
+                load_master = start.cells[load][0]
+                if is_boundary(load_master, directions):
+                    if "CLK" in start.cells[load][1] or load_master.startswith("fake"):
+                        target = endpoint_clock(start, directions, load, pin)
+                    else:
+                        # a new register, whose clock the layout connects: its counterpart's
+                        other = re.sub(r"\$_[A-Za-z0-9_]+_$", "", load)
+                        target = clock_of_net(new, directions, new.cells[new.registers[other]][1]["CLK"])
+                    if target != clock:
+                        crossings.append((base, f"{load}/{pin}", target))
+                else:
+                    stack.extend(out.lstrip("\\") for out_pin, out in start.cells[load][1].items()
+                                 if directions[load_master].get(base_pin(out_pin)) == "output")
+    for base, end, target in crossings[:20]:
+        say(f"new path between clock domains: {base} reaches {end} ({target})")
+    say(f"clock domains: {len(crossings)} endpoints reached from a new register of another clock")
     missing = sorted(set(new.registers) - set(start.registers))
     if missing:
         raise SystemExit(f"eco_points: registers of the new netlist that the edited start lacks: {missing[:5]}")
@@ -1301,11 +1646,18 @@ def check_main(arguments):
     for base, pin, _, _ in differing[:20]:
         say(f"differs at {base}/{pin}")
     failed = prove(work, start, new, functions, pairs, dict(variables), set(HELD))
+    if failed:
+        # what the sweep leaves, SAT decides: equal where no pattern tells the two apart
+        patterns, equal = sat_patterns(work, pairs, failed, variables, len(failed))
+        say(f"SAT on the {len(failed)} endpoints that the sweep left: {len(equal)} equal, "
+            f"{len(patterns)} with a pattern that tells them apart")
+        failed = [entry for entry in failed if entry not in equal]
     for base, pin in failed[:20]:
         say(f"not proved equal at {base}/{pin}")
-    if differing or failed:
+    if differing or failed or crossings:
         Path(report_path).write_text("\n".join(report) + "\n")
-        raise SystemExit(f"eco_points: {len(failed)} of {len(pairs)} endpoints not proved equal to the new netlist")
+        raise SystemExit(f"eco_points: {len(failed)} of {len(pairs)} endpoints not proved equal to the new netlist, "
+                         f"{len(crossings)} reached from a new register of another clock")
     say(f"proved: the edited 1.1 netlist equals the new netlist at all {len(pairs)} register inputs, macro "
         f"pins and outputs (scan_en and scan_mode at 0)")
 
@@ -1350,5 +1702,7 @@ def check_main(arguments):
 if __name__ == "__main__":
     if sys.argv[1] == "--check":
         check_main(sys.argv[2:])
+    elif sys.argv[1] == "--pack":
+        pack_main(sys.argv[2:])
     else:
         main(sys.argv[1:])
