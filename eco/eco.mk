@@ -287,6 +287,10 @@ ECO13_SHIFT_SDC := $(ECO13_SRC)/constraints/$(DESIGN).shift.sdc
 ECO13_PREFIX := eco13_
 ECO13_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(ECO13_FUNC_SDC) $(ECO13_SHIFT_SDC) $(addprefix $(FLOW_MK_DIR)/,clocks.tcl routed.tcl)
 ECO13_POINTS := eco/1.3/points.tcl
+# Patterns that tell the 1.1 layout's netlist from 1.2's, found by SAT in four earlier runs of the search
+# (random patterns 8,192 to 32,768, 256 to 1,024 patterns from SAT before the first round, up to 256 at
+# each proof; runs/eco_1_3_search.rst), packed by `eco_points.py --pack`. The search starts from them.
+ECO13_COUNTEREXAMPLES := eco/1.3/counterexamples.gz
 ECO13_ENV = $(FLOW_ENV) FLOW_OUT=$(ECO13_FLOW) FLOW_FUNC_SDC=$(ECO13_FUNC_SDC) FLOW_SHIFT_SDC=$(ECO13_SHIFT_SDC) \
   ECO_CONES=$(abspath $(ECO13_POINTS)) FLOW_ECO_PREFIX=$(ECO13_PREFIX)
 ECO13_REPORTS := $(foreach corner,ss tt ff,$(ECO13_FLOW)/reports/final_$(corner).slack.rpt)
@@ -309,9 +313,10 @@ eco-1.3-layout: $(ECO13_FLOW)/final.gds $(ECO13_REPORTS) $(ECO13_FLOW)/reports/f
 eco-1.3-points: $(ECO13_FLOW)/points_proof.txt $(ECO13_FLOW)/reports/points_paths.rpt
 
 # the search for the points, which writes the committed edit list and its search report
-eco-1.3-search: $(ECO_FLOW)/final.v $(ECO12_SYNTH)
+eco-1.3-search: $(ECO_FLOW)/final.v $(ECO12_SYNTH) $(ECO13_COUNTEREXAMPLES)
 	@mkdir -p $(ECO13_FLOW)
 	@python3 $(FLOW_MK_DIR)/eco_points.py --start $(ECO_FLOW)/final.v --prefix $(ECO13_PREFIX) --work $(ECO13_FLOW)/search \
+	  --patterns 16384 --seed 0 --cex $(ECO13_COUNTEREXAMPLES) --counterexamples 256 --extend 16 \
 	  $(ECO12_SYNTH) $(ECO13_POINTS).part eco/1.3/points_search.txt $(ECO_LIBS) > $(ECO13_FLOW)/search.log 2>&1 \
 	  || { tail -25 $(ECO13_FLOW)/search.log; rm -f $(ECO13_POINTS).part; exit 1; }
 	@mv $(ECO13_POINTS).part $(ECO13_POINTS)
@@ -334,13 +339,16 @@ $(ECO13_FLOW)/reports/points_paths.rpt: $(ECO13_POINTS) $(ECO_FLOW)/final.def $(
 	@mv $@.part $@
 
 $(ECO13_FLOW)/1_change.odb: $(ECO_FLOW)/final.def $(ECO13_FLOW)/points_proof.txt $(ECO13_FLOW)/reports/points_paths.rpt \
-  $(FLOW_MK_DIR)/eco_points.tcl $(ECO13_SETUP)
+  $(FLOW_MK_DIR)/eco_points.tcl $(FLOW_MK_DIR)/eco_points_procs.tcl $(ECO13_SETUP)
 	$(call eco13_stage,1_change,eco_points.tcl,$(ECO_FLOW)/final.odb,ss tt ff)
 
-$(ECO13_FLOW)/6_eco.odb: $(ECO13_FLOW)/1_change.odb $(FLOW_MK_DIR)/eco.tcl $(ECO13_SETUP)
-	$(call eco13_stage,6_eco,eco.tcl,$<,ss tt ff)
+# repair of the paths through the change only: its cells sized and its nets buffered, every start cell
+# and net held; setup to 1.1's own worst func SS slack (+66.3 ps), hold to the flow's 8 ps margin
+$(ECO13_FLOW)/2_repair.odb: $(ECO13_FLOW)/1_change.odb $(FLOW_MK_DIR)/eco_points_repair.tcl $(FLOW_MK_DIR)/eco_points_procs.tcl \
+  $(ECO13_SETUP)
+	$(call eco13_stage,2_repair,eco_points_repair.tcl,$<,ss tt ff,FLOW_POINT_SETUP_MARGIN=66)
 
-$(ECO13_FLOW)/final.def: $(ECO13_FLOW)/6_eco.odb $(FLOW_MK_DIR)/finish.tcl $(ECO13_SETUP)
+$(ECO13_FLOW)/final.def: $(ECO13_FLOW)/2_repair.odb $(FLOW_MK_DIR)/finish.tcl $(ECO13_SETUP)
 	$(call eco13_stage,final,finish.tcl,$<,ss tt ff)
 
 $(ECO13_FLOW)/reports/final_%.slack.rpt: $(ECO13_FLOW)/final.def $(FLOW_MK_DIR)/report.tcl $(ECO13_SETUP)
