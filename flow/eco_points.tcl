@@ -17,17 +17,64 @@ set reports $out/reports
 source $::env(ECO_CONES)
 
 source [file join [file dirname [info script]] eco_points_procs.tcl]
-# the net and its copies through buffers, and the one whose driver is nearest to a point
-proc copies {net} {
-  set found [list $net]
+# the whole buffered tree of a net's value: up through buffers and pairs of inverters to its top, then
+# every copy below the top through the same
+proc single_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+proc is_kind {inst kind} {
+  expr {$inst ne "NULL" && [regexp "^$kind" [[$inst getMaster] getName]]}
+}
+proc tree_copies {net} {
+  set top $net
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [driver_inst $top]
+    if {[is_kind $driver BUF]} {
+      set top [single_input $driver]
+    } elseif {[is_kind $driver INV] && [is_kind [driver_inst [single_input $driver]] INV]} {
+      set top [single_input [driver_inst [single_input $driver]]]
+    } else {
+      break
+    }
+  }
+  set found [list $top]
   set index 0
   while {$index < [llength $found]} {
     set current [lindex $found $index]
     incr index
     foreach iterm [$current getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set outputs {}
+      if {[is_kind $inst BUF]} {
+        set outputs [list $inst]
+      } elseif {[is_kind $inst INV]} {
+        foreach inner [$inst getITerms] {
+          if {[$inner isOutputSignal] && [$inner getNet] ne "NULL"} {
+            foreach second [[$inner getNet] getITerms] {
+              if {[$second isInputSignal] && [is_kind [$second getInst] INV]} {
+                lappend outputs [$second getInst]
+              }
+            }
+          }
+        }
+      }
+      foreach out_inst $outputs {
+        foreach output [$out_inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $found [$output getNet]] < 0} {
             lappend found [$output getNet]
           }
         }
@@ -47,21 +94,6 @@ proc driver_point {net} {
     return [list [$box xMin] [$box yMin]]
   }
   return ""
-}
-proc nearest_copy {net point} {
-  lassign $point x y
-  set best $net
-  set best_distance inf
-  foreach copy [copies $net] {
-    set driver [driver_point $copy]
-    if {$driver eq ""} continue
-    set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $copy
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 set pins_before [net_pins]
@@ -185,17 +217,47 @@ while {[llength $pending]} {
   }
   set pending $left
 }
-# inputs of the new cells from the nearest buffered copy of the net that the edit names
+# Inputs of the new cells from a copy of the net that the edit names in its buffered tree (buffers and
+# pairs of inverters, up and down): the copy that the pins moved onto the cell's output read before,
+# nearest first, so that a term keeps the arrival of the read that it replaces (a copy deeper in a reset
+# tree arrives hundreds of ps later); else the nearest copy, so that no long wire loads the tree's top.
+set earlier [dict create]
+foreach entry $eco_rewired {
+  lassign $entry cell pin old new
+  dict lappend earlier [string map {\\ {}} $new] [string map {\\ {}} $old]
+}
 foreach entry $eco_new_cells {
   lassign $entry name master pins peer_list
   set inst [find_inst $name]
+  set before {}
+  foreach {pin net} $pins {
+    if {[[$inst findITerm $pin] isOutputSignal] && [dict exists $earlier [string map {\\ {}} $net]]} {
+      lappend before {*}[dict get $earlier [string map {\\ {}} $net]]
+    }
+  }
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {[dict exists $new_nets $net]} {
       continue
-    } else {
-      $iterm connect [nearest_copy [edit_net $net] [dict get $anchor $inst]]
     }
+    set chosen ""
+    lassign [dict get $anchor $inst] x y
+    set best_distance inf
+    set tree [tree_copies [edit_net $net]]
+    set read_before [lmap copy $tree {expr {[lsearch -exact $before [$copy getName]] >= 0 ? $copy : [continue]}}]
+    foreach copy [expr {[llength $read_before] ? $read_before : $tree}] {
+      set driver [driver_point $copy]
+      if {$driver eq ""} continue
+      set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+      if {$distance < $best_distance} {
+        set chosen $copy
+        set best_distance $distance
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [edit_net $net]
+    }
+    $iterm connect $chosen
   }
 }
 # a new register takes the clock leaf net of the nearest register of its own end

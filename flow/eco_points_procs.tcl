@@ -49,8 +49,16 @@ proc cell_places {} {
   return $places
 }
 # Fill under the given cells and a cell's width on either side of each is taken out; returns how many.
+# The fill is indexed by row once, so that each cell looks only at the fill of the rows near it.
 proc take_fill {insts} {
   set block [ord::get_db_block]
+  set rows [dict create]
+  foreach other [$block getInsts] {
+    if {[is_fill $other]} {
+      dict lappend rows [lindex [$other getLocation] 1] $other
+    }
+  }
+  set gone [dict create]
   set fill_removed 0
   foreach inst $insts {
     lassign [$inst getLocation] x y
@@ -58,10 +66,19 @@ proc take_fill {insts} {
     set height [[$inst getMaster] getHeight]
     set x0 [expr {$x - $width}]
     set x1 [expr {$x + 2 * $width}]
-    foreach other [$block getInsts] {
-      if {![is_fill $other]} continue
+    # standard cells are one row high, so only the fill of the rows within a row of the cell (its own, or
+    # two for a cell not yet legalized) can overlap it
+    set near {}
+    foreach row [dict keys $rows] {
+      if {$row > $y - $height && $row < $y + $height} {
+        lappend near {*}[dict get $rows $row]
+      }
+    }
+    foreach other $near {
+      if {[dict exists $gone $other]} continue
       set box [$other getBBox]
       if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y + $height} {
+        dict set gone $other 1
         odb::dbInst_destroy $other
         incr fill_removed
       }

@@ -38,6 +38,11 @@ foreach entry $eco_new_cells {
   }
   dict set change_cells [$inst getName] 1
 }
+# Fill beside the change's cells goes first, so that the repair finds room to size them; the sites that
+# stay free are filled again below.
+set fill_freed [take_fill [lmap name [dict keys $change_cells] {$block findInst $name}]]
+puts "points: $fill_freed fill cells taken out beside the change's cells before the repair"
+
 # the change's nets: those that its cells drive, the start nets that new cells read, and the moved
 # pins' old and new nets
 set free_nets [dict create]
@@ -53,10 +58,25 @@ foreach entry $eco_rewired {
   dict set free_nets [string map {\\ {}} [lindex $entry 2]] 1
   dict set free_nets [string map {\\ {}} [lindex $entry 3]] 1
 }
+# The start cells that drive a changed net may be sized too: their load is what the edit changed.
+set sized_start [dict create]
+foreach name [dict keys $free_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![dict exists $change_cells [$inst getName]] && ![[$inst getMaster] isBlock]
+        && ![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      dict set sized_start [$inst getName] 1
+    }
+  }
+}
+puts "points: [dict size $sized_start] start cells drive a changed net and may be sized"
 # Every other cell and net is held for the repair; what was held before stays so after it.
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $change_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $change_cells [$inst getName]] && ![dict exists $sized_start [$inst getName]]
+      && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -82,7 +102,8 @@ set places_before [cell_places]
 # them to make room.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $change_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $change_cells [$inst getName]] && ![dict exists $sized_start [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }
@@ -125,15 +146,15 @@ dict for {name place} $places_before {
     exit 1
   }
   if {[lindex $place 0] ne [[$inst getMaster] getName]} {
-    if {![dict exists $change_cells $name]} {
+    if {![dict exists $change_cells $name] && ![dict exists $sized_start $name]} {
       puts "Error: the repair resized the held start cell $name"
       exit 1
     }
-    puts "points: resized $name from [lindex $place 0] to [[$inst getMaster] getName]"
+    puts "points: resized [expr {[dict exists $sized_start $name] ? {start cell} : {}}] $name from [lindex $place 0] to [[$inst getMaster] getName]"
     incr resized
   }
 }
-puts "points: repair added [llength $added] cells and $renamed nets, resized $resized cells of the change"
+puts "points: repair added [llength $added] cells and $renamed nets, resized $resized cells of the change and the start"
 
 # Fill goes only where a repair cell lands or a cell of the change grew: the sites under it and a cell's
 # width beside it.
@@ -181,7 +202,7 @@ dict for {name place} $places_before {
     continue
   }
   if {[dict get $places_after $name] ne $place && ![is_fill [$block findInst $name]]
-      && ![dict exists $change_cells $name]} {
+      && ![dict exists $change_cells $name] && ![dict exists $sized_start $name]} {
     puts "Error: start cell $name moved or changed in the repair"
     exit 1
   }
