@@ -315,7 +315,7 @@ eco-1.3-points: $(ECO13_FLOW)/points_proof.txt $(ECO13_FLOW)/reports/points_path
 # the search for the points, which writes the committed edit list and its search report
 eco-1.3-search: $(ECO_FLOW)/final.v $(ECO12_SYNTH) $(ECO13_COUNTEREXAMPLES)
 	@mkdir -p $(ECO13_FLOW)
-	@python3 $(FLOW_MK_DIR)/eco_points.py --start $(ECO_FLOW)/final.v --prefix $(ECO13_PREFIX) --work $(ECO13_FLOW)/search \
+	@PYTHONHASHSEED=0 python3 $(FLOW_MK_DIR)/eco_points.py --start $(ECO_FLOW)/final.v --prefix $(ECO13_PREFIX) --work $(ECO13_FLOW)/search \
 	  --patterns 16384 --seed 0 --cex $(ECO13_COUNTEREXAMPLES) --counterexamples 256 --extend 16 \
 	  $(ECO12_SYNTH) $(ECO13_POINTS).part eco/1.3/points_search.txt $(ECO_LIBS) > $(ECO13_FLOW)/search.log 2>&1 \
 	  || { tail -25 $(ECO13_FLOW)/search.log; rm -f $(ECO13_POINTS).part; exit 1; }

@@ -682,14 +682,17 @@ def main(arguments):
     sources = reset_sources(new, created, directions)
     say("resets that the new registers read: " + ", ".join(key[1] for key in sources))
     # A new register's input is built from the reset trees alone: the sources' own nets and those of the
-    # buffers and inverters that they drive, the strongest driver of each value first, so that the input
-    # is the reset itself and not some net of the logic that agrees with it on the patterns.
+    # cells that they drive whose output is the reset or its inverse with scan off (buffers, inverters and
+    # the scan gating of the reset), the strongest driver of each value first, so that the input is the
+    # reset itself and not some net of the logic that agrees with it on the patterns, and so that the new
+    # registers load the tree and not the synchronizer's own output.
     tree_values = {}
     for key in sources:
         if key[0] == "reg":
             roots = [net for pin, net in edit.outputs(start.registers[key[1]]) if base_pin(pin) == key[2]]
         else:
             roots = [key[1]]
+        polarities = {edit.value(roots[0]), (~edit.value(roots[0])) & MASK}
         stack = list(roots)
         seen = set()
         while stack:
@@ -701,9 +704,10 @@ def main(arguments):
             if value not in tree_values or (net in start.driver and tree_values[value] in start.driver
                                             and drive(net) > drive(tree_values[value])):
                 tree_values[value] = net
-            for cell, pin in edit.loads.get(net, ()):
+            for cell, pin in sorted(edit.loads.get(net, ())):
                 master = start.cells[cell][0]
-                if re.match(r"(BUF|INV|HB)", master) and len(edit.outputs(cell)) == 1:
+                if (not is_boundary(master, directions) and len(edit.outputs(cell)) == 1
+                        and edit.value(edit.outputs(cell)[0][1]) in polarities):
                     stack.append(edit.outputs(cell)[0][1])
     register_masters = {}
     for base in created:
