@@ -828,8 +828,21 @@ def main(arguments):
         reach_cache[cell] = found
         return found
 
+    def scan_pin(cell, pin):
+        """A register's scan input or enable: its net is the chain's, which no move may change (with scan
+        off it is no endpoint, so the proof would not see it)."""
+        return is_boundary(edit.nl.cells[cell][0], directions) and base_pin(pin) in ("SI", "SE")
+
+    def drives_chain(cell):
+        """A gate whose output reaches a scan input directly: its function must stay as it is."""
+        if is_boundary(edit.nl.cells[cell][0], directions):
+            return False
+        return any(scan_pin(*load) for _, out in edit.outputs(cell) for load in edit.loads.get(out, ()))
+
     def allowed(cell, pin, label):
         """Whether the pin may read the signal: its endpoints all in the signal's one clock domain."""
+        if scan_pin(cell, pin) or drives_chain(cell):
+            return False
         clocks = label_clocks(label)
         if len(clocks) != 1:
             return False
@@ -1044,7 +1057,8 @@ def main(arguments):
             region.append(current)
             stack.extend(inner.lstrip("\\") for _, inner in edit.nl.inputs(edit.nl.source(current)[1]))
         region.sort(key=lambda current: -edit.level(edit.nl.source(current)[1]))
-        inside = {net}
+        # a net that a scan input reads keeps its function; its version is a copy
+        inside = set() if any(scan_pin(*load) for load in edit.loads.get(net, ())) else {net}
         for current in region:
             if current == net:
                 continue
@@ -1333,7 +1347,7 @@ def main(arguments):
                         if driver[0] == "cell":
                             stack.extend((inner.lstrip("\\"), depth + 1) for _, inner in edit.nl.inputs(driver[1]))
                 for net, _ in reach.most_common(300):
-                    loads = sorted(edit.loads.get(net, ()))
+                    loads = sorted(load for load in edit.loads.get(net, ()) if not scan_pin(*load))
                     if not loads or not all(allowed(cell, pin, label) for cell, pin in loads):
                         continue
                     gain = clean({load: evaluator.value(net) for load in loads})
@@ -1629,6 +1643,23 @@ def check_main(arguments):
                 else:
                     stack.extend(out.lstrip("\\") for out_pin, out in start.cells[load][1].items()
                                  if directions[load_master].get(base_pin(out_pin)) == "output")
+    # The scan chains stay as they are: no scan input or enable moves, and no cell that drives one has
+    # an input moved (with scan off they are no endpoints, so the proof would not see a change).
+    chain_drivers = set()
+    chain = []
+    for name, (master, pins) in start.cells.items():
+        if is_boundary(master, directions):
+            for pin, net in pins.items():
+                if base_pin(pin) in ("SI", "SE") and net.lstrip("\\") in start.driver:
+                    chain_drivers.add(start.driver[net.lstrip("\\")][0])
+    for cell, pin, old, net in rewired:
+        if base_pin(pin) in ("SI", "SE") and is_boundary(start.cells[cell][0], directions):
+            chain.append(f"{cell}/{pin}, a scan chain pin, moved")
+        elif cell in chain_drivers and not is_boundary(start.cells[cell][0], directions):
+            chain.append(f"{cell}/{pin} moved, and {cell} drives a scan chain pin")
+    for text in chain[:20]:
+        say(f"scan chain changed: {text}")
+    say(f"scan chains: {len(chain)} scan pins or their drivers changed")
     for base, end, target in crossings[:20]:
         say(f"new path between clock domains: {base} reaches {end} ({target})")
     say(f"clock domains: {len(crossings)} endpoints reached from a new register of another clock")
@@ -1658,10 +1689,11 @@ def check_main(arguments):
         failed = [entry for entry in failed if entry not in equal]
     for base, pin in failed[:20]:
         say(f"not proved equal at {base}/{pin}")
-    if differing or failed or crossings:
+    if differing or failed or crossings or chain:
         Path(report_path).write_text("\n".join(report) + "\n")
         raise SystemExit(f"eco_points: {len(failed)} of {len(pairs)} endpoints not proved equal to the new netlist, "
-                         f"{len(crossings)} reached from a new register of another clock")
+                         f"{len(crossings)} reached from a new register of another clock, "
+                         f"{len(chain)} scan pins or their drivers changed")
     say(f"proved: the edited 1.1 netlist equals the new netlist at all {len(pairs)} register inputs, macro "
         f"pins and outputs (scan_en and scan_mode at 0)")
 
