@@ -312,15 +312,18 @@ with the status of a case that is still open.
        edges over capacity before detailed routing, and sign-off setup from +77.9 ps to +27.5 ps.
      - serious
      - Release 1.3 edits the 1.1 database only at the nets whose function changed.
-     - the 1.3 ECO's figures against its goals; open: the search for the points (runs/eco_1_3_search.rst)
-       has not yet found an edit proved equal to 1.2 within the goals
+     - the 1.3 edit and its layout (runs/eco_1_3.rst), in the sign-off run of its configuration: 311
+       cells added, 0 removed, 2 resized, 0 moved, 687 nets routed again, no gcell edge over capacity
+       beyond 1.1's 21, setup +77.9 ps (1.1: +77.9), hold +11.7 ps; open: the cells added and the nets
+       routed again are over the goals (146 and 400)
    * - W2
      - 1.2's goals on the frozen figures were generated from the edit's output, so no edit could fail
        them.
      - serious
      - The goals of 1.3 are derived from the RTL change and the netlist facts before the edit runs.
      - signoff/marostica_fmc_1_3.goals.toml and runs/eco_1_3_search.rst, section "Targets before the
-       edit"; open until a 1.3 edit runs against them
+       edit"; the sign-off run of 1.3's configuration holds the edit to them and it fails them
+       (runs/eco_1_3.rst); the goals stay as derived
    * - W3
      - The README put three release narratives ahead of the targets table, and its picture (1 MB) was of
        the 1.0 layout.
@@ -335,32 +338,36 @@ with the status of a case that is still open.
        reset as the port sees it.
      - serious
      - The exemption holds for the seven other ends only; those of the port-side ends move to the AND.
-     - the search's pin moves: the port-side synchronizers and rd_beats_seen take the AND and agree with
-       1.2 on the search's random patterns, not yet proved (runs/eco_1_3_search.rst); open until the
-       whole edit is proved
+     - the proof of the committed 1.3 edit list (make eco-1.3-points): every register input, macro pin
+       and output, the port-side synchronizers and rd_beats_seen among them, equal to 1.2's netlist
+       (runs/eco_1_3.rst); closed
    * - W5
      - The ready terms need the registered reset in the run term and the core reset at the port
        together, so neither point passes alone.
      - serious
      - Points are chosen and proved together over the union of their fan-outs.
-     - the search scores every move over all endpoints and proves the edit as a whole; open until an
-       edit is proved
+     - the search scores every move over all endpoints and proves the edit as a whole; the 1.3 edit's
+       proof passes over all 13,429 endpoints (runs/eco_1_3.rst); closed
    * - W6
      - A gate can feed old and new readers (u_rsp_fifo's read-end AND2 _39806_), and a run term can read
        no reset at all (u_req_fifo's rd_run AND3 _37573_).
      - serious
      - Gates are copied where their loads split, and terms that read no reset take an AND or OR with the
        registered reset; paths through every point are timed on the 1.1 database first.
-     - the search's split and term moves (runs/eco_1_3_search.rst); the timing of the points before the
-       edit (make eco-1.3-points) waits for an edit; open
+     - the 1.3 edit's 22 split gates and 14 terms, proved with the rest; the points timed on the 1.1
+       database before the edit: worst setup +82.1 ps at func SS, hold +29.0 ps at func FF
+       (runs/eco_1_3.rst); closed
    * - W7
      - 1.2's patches name eco12_cell_588/C1 in the shift constraints' comment and in the exception
        report, a cell that a layout built on 1.1 does not hold.
      - minor
      - 1.3 gets a patch of its own for those comments and the report's entries.
-     - the exception report on the 1.3 layout; open, no 1.3 layout yet
+     - eco/1.3/constraints.patch and checks.patch: on the 1.3 layout the shift-mode input exceptions end
+       at _61884_/Y, a 1.1 gate whose loads the edit moved, and the comment and the report's entry name
+       it; the exception report failed on 1.3 without them (shift mode, _61884_/Y) and passes with them
+       (41,488 endpoints in both modes; runs/eco_1_3.rst); closed
    * - W8
      - runs/signoff.csv holds 1.2's figures, which a 1.3 layout falls outside of by design.
      - minor
      - The record is renewed on the 1.3 layout before its release run.
-     - the 1.3 release run's record check; open, no 1.3 layout yet
+     - the 1.3 release run's record check; open: 1.3 is not released, so the record was not renewed

@@ -200,6 +200,10 @@ cells with 362 endpoints still differing, and missed setup at SS by 487 ps befor
 What stays open
 ---------------
 
+The items below are as this record left them. The search with patterns from SAT that followed, the
+first edit proved equal to 1.2, its layout and its sign-off run are in runs/eco_1_3.rst; of the items
+below, the proof and the buffering are settled there, the goals are not.
+
 - No edit list proved equal to 1.2 within the goals. With version moves the search comes to 11 to 21
   differing endpoints, but a second pattern set still finds 45 to 48 that differ (with 8,192 or 32,768
   patterns), and the sweep does not prove 337; with 32,768 patterns the version moves copy 139 gates,

@@ -1,5 +1,5 @@
 # Goals on the frozen figures of release 1.3, derived from the RTL change of 1.2 (eco/1.2, rtl.patch) and
-# from what the 1.1 layout's netlist holds, before the edit runs. The derivation is in runs/eco_1_3.rst,
+# from what the 1.1 layout's netlist holds, before the edit runs. The derivation is in runs/eco_1_3_search.rst,
 # section "Targets before the edit"; in short:
 #   new registers: one registered reset for each of the ten FIFO ends                               10
 #   their inputs: the inverse of the end's reset, a NAND of the port's reset and the core reset as the

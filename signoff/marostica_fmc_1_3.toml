@@ -1,5 +1,6 @@
-# Draft, not yet run: the 1.3 edit, its layout and its [frozen] table (marostica_fmc_1_3.frozen.toml) do
-# not exist yet, so a run of this configuration fails until they do (runs/eco_1_3_search.rst).
+# Ran once on the 1.3 layout (runs/eco_1_3.rst): SIGNOFF FAIL, 28 passed; it fails the goals (cells added
+# and nets routed again over those derived before the edit), rebuilt (views/ holds release 1.2's views)
+# and record (runs/signoff.csv holds 1.2's figures). 1.3 is not a release.
 # Release 1.3: the function of 1.2, made as an edit of the 1.1 layout at its points of change. Its
 # sources are the patched copy that make eco-1.3-source writes (the patches of 1.2 and those of eco/1.3),
 # its synthesized netlist that of 1.2, its layout the point edit of the 1.1 database.

@@ -52,7 +52,7 @@ Figures are those of release 1.2: the sign-off and the own checks of its release
 | 1.0 | 4867bc2 | layout, views and sign-off of the 1.0 sources | released, signed off (SIGNOFF PASS) |
 | 1.1 | a8b389d | ECO on the 1.0 layout in which the host and MAC ports sample rst_core_n through two plain flops of their own clock (`fmc_reset_edge_sync`) | released, signed off (SIGNOFF PASS) |
 | 1.2 | f9ae527 | ECO on the 1.1 layout that registers each FIFO end's reset in one flop of its own clock | released, signed off (SIGNOFF PASS) |
-| 1.3 | none yet | the function of 1.2 as an edit of the 1.1 database at its points of change only | in progress, not released: no edit yet proved equal to 1.2 within its goals (runs/eco_1_3_search.rst) |
+| 1.3 | none | the function of 1.2 as an edit of the 1.1 database at its points of change only | not released: the edit is proved equal to 1.2 and its layout meets timing, but it adds 311 cells against the goal of 146 (runs/eco_1_3.rst) |
 
 The current release is 1.2. A clean clone of f9ae527 with `make signoff SIGNOFF_FLAGS=--release` gives
 **SIGNOFF PASS** on it, and the project's own checks and the read-back of the views pass
@@ -81,14 +81,20 @@ or a failing test, named in its commit, and comes as a patch in eco/ on a copy.
 Open:
 
 - Release 1.3, the function of 1.2 as an edit of the 1.1 database at the nets whose function changed
-  (review cases W1 to W8), is in progress. The point search (`flow/eco_points.py`, `make eco-1.3-search`)
-  comes to 11 to 21 endpoints still differing from 1.2 on its random patterns, but a second pattern set
-  finds 45 to 48 that differ (8,192 or 32,768 patterns); adding each fresh set's differing patterns to
-  the search finds about 20 more each time while the edit grows to 455 cells, so it writes no edit list. The layout stage for such an edit (`flow/eco_points.tcl`) ran once
-  on an earlier partial edit list: 0 router violations, 210 nets routed again, but setup at SS missed by
-  487 ps before repair, since the new cells' inputs came from weak inverters on the worst paths; the search
-  now takes the strongest driver of a value (runs/eco_1_3_search.rst). The goals of 1.3 are derived before
-  the edit (signoff/marostica_fmc_1_3.goals.toml); its configuration is a draft that has not run.
+  (review cases W1 to W8), is not released (runs/eco_1_3.rst). The point search now takes patterns from
+  SAT for the endpoints that its proofs leave, keeps every signal of the change in its own clock domain
+  and leaves the scan chains alone; its edit (eco/1.3/points.tcl) is proved equal to 1.2's synthesized
+  netlist at all 13,429 register inputs, macro pins and outputs before placement. Its layout, on the 1.1
+  database with every start cell locked, has func SS setup +66.1 ps in the flow (1.1: +66.3), hold +12.3
+  ps (+11.8 ps at FF), 0 router violations and no gcell edge over capacity beyond 1.1's 21. But it adds
+  311 cells (308 of the edit, 3 of its repair) against the goal of 146 derived before the edit, and routes
+  687 nets again against 400: the 1.1 netlist shares the FIFO ends' run, fire and clear logic with its
+  readers, so 216 gates are copied. The goals stay as derived. A sign-off run of 1.3's configuration gives SIGNOFF FAIL,
+  28 passed, failed goals, rebuilt (views/ holds 1.2's views) and record (runs/signoff.csv holds 1.2's
+  figures); equiv and rtl against 1.2, frozen, slack (setup +77.9 ps, hold +11.7 ps), crossings, DRC,
+  LVS, IR, gate simulation and mutants pass, and so do the project's own checks on it. The committed
+  edit list is not reproduced byte for byte by `make eco-1.3-search` (a later run with the hash seed pinned
+  proved a different edit of 308 cells).
 - The fakeram and fakeregfile macros have no layout on this machine, so the GDS holds their LEF pins
   only, DRC and LVS see no more of them, and timing, power and drop at them are estimates.
 - The locked macro power is added by the sign-off command to each macro's Liberty figure, so the power
@@ -167,12 +173,12 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the layout stages, each saving a database and a DEF in build/flow |
 | `make signoff` | rebuilds the 1.0 layout, the 1.1 ECO on it, the 1.2 ECO on that and 1.2's views, runs the whole sign-off of 1.2 (signoff/marostica_fmc_1_2.toml) and then the project's own checks on it; `SIGNOFF_FLAGS=--release` makes it a release run |
 | `make eco-1.2-source`, `make eco-1.2`, `make eco-1.2-views`, `make eco-1.2-views-commit`, `make eco-1.2-own-checks`, `make eco-1.2-check-views`, `make eco-1.2-edge-tests`, `make eco-1.2-picture`, `make eco-1.2-frozen`, `make eco-1.2-goals` | the patched 1.2 copy in build/eco/1.2/src, the ECO's layout in build/eco/1.2/flow, its views and their copies in views/, own checks, view checks and unit tests (run in the copy), its picture with the new cells marked, and the generated `[frozen]` table and goals of its configuration |
-| `make eco-1.3-source`, `make eco-1.3-search`, `make eco-1.3-points` | the patched 1.3 copy in build/eco/1.3/src (1.2's patches, and those of eco/1.3, of which there are none yet), the search for the points of the 1.3 edit (writes eco/1.3/points.tcl once it finds an edit that the proof passes; it has not yet), and the proof of a committed edit list with the timing of its points on the 1.1 database; the 1.3 layout targets (`make eco-1.3`) need that list |
+| `make eco-1.3-source`, `make eco-1.3-search`, `make eco-1.3-points`, `make eco-1.3`, `make eco-1.3-views`, `make eco-1.3-own-checks`, `make eco-1.3-picture`, `make eco-1.3-frozen` | the patched 1.3 copy in build/eco/1.3/src (1.2's patches and eco/1.3's), the search for the points of the 1.3 edit (about 45 minutes; writes eco/1.3/points.tcl once its proof passes), the proof of the committed edit list with the timing of its points on the 1.1 database, the 1.3 layout in build/eco/1.3/flow (change and repair stages, finish), its views, own checks, picture and `[frozen]` table |
 | `make eco-source`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco-check-views`, `make eco-picture` | the patched 1.1 copy in build/eco/src, the ECO's layout in build/eco/flow, its views, own checks and view checks (run in the copy), and its picture with the changed cells |
 | `make reset-domains` | the reset-domain check of a synthesized netlist (RESET_NETLIST; default the 1.0 synthesis, which fails) |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views from the final database, their copies in views/, and their read-back checks |
 | `make core-test`, `make core-test-fault` | the core's fixed timings (part of `make edge-tests`), and the same test failing on a copy with one more register |
-| `make exception-report` | the endpoints of every timing exception by mode, held to its comment (passes on 1.1 and 1.2 in their copies; the 1.0 constraints fail it) |
+| `make exception-report` | the endpoints of every timing exception by mode, held to its comment (passes on 1.1, 1.2 and 1.3 in their copies; the 1.0 constraints fail it) |
 | `make congestion-map`, `make worst-paths`, `make drc-windows` | the congestion map before detailed routing, the five worst endpoints of each mode, the DRC windows checked by sign-off runs |
 
 Every result is rebuilt from the committed files. build/ is not committed.
