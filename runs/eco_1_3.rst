@@ -208,6 +208,18 @@ scan fix, whose layout is otherwise the same):
   (u_miss_table.expired_q to u_req_fifo.rd_beats) running through start cells whose loads the edit had
   changed. Fix: the drivers of changed nets may be sized. Then +65.9 ps, and +66.1 ps on the final list.
 
+Checks of the stages seen to fail
+---------------------------------
+
+- ``eco_points.py --check``: on the trial's partial list (377 endpoints differ, 1,610 not proved, exit 1),
+  on run F's list (38 endpoints reached from a new register of another clock, exit 1) and on the list
+  before the scan fix (3 scan pins or their drivers changed, exit 1).
+- flow/eco_points_repair.tcl stopped with "start cell _48783_ moved or changed in the repair" on a run
+  in which the start cells were locked only after the repair (the repair's own legalization had moved
+  it); they are now locked before it. The check that no held cell was resized has not been seen to fail.
+- eco/frozen_table.py stopped on the repair's three buffers, which the points report did not name
+  ("added cells that the points report does not name"), before it gave them their reason.
+
 Sign-off run
 ------------
 
