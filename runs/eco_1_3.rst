@@ -39,7 +39,7 @@ Runs, each on one thread (search.log of each, excerpts; options as ``--patterns`
    * - A
      - 32,768 / 512 / 128
      - proofs 1-3 left 182, 182, 177 endpoints; cells 365 to 499
-     - stopped at 04:46, growing
+     - stopped by hand, growing
    * - B
      - 8,192 / 512 / 128
      - proofs left 273, 189, 262, 1,635; cells to 555
@@ -65,9 +65,9 @@ Runs, each on one thread (search.log of each, excerpts; options as ``--patterns`
      - proof 1 left 41, proof 2 passed
      - proved edit of 306 cells, 721 moved pins (04:32)
 
-Runs that start from SAT patterns of one kind only (A-D) keep taking moves that later proofs undo with
-new cells; starting from the union of their patterns (1,416, committed as eco/1.3/counterexamples.gz)
-the search converged in two to five proofs.
+Runs A-D, which start from SAT patterns of the unedited start only, kept taking moves that later proofs
+showed wrong, and mended them with new cells; starting from the union of their patterns (1,416,
+committed as eco/1.3/counterexamples.gz) the search converged in two to five proofs.
 
 A path between clock domains that the proof cannot see
 ------------------------------------------------------
