@@ -277,7 +277,9 @@ eco-1.3-source:
 
 # layout of 1.3
 # The points are searched for on the 1.1 layout's netlist against 1.2's synthesized netlist by make
-# eco-1.3-search, which writes the edit list eco/1.3/points.tcl, committed, once the proof passes. The layout
+# eco-1.3-search, which writes the search's list eco/1.3/search.tcl; make eco-1.3-reduce takes out of it what
+# later moves of the search made redundant, proves the result again and writes the edit list
+# eco/1.3/points.tcl. Both lists are committed. The layout
 # stage applies that list; before placement, the list is applied to the 1.1 layout's netlist again and the
 # result proved equal to 1.2's netlist at every register input, macro pin and output, and an undecided
 # proof stops the stage.
@@ -287,6 +289,9 @@ ECO13_SHIFT_SDC := $(ECO13_SRC)/constraints/$(DESIGN).shift.sdc
 ECO13_PREFIX := eco13_
 ECO13_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(ECO13_FUNC_SDC) $(ECO13_SHIFT_SDC) $(addprefix $(FLOW_MK_DIR)/,clocks.tcl routed.tcl)
 ECO13_POINTS := eco/1.3/points.tcl
+# the search's own list and report, which eco-1.3-reduce reduces to the edit list
+ECO13_SEARCH := eco/1.3/search.tcl
+ECO13_SEARCH_REPORT := eco/1.3/search.txt
 # Patterns that tell the 1.1 layout's netlist from 1.2's, found by SAT in four earlier runs of the search
 # (random patterns 8,192 to 32,768, 256 to 1,024 patterns from SAT before the first round, up to 256 at
 # each proof; runs/eco_1_3_search.rst), packed by `eco_points.py --pack`. The search starts from them.
@@ -304,7 +309,7 @@ define eco13_stage
 	  | grep -v "^eco: \(routed again\|placed\|moved or resized\) " || true
 endef
 
-.PHONY: eco-1.3 eco-1.3-layout eco-1.3-points eco-1.3-search
+.PHONY: eco-1.3 eco-1.3-layout eco-1.3-points eco-1.3-search eco-1.3-reduce
 eco-1.3: eco-synth eco-1.2-synth eco-1.3-source
 	@$(MAKE) --no-print-directory eco-1.3-layout
 
@@ -314,13 +319,23 @@ eco-1.3-points: $(ECO13_FLOW)/points_proof.txt $(ECO13_FLOW)/reports/points_path
 
 # the search for the points, which writes the committed edit list and its search report
 eco-1.3-search: $(ECO_FLOW)/final.v $(ECO12_SYNTH) $(ECO13_COUNTEREXAMPLES)
-	@mkdir -p $(ECO13_FLOW)
+	@rm -rf $(ECO13_FLOW)/search && mkdir -p $(ECO13_FLOW)/search
 	@PYTHONHASHSEED=0 python3 $(FLOW_MK_DIR)/eco_points.py --start $(ECO_FLOW)/final.v --prefix $(ECO13_PREFIX) --work $(ECO13_FLOW)/search \
 	  --patterns 16384 --seed 0 --cex $(ECO13_COUNTEREXAMPLES) --counterexamples 256 --extend 16 \
-	  $(ECO12_SYNTH) $(ECO13_POINTS).part eco/1.3/points_search.txt $(ECO_LIBS) > $(ECO13_FLOW)/search.log 2>&1 \
-	  || { tail -25 $(ECO13_FLOW)/search.log; rm -f $(ECO13_POINTS).part; exit 1; }
+	  $(ECO12_SYNTH) $(ECO13_SEARCH).part $(ECO13_SEARCH_REPORT) $(ECO_LIBS) > $(ECO13_FLOW)/search.log 2>&1 \
+	  || { tail -25 $(ECO13_FLOW)/search.log; rm -f $(ECO13_SEARCH).part; exit 1; }
+	@mv $(ECO13_SEARCH).part $(ECO13_SEARCH)
+	@grep -v "still differ" $(ECO13_FLOW)/search.log | tail -3
+
+# the search's list reduced: what later moves made redundant taken out, and the result proved again
+eco-1.3-reduce: $(ECO13_SEARCH) $(ECO13_SEARCH_REPORT) $(ECO_FLOW)/final.v $(ECO12_SYNTH) $(ECO13_COUNTEREXAMPLES)
+	@rm -rf $(ECO13_FLOW)/reduce && mkdir -p $(ECO13_FLOW)/reduce
+	@PYTHONHASHSEED=0 python3 $(FLOW_MK_DIR)/eco_points.py --reduce --start $(ECO_FLOW)/final.v --work $(ECO13_FLOW)/reduce \
+	  --cex $(ECO13_COUNTEREXAMPLES) $(ECO12_SYNTH) $(ECO13_SEARCH) $(ECO13_SEARCH_REPORT) \
+	  $(ECO13_POINTS).part eco/1.3/points_search.txt $(ECO_LIBS) > $(ECO13_FLOW)/reduce.log 2>&1 \
+	  || { tail -25 $(ECO13_FLOW)/reduce.log; rm -f $(ECO13_POINTS).part; exit 1; }
 	@mv $(ECO13_POINTS).part $(ECO13_POINTS)
-	@grep -v "still differ" $(ECO13_FLOW)/search.log | tail -5
+	@tail -4 $(ECO13_FLOW)/reduce.log
 
 # the committed edit list applied to the 1.1 layout's netlist and proved equal to 1.2's netlist
 $(ECO13_FLOW)/points_proof.txt: $(ECO13_POINTS) $(ECO_FLOW)/final.v $(ECO12_SYNTH) $(FLOW_MK_DIR)/eco_points.py \

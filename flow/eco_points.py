@@ -31,8 +31,15 @@ clock domain of the registers that the signal reads. The proof is combinational,
 clock that the logic masks would pass it while timing and the crossings see it. `--check` also fails on
 any endpoint that a new register reaches in another clock domain.
 
+The search adds its moves round by round, so a later move often makes an earlier one redundant: a copy
+whose function a start net now has, or a moved pin whose old net now computes what it reads. `--reduce`
+takes those out of a search's list and proves the result again (see reduce_main).
+
 usage: eco_points.py --start LAYOUT.v --prefix PREFIX --work DIR [--limit N] [--patterns N] [--seed N]
-         [--cex FILE] [--counterexamples N] [--extend N] NEW.v OUT.tcl REPORT.txt LIB...
+         [--cex FILE] [--counterexamples N] [--extend N] [--order KINDS] [--terms registers|wide]
+         NEW.v OUT.tcl REPORT.txt LIB...
+       eco_points.py --reduce --start LAYOUT.v --work DIR [--cex FILE,...] [--patterns N] [--rounds N]
+         NEW.v EDIT.tcl SEARCH_REPORT.txt OUT.tcl REPORT.txt LIB...
        eco_points.py --check --start LAYOUT.v --work DIR NEW.v EDIT.tcl REPORT.txt LIB...
        eco_points.py --pack RECORD.jsonl OUT.gz
 """
@@ -606,11 +613,17 @@ def set_patterns(count):
     eco_compare.MASK = MASK = (1 << count) - 1
 
 
-def main(arguments):
+def read_options(arguments):
+    """The leading --name value pairs of a command line, and the words after them."""
     options = {}
     while arguments and arguments[0].startswith("--"):
         options[arguments[0][2:]] = arguments[1]
         arguments = arguments[2:]
+    return options, arguments
+
+
+def main(arguments):
+    options, arguments = read_options(arguments)
     new_path, out_path, report_path, *libraries = arguments
     prefix = options["prefix"]
     work = Path(options["work"])
@@ -795,6 +808,8 @@ def main(arguments):
         for key in sources:
             if key[0] == "reg" and re.search(r"&!?" + re.escape(key[1]) + r"$", label):
                 found.add(register_clock[key[1]])
+        if label.lstrip("!").startswith("reset:"):
+            found.add(register_clock[label.lstrip("!")[len("reset:"):]])
         return found
 
     reach_cache = {}
@@ -907,6 +922,14 @@ def main(arguments):
         elif recipe[-1] in ("and2", "nand2"):
             master = "AND2x2_ASAP7_75t_R" if recipe[-1] == "and2" else "NAND2xp5_ASAP7_75t_R"
             net = edit.add_cell(master, {"A": signals[recipe[0]], "B": signals[recipe[1]]}, f"{label}")
+        elif recipe[-1] == "source":
+            # a reset itself, in one polarity: the strongest driver of its tree that gives it
+            key, polarity, _ = recipe
+            tree = sorted(n for n, (k, p) in reset_nets.items() if k == key and p == polarity
+                          and not n.startswith(prefix) and n in start.driver)
+            if not tree:
+                raise SystemExit(f"eco_points: no net of the start gives {label}")
+            net = max(tree, key=drive)
         else:
             output, key, polarity, kind = recipe
             source = max(sorted(n for n, (k, p) in reset_nets.items() if k == key and p == polarity
@@ -1126,6 +1149,8 @@ def main(arguments):
             return signal_value(recipe[0])
         if recipe[-1] == "inv":
             return (~signal_value(recipe[0])) & MASK
+        if recipe[-1] == "source":
+            return source_values[recipe[0]] ^ (MASK if recipe[1] else 0)
         if recipe[-1] in ("and2", "nand2"):
             value = signal_value(recipe[0]) & signal_value(recipe[1])
         else:
@@ -1215,6 +1240,28 @@ def main(arguments):
         say(f"before the edit: {len(failed)} endpoints not proved equal, SAT patterns for {len(found)} "
             f"({len(equal)} equal); {len(differing)} endpoints differ on {PATTERNS} patterns")
 
+    # The kinds of move, tried in this order each round; the moves of the first group that has any are
+    # taken, those of one group ranked together by gain per cell ("pin,split,term,version" by default;
+    # "pin,term+split+version" ranks the three kinds of copy against each other).
+    order = [group.split("+") for group in options.get("order", "pin,split,term,version").split(",")]
+    if order[0][0] != "pin" or sorted(name for group in order for name in group) != ["pin", "split", "term", "version"]:
+        raise SystemExit(f"eco_points: --order must name pin first and each of split, term, version once")
+    wide_labels = []
+    if options.get("terms", "registers") == "wide":
+        # and the resets that the new registers read, in either polarity (a ready term that takes the
+        # core reset as the port sees it)
+        for key in sources:
+            if key[0] != "reg":
+                continue
+            for polarity in (0, 1):
+                label = f"{'!' if polarity else ''}reset:{key[1]}"
+                candidates[label] = (source_values[key] ^ (MASK if polarity else 0), [key, polarity, "source"], 0)
+                domain[label] = {key}
+        wide_labels = sorted(label for label in candidates
+                             if ("&" in label or label.startswith("reset:")) and not label.startswith("!"))
+    elif options.get("terms", "registers") != "registers":
+        raise SystemExit("eco_points: --terms is registers or wide")
+
     rounds = 0
     if "resume" in options:
         import pickle
@@ -1231,33 +1278,40 @@ def main(arguments):
         reach_cache.clear()
         if rounds > limit:
             raise SystemExit(f"eco_points: no edit found in {limit} rounds, {len(differing)} endpoints differ")
-        moves = []
-        # reset reads moved to a signal of the change
         mixed = []
-        for cell, pin, net, key in reset_pins():
-            best = None
-            best_mixed = None
-            for label, (value, _, _) in candidates.items():
-                if key not in domain[label] or value == edit.value(net) or not allowed(cell, pin, label):
-                    continue
-                gain, better, worse = edit.delta({(cell, pin): value}, parts=True)
-                if gain < 0 and worse == 0 and (best is None or (gain, cost(label)) < best[:2]):
-                    best = (gain, cost(label), ("pin", cell, pin, label))
-                if better < 0 and worse > 0 and (best_mixed is None or better < best_mixed[0]):
-                    best_mixed = (better, cell, pin, net, label)
-            if best:
-                moves.append(best)
-            elif best_mixed:
-                mixed.append(best_mixed[1:])
-        kind = "pin"
-        if not moves:
-            kind = "split"
+
+        def pin_moves():
+            found = []
+            # reset reads moved to a signal of the change
+            for cell, pin, net, key in reset_pins():
+                best = None
+                best_mixed = None
+                for label, (value, _, _) in candidates.items():
+                    if label.lstrip("!").startswith("reset:"):
+                        continue
+                    if key not in domain[label] or value == edit.value(net) or not allowed(cell, pin, label):
+                        continue
+                    gain, better, worse = edit.delta({(cell, pin): value}, parts=True)
+                    if gain < 0 and worse == 0 and (best is None or (gain, cost(label)) < best[:2]):
+                        best = (gain, cost(label), ("pin", cell, pin, label))
+                    if better < 0 and worse > 0 and (best_mixed is None or better < best_mixed[0]):
+                        best_mixed = (better, cell, pin, net, label)
+                if best:
+                    found.append(best)
+                elif best_mixed:
+                    mixed.append(best_mixed[1:])
+            return found
+
+        def split_moves():
+            found = []
             for cell, pin, net, label in mixed:
                 plan = split_plan(cell, pin, candidates[label][0], 3, label)
                 if plan and plan[0] < 0:
-                    moves.append((plan[0], plan[1] + cost(label), ("split", cell, pin, label, plan[2])))
-        if not moves:
-            kind = "term"
+                    found.append((plan[0], plan[1] + cost(label), ("split", cell, pin, label, plan[2])))
+            return found
+
+        def term_moves():
+            found = []
             live = [key for key in edit.targets if edit.mismatch(key)]
             # A term of a new register r can mend an endpoint only where the endpoint already agrees on
             # the patterns that the term leaves alone: AND with r's output or OR with its inverse leave
@@ -1270,6 +1324,14 @@ def main(arguments):
                     if not name.endswith(("/QN", "/Q")):
                         continue
                     output = signal_value(name)
+                    if not wrong & output:
+                        labels |= {(name, "and"), ("!" + name, "or")}
+                    if not wrong & ~output & MASK:
+                        labels |= {("!" + name, "and"), (name, "or")}
+                # with --terms wide, also the AND of a new register with a reset or with another new
+                # register, in either polarity
+                for name in wide_labels:
+                    output = candidates[name][0]
                     if not wrong & output:
                         labels |= {(name, "and"), ("!" + name, "or")}
                     if not wrong & ~output & MASK:
@@ -1292,7 +1354,7 @@ def main(arguments):
             ranked = sorted(reach, key=lambda net: (-len(reach[net]), net))
             for index, net in enumerate(ranked[:TERM_NETS]):
                 if index % 100 == 0:
-                    print(f"eco_points: term round, {index} of {min(len(ranked), TERM_NETS)} nets, {len(moves)} moves",
+                    print(f"eco_points: term round, {index} of {min(len(ranked), TERM_NETS)} nets, {len(found)} moves",
                           flush=True)
                 if net in reset_nets or net not in edit.loads or edit.nl.source(net)[0] not in ("cell", "reg"):
                     continue
@@ -1318,9 +1380,11 @@ def main(arguments):
                             chosen = [load for load in loads if clean({load: combined}) < 0]
                             gain = clean({load: combined for load in chosen}) if chosen else 0
                     if gain < 0:
-                        moves.append((gain, 1 + cost(label), ("term", net, label, gate, tuple(chosen))))
-        if not moves:
-            kind = "version"
+                        found.append((gain, 1 + cost(label), ("term", net, label, gate, tuple(chosen))))
+            return found
+
+        def version_moves():
+            found = []
             live = [key for key in edit.targets if edit.mismatch(key)]
             # A net whose loads need it computed with one reset replaced everywhere in its input logic
             # by one signal of the change: that logic is copied with the signal in place of the reset.
@@ -1352,8 +1416,19 @@ def main(arguments):
                         continue
                     gain = clean({load: evaluator.value(net) for load in loads})
                     if gain < 0:
-                        moves.append((gain, version_cost(net, source, label), ("version", net, source, label,
+                        found.append((gain, version_cost(net, source, label), ("version", net, source, label,
                                                                          tuple(loads))))
+            return found
+
+        finders = {"pin": pin_moves, "split": split_moves, "term": term_moves, "version": version_moves}
+        moves = []
+        kind = None
+        for group in order:
+            for name in group:
+                moves.extend(finders[name]())
+            if moves:
+                kind = "+".join(group)
+                break
         if not moves:
             live = [key for key in edit.targets if edit.mismatch(key)]
             if not live:
@@ -1557,27 +1632,18 @@ def read_edit(path):
     return sections["eco_new_cells"], sections["eco_rewired"]
 
 
-def check_main(arguments):
-    """Applies a committed edit list to the start netlist and proves the result equal to the new one."""
-    options = {}
-    while arguments and arguments[0].startswith("--"):
-        options[arguments[0][2:]] = arguments[1]
-        arguments = arguments[2:]
-    new_path, edit_path, report_path, *libraries = arguments
-    work = Path(options["work"])
-    work.mkdir(parents=True, exist_ok=True)
-    random.seed(4)
-    directions = liberty_directions(libraries)
-    functions = liberty_functions(libraries)
-    new = Netlist(new_path, directions)
-    start = Netlist(options["start"], directions, physical=True)
-    cells, rewired = read_edit(edit_path)
-    report = []
+def load_map(netlist, directions):
+    """The input pins that read each net, in the netlist's order."""
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in netlist.cells.items():
+        for pin, net in pins.items():
+            if directions[master].get(base_pin(pin)) != "output":
+                loads[net.lstrip("\\")].append((name, pin))
+    return loads
 
-    def say(text):
-        print(f"eco_points: {text}", flush=True)
-        report.append(text)
 
+def apply_edit(start, cells, rewired, directions):
+    """Puts an edit list's new cells and moved pins into the start netlist."""
     for name, master, pins, _ in cells:
         if name in start.cells:
             raise SystemExit(f"eco_points: the start already holds a cell {name}")
@@ -1602,6 +1668,27 @@ def check_main(arguments):
         if net.lstrip("\\") not in start.driver and not (net in start.ports and start.ports[net] == "input"):
             raise SystemExit(f"eco_points: the edit reads a net {net} that nothing drives")
     start.memo = {}
+
+
+def check_main(arguments):
+    """Applies a committed edit list to the start netlist and proves the result equal to the new one."""
+    options, arguments = read_options(arguments)
+    new_path, edit_path, report_path, *libraries = arguments
+    work = Path(options["work"])
+    work.mkdir(parents=True, exist_ok=True)
+    random.seed(4)
+    directions = liberty_directions(libraries)
+    functions = liberty_functions(libraries)
+    new = Netlist(new_path, directions)
+    start = Netlist(options["start"], directions, physical=True)
+    cells, rewired = read_edit(edit_path)
+    report = []
+
+    def say(text):
+        print(f"eco_points: {text}", flush=True)
+        report.append(text)
+
+    apply_edit(start, cells, rewired, directions)
     say(f"edit list {edit_path}: {len(cells)} cells added, {len(rewired)} load pins moved")
     # No new path between clock domains: every endpoint that a new register reaches within the cycle is
     # clocked as the register's counterpart in the new netlist is. The proof is combinational and would
@@ -1698,11 +1785,7 @@ def check_main(arguments):
         f"pins and outputs (scan_en and scan_mode at 0)")
 
     # what each point reaches, for the record
-    loads = collections.defaultdict(list)
-    for name, (master, pins) in start.cells.items():
-        for pin, net in pins.items():
-            if directions[master].get(base_pin(pin)) != "output":
-                loads[net.lstrip("\\")].append((name, pin))
+    loads = load_map(start, directions)
 
     def reached(net):
         groups = collections.Counter()
@@ -1735,9 +1818,373 @@ def check_main(arguments):
     Path(report_path).write_text("\n".join(report) + "\n")
 
 
+def reduce_main(arguments):
+    """Takes out what an edit list holds twice. The search adds its moves round by round, and a later move
+    often gives a net of the start, or a cell that an earlier move added, the function that an earlier
+    copy computes, or takes a moved pin's old net to the function that the pin reads now. On the edited
+    start's values over the patterns (random, and those of --cex), three kinds of step are taken until
+    none is left:
+
+    - a moved pin whose old net now computes what it reads goes back to that net;
+    - the loads of a new gate whose output computes what another net computes move to that net, a start
+      net first (never into the gate's own fan-out, and only to a net whose registers' clocks are among
+      those of the gate's output, so that no path from another clock comes with it);
+    - a new gate left without loads is removed;
+    - a copy of a start gate that is left without loads moves into that gate, which then changes in place.
+
+    A net that is constant with scan off takes no new loads.
+
+    New registers and their input nets stay. The result is proved equal to the new netlist at every
+    register input, macro pin and output; where the sweep and SAT find an endpoint that differs, the SAT
+    patterns join the others and the steps are taken again from the given list, up to --rounds times."""
+    options, arguments = read_options(arguments)
+    new_path, edit_path, search_report, out_path, report_path, *libraries = arguments
+    work = Path(options["work"])
+    work.mkdir(parents=True, exist_ok=True)
+    random.seed(5)
+    set_patterns(int(options.get("patterns", "8192")))
+    width = PATTERNS
+    directions = liberty_directions(libraries)
+    functions = liberty_functions(libraries)
+    new = Netlist(new_path, directions)
+    cells, rewired = read_edit(edit_path)
+    report = []
+
+    def say(text):
+        print(f"eco_points: {text}", flush=True)
+        report.append(text)
+
+    # each cell's and moved pin's reason, from the search's report
+    search_lines = Path(search_report).read_text().splitlines()
+    cell_reasons, pin_reasons = {}, {}
+    head = []
+    for line in search_lines:
+        match = re.match(r"^cell (\S+) (\S+): (.*)$", line)
+        if match:
+            cell_reasons[match.group(1)] = match.group(3)
+            continue
+        match = re.match(r"^pin (.+)/(\S+) from (\S+) to (\S+): (.*)$", line)
+        if match:
+            pin_reasons[(match.group(1), match.group(2))] = (match.group(4), match.group(5))
+            continue
+        if line.startswith("cells added "):
+            continue
+        head.append(line)
+    extra = []
+    for path in [entry for entry in options.get("cex", "").split(",") if entry]:
+        extra.extend(read_counterexamples(path))
+    say(f"edit list {edit_path}: {len(cells)} cells added, {len(rewired)} load pins moved; "
+        f"{width} random patterns and {len(extra)} of earlier runs")
+    rounds = int(options.get("rounds", "6"))
+    for attempt in range(1, rounds + 1):
+        start = Netlist(options["start"], directions, physical=True)
+        original = {(name, pin): net.lstrip("\\") for name, (master, pins) in start.cells.items()
+                    for pin, net in pins.items()}
+        apply_edit(start, cells, rewired, directions)
+        added = [name for name, _, _, _ in cells]
+        added_set = set(added)
+        registers_added = {name for name in added if is_boundary(start.cells[name][0], directions)}
+        # values: random patterns first, then those of earlier runs and of earlier proofs
+        set_patterns(width)
+        variables = dict(HELD)
+        values = Evaluator(start, functions, variables)
+        for net in list(start.driver):
+            values.value(net)
+        for pattern in extra:
+            for key in pattern:
+                values.cut(key)
+        add_patterns(variables, extra, width)
+        set_patterns(width + len(extra))
+        for key in HELD:
+            variables[key] = 0
+        values = Evaluator(start, functions, variables)
+        loads = collections.defaultdict(set, {net: set(pins) for net, pins in load_map(start, directions).items()})
+
+        def outputs(name):
+            master, pins = start.cells[name]
+            return [net.lstrip("\\") for pin, net in pins.items() if directions[master].get(base_pin(pin)) == "output"]
+
+        value_of = {}
+        for net in list(start.driver):
+            value_of[net.lstrip("\\")] = values.value(net)
+        by_value = collections.defaultdict(list)
+        for net, value in value_of.items():
+            by_value[value].append(net)
+        clock_memo = {}
+
+        def register_clock(name):
+            if name not in clock_memo:
+                pins = start.cells[name][1]
+                clock = None
+                for pin in ("CLK", "clk", "rclk"):
+                    if pin in pins:
+                        clock = clock_of_net(start, directions, pins[pin])
+                        break
+                else:
+                    base = re.sub(r"\$_[A-Za-z0-9_]+_$", "", name)
+                    if base in new.registers:
+                        clock = clock_of_net(new, directions, new.cells[new.registers[base]][1].get("CLK", ""))
+                clock_memo[name] = clock or f"register {name}"
+            return clock_memo[name]
+
+        def support(net):
+            """The clocks of the registers (and the inputs) that a net reads within the cycle."""
+            found = set()
+            stack = [net]
+            seen = set()
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if current not in start.driver:
+                    if current in start.ports or re.sub(r"\[\d+\]$", "", current) in start.ports:
+                        found.add(f"input {current}")
+                    continue
+                name = start.driver[current][0]
+                if is_boundary(start.cells[name][0], directions):
+                    found.add(register_clock(name))
+                    continue
+                stack.extend(inner.lstrip("\\") for _, inner in start.inputs(name))
+            return found
+
+        def fanout(net):
+            seen = set()
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for name, _ in loads.get(current, ()):
+                    if not is_boundary(start.cells[name][0], directions):
+                        stack.extend(outputs(name))
+            return seen
+
+        def rewire(name, pin, net):
+            old = start.cells[name][1][pin].lstrip("\\")
+            loads[old].discard((name, pin))
+            start.cells[name][1][pin] = net
+            loads[net].add((name, pin))
+
+        why = {}
+        steps = collections.Counter()
+
+        def sweep_from(name):
+            """Removes a new gate left without loads, and the new gates that only it read."""
+            removed = False
+            sweep = [name]
+            while sweep:
+                current = sweep.pop()
+                if current not in start.cells or current not in added_set or current in registers_added:
+                    continue
+                if any(loads.get(out) or out in start.ports for out in outputs(current)):
+                    continue
+                for pin, inner in start.inputs(current):
+                    loads[inner.lstrip("\\")].discard((current, pin))
+                    driver = start.driver.get(inner.lstrip("\\"))
+                    if driver:
+                        sweep.append(driver[0])
+                for out in outputs(current):
+                    del start.driver[out]
+                    by_value[value_of[out]].remove(out)
+                del start.cells[current]
+                steps["gate removed"] += 1
+                removed = True
+            return removed
+
+        changed = True
+        while changed:
+            changed = False
+            # moved pins back to their old nets
+            for (name, pin), net in sorted(original.items()):
+                if name not in start.cells or pin not in start.cells[name][1]:
+                    continue
+                current = start.cells[name][1][pin].lstrip("\\")
+                if current == net or net not in value_of or value_of[net] != value_of.get(current):
+                    continue
+                if name in added_set:
+                    continue
+                if any(net in fanout(out) for out in outputs(name)) if not is_boundary(
+                        start.cells[name][0], directions) else False:
+                    continue
+                if not support(net) <= support(current):
+                    continue
+                rewire(name, pin, net)
+                why[(name, pin)] = None
+                steps["pin back"] += 1
+                changed = True
+            # new gates whose output another net computes: downstream gates first
+            levels = {}
+
+            def level(name):
+                stack = [name]
+                while stack:
+                    current = stack[-1]
+                    if current in levels:
+                        stack.pop()
+                        continue
+                    pending = []
+                    for _, inner in start.inputs(current):
+                        driver = start.driver.get(inner.lstrip("\\"))
+                        if driver and driver[0] in added_set and driver[0] not in registers_added \
+                                and driver[0] not in levels:
+                            pending.append(driver[0])
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    levels[current] = 1 + max([levels[start.driver[inner.lstrip("\\")][0]]
+                                               for _, inner in start.inputs(current)
+                                               if start.driver.get(inner.lstrip("\\"), ("",))[0] in levels]
+                                              + [0])
+                    stack.pop()
+                return levels[name]
+
+            gates = [name for name in added if name in start.cells and name not in registers_added]
+            for name in sorted(gates, key=lambda name: (-level(name), added.index(name))):
+                if name not in start.cells:
+                    continue
+                for out in outputs(name):
+                    readers = sorted(loads.get(out, ()))
+                    if not readers or any(reader in registers_added for reader, _ in readers):
+                        continue
+                    # a net that is constant with scan off (the inverse of scan_mode, a tie) takes no
+                    # new loads: it may feed the clock muxes, and it is constant only in this mode
+                    if value_of[out] in (0, MASK):
+                        continue
+                    below = fanout(out)
+                    mine = support(out)
+                    choices = sorted((start.driver[other][0] in added_set, other) for other in by_value[value_of[out]]
+                                     if other != out and other not in below and other in start.driver
+                                     and start.driver[other][0] in start.cells)
+                    for _, other in choices:
+                        if not support(other) <= mine:
+                            continue
+                        for reader, pin in readers:
+                            rewire(reader, pin, other)
+                            why[(reader, pin)] = (other, out, name)
+                        steps["gate merged"] += 1
+                        changed = True
+                        break
+                # a gate left without loads goes
+                if sweep_from(name):
+                    changed = True
+            # a copy whose start gate is left without loads: the start gate takes the copy's inputs
+            # and loads, and the copy goes (the gate is changed in place)
+            for name in list(added):
+                if name not in start.cells or name in registers_added:
+                    continue
+                match = re.match(r"copy of (\S+) ", cell_reasons.get(name, ""))
+                if not match or match.group(1) not in start.cells or match.group(1) in added_set:
+                    continue
+                host = match.group(1)
+                master = start.cells[name][0]
+                if start.cells[host][0] != master or any(loads.get(out) or out in start.ports
+                                                         for out in outputs(host)):
+                    continue
+                host_outputs = {pin: net.lstrip("\\") for pin, net in start.cells[host][1].items()
+                                if directions[master].get(base_pin(pin)) == "output"}
+                for pin, net in start.inputs(name):
+                    if start.cells[host][1][pin].lstrip("\\") != net.lstrip("\\"):
+                        rewire(host, pin, net.lstrip("\\"))
+                        why[(host, pin)] = ("in place", name)
+                for pin, net in list(start.cells[name][1].items()):
+                    if directions[master].get(base_pin(pin)) != "output":
+                        continue
+                    net = net.lstrip("\\")
+                    target = host_outputs[pin]
+                    for reader, reader_pin in sorted(loads.get(net, ())):
+                        rewire(reader, reader_pin, target)
+                        why[(reader, reader_pin)] = ("in place", name)
+                    by_value[value_of[target]].remove(target)
+                    value_of[target] = value_of[net]
+                    by_value[value_of[target]].append(target)
+                for pin, inner in start.inputs(name):
+                    loads[inner.lstrip("\\")].discard((name, pin))
+                for out in outputs(name):
+                    del start.driver[out]
+                    by_value[value_of[out]].remove(out)
+                del start.cells[name]
+                steps["copy made in place"] += 1
+                changed = True
+        kept = [entry for entry in cells if entry[0] in start.cells]
+        moved = sorted((name, pin) for (name, pin), net in original.items()
+                       if name in start.cells and start.cells[name][1][pin].lstrip("\\") != net)
+        say(f"round {attempt}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(steps.items()))
+            + f"; {len(kept)} cells added, {len(moved)} load pins moved")
+        # the proof
+        start.memo = {}
+        start_points = endpoints(start)
+        new_points = endpoints(new)
+        pairs = [(key[0], key[1], start_points[key], new_points[key]) for key in sorted(new_points)
+                 if key in start_points]
+        if len(pairs) != len(new_points):
+            raise SystemExit("eco_points: endpoints of the new netlist that the reduced edit lacks")
+        failed = prove(work, start, new, functions, pairs, dict(variables), set(HELD))
+        if not failed:
+            break
+        patterns, equal = sat_patterns(work, pairs, failed, variables, int(options.get("counterexamples", "256")))
+        say(f"round {attempt}: {len(failed)} endpoints not proved by the sweep, {len(equal)} equal by SAT, "
+            f"{len(patterns)} patterns that tell the others apart")
+        if not patterns:
+            if len(equal) == len(failed):
+                break
+            raise SystemExit("eco_points: the sweep left endpoints that SAT found equal, none with a pattern")
+        extra.extend(pattern for _, pattern in patterns)
+    else:
+        raise SystemExit(f"eco_points: the reduced edit was not proved in {rounds} rounds")
+    say(f"proved: the reduced edit equals the new netlist at all {len(pairs)} register inputs, macro pins and "
+        f"outputs")
+    with open(work / "counterexamples.jsonl", "w") as handle:
+        for pattern in extra:
+            handle.write(json.dumps(sorted([list(key), bit] for key, bit in pattern.items())) + "\n")
+
+    # the reduced list, and its report: the search's log, this reduction, and each cell's and pin's reason
+    with open(out_path, "w") as handle:
+        handle.write(f"# generated by flow/eco_points.py --reduce from {edit_path}; do not edit\n")
+        handle.write("set eco_new_cells {\n")
+        for name, master, _, peers in kept:
+            connections = " ".join(f"{pin} {tcl_word(net.lstrip(chr(92)))}"
+                                   for pin, net in sorted(start.cells[name][1].items()))
+            handle.write(f"  {{{tcl_word(name)} {master} {{{connections}}} {{{peers}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_rewired {\n")
+        for name, pin in moved:
+            handle.write(f"  {{{tcl_word(name)} {pin} {tcl_word(original[(name, pin)])} "
+                         f"{tcl_word(start.cells[name][1][pin].lstrip(chr(92)))}}}\n")
+        handle.write("}\n")
+    lines = [f"# generated by flow/eco_points.py: the report of the search ({search_report}), then that of its "
+             f"reduction (lines 'reduction:'), then each cell's and moved pin's reason; do not edit"]
+    lines += [line for line in head if not line.startswith("#")] + [f"reduction: {line}" for line in report]
+    lines.append(f"cells added {len(kept)}, load pins of start cells moved {len(moved)}")
+    for name, master, _, _ in kept:
+        base = re.sub(r"\$_[A-Za-z0-9_]+_$", "", name)
+        reason = cell_reasons.get(name, cell_reasons.get(base))
+        if reason is None:
+            raise SystemExit(f"eco_points: the search report gives no reason for {name}")
+        lines.append(f"cell {name} {master}: {reason}")
+    for name, pin in moved:
+        net = start.cells[name][1][pin].lstrip("\\")
+        if (name, pin) in why and why[(name, pin)] and why[(name, pin)][0] == "in place":
+            copy = why[(name, pin)][1]
+            reason = f"in place of {copy} ({cell_reasons[copy]}), whose start gate has no other loads"
+        elif (name, pin) in why and why[(name, pin)]:
+            other, out, gate = why[(name, pin)]
+            reason = f"reads {other}, which computes what {out} of the removed {gate} computed"
+        elif (name, pin) in pin_reasons and pin_reasons[(name, pin)][0].lstrip("\\") == net:
+            reason = pin_reasons[(name, pin)][1]
+        else:
+            reason = f"reads {net}"
+        lines.append(f"pin {name}/{pin} from {original[(name, pin)]} to {net}: {reason}")
+    Path(report_path).write_text("\n".join(lines) + "\n")
+    say(f"{len(kept)} cells added, {len(moved)} load pins of start cells moved")
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "--check":
         check_main(sys.argv[2:])
+    elif sys.argv[1] == "--reduce":
+        reduce_main(sys.argv[2:])
     elif sys.argv[1] == "--pack":
         pack_main(sys.argv[2:])
     else:
