@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {277.8 326.2} clk_host {187.8 221.8} clk_mac {183.0 215.6} scan_clk {319.8 372.3}}
-  tt {clk_core {211.9 246.5} clk_host {140.3 165.6} clk_mac {136.8 160.5} scan_clk {240.9 280.0}}
-  ff {clk_core {174.0 201.7} clk_host {114.4 133.4} clk_mac {110.7 129.1} scan_clk {196.2 227.2}}
+  ss {clk_core {273.7 321.0} clk_host {187.3 221.4} clk_mac {181.9 214.6} scan_clk {314.6 366.1}}
+  tt {clk_core {207.9 242.6} clk_host {140.1 165.2} clk_mac {136.1 159.7} scan_clk {235.9 275.9}}
+  ff {clk_core {170.8 198.1} clk_host {114.2 133.2} clk_mac {110.1 128.5} scan_clk {193.0 223.0}}
 } $::corner]
 
 # clocks
