@@ -312,26 +312,26 @@ with the status of a case that is still open.
        edges over capacity before detailed routing, and sign-off setup from +77.9 ps to +27.5 ps.
      - serious
      - Release 1.3 edits the 1.1 database only at the nets whose function changed.
-     - the 1.3 edit and its layout (runs/eco_1_3.rst), in the sign-off run of its configuration: 311
-       cells added, 0 removed, 2 resized, 0 moved, 687 nets routed again, no gcell edge over capacity
-       beyond 1.1's 21, setup +77.9 ps (1.1: +77.9), hold +11.7 ps; open: the cells added and the nets
-       routed again are over the goals (146 and 400)
+     - the 1.3 edit (search and reduction) and its layout (runs/eco_1_3.rst), in the release run of its
+       configuration (runs/release_1_3.rst): 134 cells added, 0 removed, 0 resized, 0 moved, 382 nets
+       routed again (goals 146, 20, 20, 0, 400), no gcell edge over capacity beyond 1.1's 21, setup
+       +77.8 ps (1.1: +77.9), hold +11.5 ps; closed
    * - W2
      - 1.2's goals on the frozen figures were generated from the edit's output, so no edit could fail
        them.
      - serious
      - The goals of 1.3 are derived from the RTL change and the netlist facts before the edit runs.
      - signoff/marostica_fmc_1_3.goals.toml and runs/eco_1_3_search.rst, section "Targets before the
-       edit"; the sign-off run of 1.3's configuration holds the edit to them and it fails them
-       (runs/eco_1_3.rst); the goals stay as derived
+       edit"; the search's list failed them (311 cells, 687 nets), the reduced list meets them in the
+       release run (134 and 382; runs/release_1_3.rst); the goals stay as derived; closed
    * - W3
      - The README put three release narratives ahead of the targets table, and its picture (1 MB) was of
        the 1.0 layout.
      - minor
      - A short README with a small picture of the released layout and a release table; the narratives in
        the release notes.
-     - README and doc/release_notes.rst; closed for release 1.2 (its layout pictured at 172 kB); the
-       picture follows the release
+     - README and doc/release_notes.rst; the README pictures the released 1.3 layout at 174 kB and opens
+       with the targets table of the 1.3 release run; closed
    * - W4
      - Keeping every FIFO-end register whose D only reads the reset leaves the port-side write ends'
        synchronizers and rd_beats_seen on the port's reset, where 1.2 gives them the AND with the core
@@ -354,9 +354,9 @@ with the status of a case that is still open.
      - serious
      - Gates are copied where their loads split, and terms that read no reset take an AND or OR with the
        registered reset; paths through every point are timed on the 1.1 database first.
-     - the 1.3 edit's 22 split gates and 14 terms, proved with the rest; the points timed on the 1.1
-       database before the edit: worst setup +82.1 ps at func SS, hold +29.0 ps at func FF
-       (runs/eco_1_3.rst); closed
+     - the 1.3 search's 22 split gates and 14 terms, proved with the rest, and the reduced list's 57
+       copies and 7 terms; the points timed on the 1.1 database before the edit: worst setup +82.1 ps at
+       func SS, hold +29.0 ps at func FF (runs/eco_1_3.rst); closed
    * - W7
      - 1.2's patches name eco12_cell_588/C1 in the shift constraints' comment and in the exception
        report, a cell that a layout built on 1.1 does not hold.
@@ -370,4 +370,6 @@ with the status of a case that is still open.
      - runs/signoff.csv holds 1.2's figures, which a 1.3 layout falls outside of by design.
      - minor
      - The record is renewed on the 1.3 layout before its release run.
-     - the 1.3 release run's record check; open: 1.3 is not released, so the record was not renewed
+     - the record renewed on the 1.3 layout (signoff run of 1.3's configuration with --only its moved
+       checks and --record; runs/eco_1_3.rst, section "Record renewal") and the 1.3 release run's record
+       check (runs/release_1_3.rst); closed

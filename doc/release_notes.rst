@@ -4,6 +4,86 @@ Release notes
 This document keeps the notes of each release of Marostica-FMC as they were recorded at the release,
 newest first.
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout, views and sign-off that ``make signoff`` builds at commit 9ba0d40; later commits
+change records and documents only. It has the function of release 1.2 (the patches of eco/1.1 and eco/1.2
+on the same copy of the sources, and eco/1.3's patches of constraint comments and the exception report's
+entries; no RTL or test change), and replaces 1.2's layout: where 1.2 rebuilt the input cones of 2,353
+registers on the 1.1 database (7,083 cells added, 5,934 removed, 20,154 nets routed again, setup from
++77.9 ps to +27.5 ps; review W1), 1.3 edits the 1.1 database only at the nets whose function changed. A
+point search (flow/eco_points.py, ``make eco-1.3-search``) moves load pins to signals of the change (the
+ten registered resets and their ANDs with resets), splits and copies gates where old and new readers share
+them, and adds terms, judged on random and SAT patterns, proved equal to 1.2's synthesized netlist at all
+13,429 register inputs, macro pins and outputs, with every signal of the change kept in its registers'
+clock domain and the scan chains left alone. Its list is then reduced (``make eco-1.3-reduce``): what
+later moves made redundant is taken out and the result proved again, 308 cells to 133 and 720 moved pins
+to 219. The layout (``make eco-1.3-layout``, flow/eco_points.tcl and flow/eco_points_repair.tcl) places
+the new cells with every start cell locked, takes out fill only where they land and beside them, routes
+only the changed nets again and repairs only the change's paths. Its own configuration,
+signoff/marostica_fmc_1_3.toml, holds the edit to goals derived from the RTL change before the edit ran
+(review W2; runs/eco_1_3_search.rst) and to a ``[frozen]`` table against the 1.1 final DEF. Release 1.2
+keeps its commit, f9ae527, where ``make signoff`` rebuilds it and its views.
+
+A fresh clone of 9ba0d40, with no build folder and an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` (runs/release_1_3.rst): SIGNOFF PASS under the release bars (31
+passed, lock 2 of 2, rebuilt 7 of 7, frozen 7 of 7, goals 20 of 20, record 22 of 22 on the record renewed on
+the 1.3 layout; antenna, levels and faults not applicable), and the own checks passed (hold, clock, cell,
+scan shift, X, exception report, reset domains). Its 1.1 final DEF has release 1.1's sha256 (83cb6fc7...),
+and its 1.3 final DEF equals the project's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - value
+     - run
+   * - the edit
+     - 133 cells, 219 moved load pins, proved equal to 1.2's netlist at 13,429 endpoints; the search's list
+       308 cells, 720 pins
+     - ``make eco-1.3-search``, ``make eco-1.3-reduce``, ``make eco-1.3-points`` (runs/eco_1_3.rst)
+   * - cells added, removed, resized, moved
+     - 134, 0, 0, 0 (goals at most 146, 20, 20, 0, derived before the edit)
+     - release run, frozen and goals
+   * - nets routed again
+     - 382 (goal at most 400)
+     - release run, frozen
+   * - setup, hold (sign-off)
+     - +77.8 ps, +11.5 ps (1.1: +77.9, +12.1; 1.2: +27.5, +12.0)
+     - release run, slack
+   * - setup, hold per mode and corner (flow's report)
+     - func SS +66.0 / +12.3 ps (1.1: +66.3 / +13.5), shift SS +796.5 / +46.8 ps; table in runs/eco_1_3.rst
+     - ``make eco-1.3-layout``, same in the release run
+   * - hold cells
+     - 3,776, 4.28% of cell area (1.1: 3,776)
+     - release run, hold report
+   * - clock skew and insertion at SS (own clock report, derated)
+     - clk_core 35.6 ps, 336.6 ps; the ten new registers on leaf nets of registers of their own end
+     - release run, clock report
+   * - gcell edges over capacity in the change's global routes
+     - the 21 of the 1.0 route, at the same boxes; 0 router violations
+     - ``make eco-1.3-layout`` (runs/eco_1_3.rst)
+
+The views of 1.3 are in views/ (``make eco-1.3-views-commit``; rebuilt 7 of 7 in the release run). The
+abstract is 1.1's, since the edit moved no pin and no blockage; the timing views, constraints and netlist
+are 1.3's. sha256::
+
+    dd3a80a4abba308b5a23b061e7f15bf522f2e5bb476ee16997a106d087525023  views/marostica_fmc.lef
+    627a2d48813e7a39cfbaa3a12f1e759411cdc8b4ee74e9b52d145e58c1dbde19  views/marostica_fmc_ff.lib
+    953eb54bb997ea89c63f5359f6652d4fae86d96344bf34f3a23c2dcb25862843  views/marostica_fmc_ss.lib
+    045ead59513a261e8ee088799c22176e33e9bf208dacf43b32ae03698f6a7cd1  views/marostica_fmc_tt.lib
+    4f78ebec384035f7108c0bc76ec3ac33084f86d3d366ab721ca1352575648317  views/marostica_fmc.func.sdc
+    7436c495458918e94b167b2418ab6094bc9d5cc0382ad4718035fbe244f4ca8e  views/marostica_fmc.shift.sdc
+    cf6f52a74cdf5c4902302c0e0f9ece608eb83e4c42948286e3ec5bbb1b976b47  views/marostica_fmc.v.gz
+
+The GDS and the SPEF of each corner are rebuilt by ``make eco-1.3-views`` into build/eco/1.3/handoff.
+
+Closed by 1.3: review cases W1 to W8 (doc/design_review.rst). Open after 1.3 (Status): the search's
+committed list is not reproduced byte for byte by the search target; the ready terms take 27 cells of
+1.2's logic; five start nets are left without loads; and the items carried from 1.2 (mutant 30, control
+mutant 110, DRC windows, locked_macro_power, the macros' missing layout).
+
 Release 1.2
 -----------
 

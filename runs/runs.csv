@@ -28,4 +28,6 @@ signoff_whole_2,RTL,48,whole sign-off (PASS),44338,128.6,0.0,10.9,,0,7020,56.3,s
 closure_1,RTL,48,whole sign-off (PASS; 1.5:1 die; 21 overflowed gcell edges),43919,77.9,0.0,12.2,21,0,6982,56.3,closure.rst
 release_1_1,RTL 1.1 (ECO),48,whole sign-off --release in a clean clone (PASS; ECO on 1.0; 21 overflowed gcell edges of the 1.0 global route),43917,77.9,0.0,12.1,21,0,6982,56.3,release_1_1.rst
 release_1_2,RTL 1.2 (ECO),48,whole sign-off --release in a clean clone (PASS; ECO on 1.1; 742 gcell edges over adjusted capacity in the change's global route),45066,27.5,0.0,12.0,742,0,7090,56.6,release_1_2.rst
-eco_1_3,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off of the 1.3 configuration (FAIL: goals cells_added 311 > 146 and nets_rerouted 687 > 400; rebuilt against 1.2 views; record of 1.2; not a release),44228,77.9,0.0,11.7,21,0,7013,56.4,eco_1_3.rst
+eco_1_3,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off of the 1.3 configuration on the layout of the search's list before its reduction (FAIL: goals cells_added 311 > 146 and nets_rerouted 687 > 400; rebuilt against 1.2 views; record of 1.2; not a release),44228,77.9,0.0,11.7,21,0,7013,56.4,eco_1_3.rst
+eco_1_3_record,RTL 1.2 (point ECO on 1.1 as 1.3),48,sign-off of the 1.3 configuration --only its moved checks --record on the reduced edit's layout (PARTIAL: 7 passed; record written),44051,77.8,0.0,11.5,21,,6996,56.4,eco_1_3.rst
+release_1_3,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off --release in a clean clone (PASS; 134 cells added and 382 nets routed again on the 1.1 database; 21 gcell edges over capacity as in 1.0),44051,77.8,0.0,11.5,21,0,6996,56.4,release_1_3.rst
