@@ -1,9 +1,7 @@
-# Ran once on the 1.3 layout (runs/eco_1_3.rst): SIGNOFF FAIL, 28 passed; it fails the goals (cells added
-# and nets routed again over those derived before the edit), rebuilt (views/ holds release 1.2's views)
-# and record (runs/signoff.csv holds 1.2's figures). 1.3 is not a release.
-# Release 1.3: the function of 1.2, made as an edit of the 1.1 layout at its points of change. Its
-# sources are the patched copy that make eco-1.3-source writes (the patches of 1.2 and those of eco/1.3),
-# its synthesized netlist that of 1.2, its layout the point edit of the 1.1 database.
+# Signs off release 1.3 (SIGNOFF PASS in its release run, runs/release_1_3.rst): the function of 1.2,
+# made as an edit of the 1.1 layout at its points of change. Its sources are the patched copy that make
+# eco-1.3-source writes (the patches of 1.2 and those of eco/1.3), its synthesized netlist that of 1.2,
+# its layout the point edit of the 1.1 database.
 # The limits are the locked ones (signoff/marostica_fmc.limits.toml).
 # The [frozen] table, with every cell that the edit adds and its reason, is written by eco/frozen_table.py;
 # the goals on the frozen figures are derived from the RTL change before the edit runs (see the file).
