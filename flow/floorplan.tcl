@@ -50,6 +50,18 @@ if {$die_right > $aspect * $die_top} {
 } else {
   set die_right [expr {round($die_top * $aspect * $dbu) / double($dbu)}]
 }
+# A drop-in of a released layout takes that layout's die and core as they are (FLOW_OUTLINE: die width
+# and height, core left, bottom, right and top, in um); the utilization is then what the cells give.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  if {[llength $::env(FLOW_OUTLINE)] != 6} {
+    puts "Error: FLOW_OUTLINE needs six figures, not '$::env(FLOW_OUTLINE)'"
+    exit 1
+  }
+  lassign $::env(FLOW_OUTLINE) die_right die_top core_left core_bottom core_right core_top
+  set core_width [expr {$core_right - $core_left}]
+  set core_height [expr {$core_top - $core_bottom}]
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+}
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.2f%%), die %.3f x %.3f um (%.4f:1)" \
   $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   $die_right $die_top [expr {$die_right / $die_top}]]

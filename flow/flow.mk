@@ -57,7 +57,9 @@ VIEWS_SDC := $(FLOW_DIR)/views/$(DESIGN).views.sdc
 VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .v.gz .func.sdc .shift.sdc \
   $(foreach corner,ss tt ff,_$(corner).lib _$(corner).spef))
 FLOW_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
+# a fixed outline for a drop-in of a released layout (see floorplan.tcl); empty derives it from the cells
+FLOW_OUTLINE ?=
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_OUTLINE="$(FLOW_OUTLINE)" \
   VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUT=$(HANDOFF_DIR) \
   FLOW_LIBS_ss="$(LIB_SS)" FLOW_LIBS_tt="$(LIB_TT)" FLOW_LIBS_ff="$(LIB_FF)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
   FLOW_LEFS="$(FLOW_LEFS)" FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOKS)

@@ -1,8 +1,12 @@
 # Fillers, widest first, in both flavours: a gap is filled by the cells of its neighbours' implant.
 proc fill_cells {} {
   set cells {}
+  set flavours {R L}
+  if {[[ord::get_db] findMaster FILLER_ASAP7_75t_SL] ne "NULL"} {
+    lappend flavours SL
+  }
   foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach vt {R L} {
+    foreach vt $flavours {
       lappend cells ${kind}_ASAP7_75t_$vt
     }
   }
