@@ -12,6 +12,7 @@ include scripts/scripts.mk
 include tb/bench.mk
 include tests/tests.mk
 include eco/eco.mk
+include grade/grade.mk
 -include protocol/protocol.mk
 
 # Release 1.3 has the function of release 1.2 (the patches of eco/1.1 and eco/1.2, and eco/1.3's comments
