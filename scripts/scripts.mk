@@ -200,7 +200,7 @@ endef
 .PHONY: check-views check-lef check-liberty check-views-sdc
 check-views:
 	@failed=""; \
-	for check in check-lef check-liberty check-views-sdc; do \
+	for check in check-lef check-liberty check-views-sdc $(if $(ABSTRACT_REFERENCE),check-abstract); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; exit 1; fi; \
@@ -212,6 +212,15 @@ check-lef:
 	  $(PNR_RUN) scripts/check_lef.tcl > $(VIEW_CHECK_DIR)/lef.log 2>&1; status=$$?; \
 	$(call view_verdict,check_lef,$(VIEW_CHECK_DIR)/lef.log,status); \
 	exit $$status
+
+# A drop-in of a released layout names that layout's abstract, which its own must equal in size, pins
+# and obstructions.
+ABSTRACT_REFERENCE ?=
+.PHONY: check-abstract
+check-abstract:
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "compare_abstract  cannot run: no reference abstract"; \
+	  echo "compare_abstract: FAIL"; exit 2; }
+	@python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
 
 check-liberty check-views-sdc:
 	@status=0; \
