@@ -59,7 +59,10 @@ VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .v.gz .func.sdc .shif
 FLOW_SETUP := $(FLOW_MK_DIR)/setup.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
 # a fixed outline for a drop-in of a released layout (see floorplan.tcl); empty derives it from the cells
 FLOW_OUTLINE ?=
+# keep: repairs never take out the buffer of an input port
+FLOW_PORT_BUFFERS ?=
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_OUTLINE="$(FLOW_OUTLINE)" \
+  FLOW_PORT_BUFFERS=$(FLOW_PORT_BUFFERS) \
   VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUT=$(HANDOFF_DIR) \
   FLOW_LIBS_ss="$(LIB_SS)" FLOW_LIBS_tt="$(LIB_TT)" FLOW_LIBS_ff="$(LIB_FF)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
   FLOW_LEFS="$(FLOW_LEFS)" FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(PNR_HOOKS)

@@ -16,7 +16,9 @@ GRADE_FLOW := $(GRADE_SRC)/build/flow
 GRADE_OUTLINE := 255.744 170.496 2.16 2.16 253.584 166.32
 # RVT, LVT and SLVT cells for synthesis and every repair; the clock trees keep their LVT buffers.
 GRADE_VT := R L SL
-GRADE_SETTINGS = THREADS=$(THREADS) VT_FLAVOURS="$(GRADE_VT)" FLOW_OUTLINE="$(GRADE_OUTLINE)"
+# A repair of the tree stage took out the buffers of eight mac_rx_tdata inputs, which then met their flops
+# directly, so the grade keeps every input's buffer.
+GRADE_SETTINGS = THREADS=$(THREADS) VT_FLAVOURS="$(GRADE_VT)" FLOW_OUTLINE="$(GRADE_OUTLINE)" FLOW_PORT_BUFFERS=keep
 GRADE_IN_COPY = $(MAKE) -C $(GRADE_SRC) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade-source grade-synth grade-layout grade
