@@ -11,18 +11,23 @@ set db [ord::get_db]
 # before the tree is built. Each gate becomes an ICGx4, which drives the buffers of its branch with fewer
 # levels than the RTL's ICGx1: that alone brought clk_host and clk_mac about 35 ps earlier. The cells are
 # legalized with the port buffers.
+# A faster grade may take SLVT for every clock cell (FLOW_CLOCK_VT=SL).
+set clock_vt L
+if {[info exists ::env(FLOW_CLOCK_VT)] && $::env(FLOW_CLOCK_VT) ne ""} {
+  set clock_vt $::env(FLOW_CLOCK_VT)
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^ICGx\d+_ASAP7_75t_R$} $name]} {
-    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
     incr swapped
   } elseif {[string match *_clock_mux.u_cell [$inst getName]] && [regexp {^(AO22x\d+)_ASAP7_75t_R$} $name -> kind]} {
-    $inst swapMaster [$db findMaster ${kind}_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster ${kind}_ASAP7_75t_$clock_vt]
     incr swapped
   }
 }
-puts "cts: $swapped clock muxes and gates swapped to LVT"
+puts "cts: $swapped clock muxes and gates swapped to [dict get {L LVT SL SLVT} $clock_vt]"
 
 # Placement pulls each clock mux towards scan_clk and scan_mode in the middle of the north edge, which
 # sent clk_host and clk_mac across half the die and back. Each mux now stands just inside the core
@@ -72,9 +77,9 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 # north edge to the far corners of the data array are 200 to 250 um long: BUFx16f and BUFx24 drive them
 # in fewer, faster stages than BUFx12f alone. With leaves of up to 30 registers within 40 um, clk_core's
 # latest sink at SS came at 316 ps at this stage, against 345 ps with BUFx12f and the builder's leaves.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers [lmap size {4 8 12f 16f 24} { format BUFx%s_ASAP7_75t_%s $size $clock_vt }]
 run_hook cts
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 30 \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_$clock_vt -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr none -no_gate_clones
 
 # Trunks, the clock nets that reach no register or macro pin, route on M5 and M6 at double spacing.

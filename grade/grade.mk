@@ -14,11 +14,14 @@ GRADE_FLOW := $(GRADE_SRC)/build/flow
 
 # Drop-in: 1.3's die and core (2.16 um margins, die 255.744 x 170.496 um), taken as they are.
 GRADE_OUTLINE := 255.744 170.496 2.16 2.16 253.584 166.32
-# RVT, LVT and SLVT cells for synthesis and every repair; the clock trees keep their LVT buffers.
+# RVT, LVT and SLVT cells for synthesis and every repair
 GRADE_VT := R L SL
 # A repair of the tree stage took out the buffers of eight mac_rx_tdata inputs, which then met their flops
 # directly, so the grade keeps every input's buffer.
-GRADE_SETTINGS = THREADS=$(THREADS) VT_FLAVOURS="$(GRADE_VT)" FLOW_OUTLINE="$(GRADE_OUTLINE)" FLOW_PORT_BUFFERS=keep
+# With LVT clock cells a second placement put clk_core's latest sink at 340 ps at SS after routing, 357 ps
+# with the late derate against the limit of 350; SLVT clock cells gave 288 ps on the same placement.
+GRADE_SETTINGS = THREADS=$(THREADS) VT_FLAVOURS="$(GRADE_VT)" FLOW_OUTLINE="$(GRADE_OUTLINE)" FLOW_PORT_BUFFERS=keep \
+  FLOW_CLOCK_VT=SL
 GRADE_IN_COPY = $(MAKE) -C $(GRADE_SRC) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade-source grade-synth grade-layout grade
