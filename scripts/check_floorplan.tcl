@@ -280,7 +280,8 @@ proc first_stage {inst} {
   return 0
 }
 # the next scan input or lockup latch on a net, and the scan_out that it reaches, through the buffers
-# and inverters that repairs put in
+# and inverters that repairs put in; placement repair of the 1.0 GHz grade hung a scan input seven
+# buffers deep in the tree of a wide functional net (u_data_array.data_valid_q), so the search goes 16 deep
 proc chain_step {net {depth 0}} {
   set successor ""
   set ended ""
@@ -294,7 +295,7 @@ proc chain_step {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
       set successor $iterm
-    } elseif {([regexp {^(BUF|INV)} $master] || ($pin eq "A" && [string match scan_out_gate* [$inst getName]])) && $depth < 6} {
+    } elseif {([regexp {^(BUF|INV)} $master] || ($pin eq "A" && [string match scan_out_gate* [$inst getName]])) && $depth < 16} {
       lassign [chain_step [[$inst findITerm Y] getNet] [expr {$depth + 1}]] further reached
       if {$further ne ""} { set successor $further }
       if {$reached ne ""} { set ended $reached }
