@@ -19,3 +19,22 @@ marostica_fmc,setup_slack_ns,0.077815
 marostica_fmc,synth_cells,35475
 marostica_fmc,timed_endpoints,45215
 marostica_fmc,wire_length_um,554354
+marostica_fmc_1ghz,bench_hit_interval_ps,4004
+marostica_fmc_1ghz,bench_line_host_cycles,4
+marostica_fmc_1ghz,bench_miss_entries,48
+marostica_fmc_1ghz,bench_miss_mb_per_s,2928
+marostica_fmc_1ghz,cell_area_um2,7016.36
+marostica_fmc_1ghz,core_area_um2,41273.8
+marostica_fmc_1ghz,die_area_um2,43603.3
+marostica_fmc_1ghz,die_width_to_height,1.5
+marostica_fmc_1ghz,excepted_endpoints,41524
+marostica_fmc_1ghz,exceptions,38
+marostica_fmc_1ghz,hold_slack_ns,0.011947
+marostica_fmc_1ghz,max_delays_ns,18
+marostica_fmc_1ghz,miss_round_trips_per_us,0.953125
+marostica_fmc_1ghz,period_ns,1
+marostica_fmc_1ghz,power_mw,134.551
+marostica_fmc_1ghz,setup_slack_ns,0.077586
+marostica_fmc_1ghz,synth_cells,35334
+marostica_fmc_1ghz,timed_endpoints,45242
+marostica_fmc_1ghz,wire_length_um,553292
