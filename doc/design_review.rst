@@ -6,7 +6,8 @@ through it. A second reading of the plan added cases S1 to S6, and a reading of 
 layout, its records and reports added cases L1 to L11, and the reports of release 1.0 added cases E1 to
 E6, which releases 1.1 and 1.2 answer. A reading of the release 1.2 plan added cases V1 to V5, and the
 release 1.2 port tests case T1. A reading of the 1.2 layout and its records added cases W1 to W3, and a
-reading of the release 1.3 plan cases W4 to W8. Each finding is listed with its failing case, severity, the fix taken or
+reading of the release 1.3 plan cases W4 to W8. A reading of release 1.3 added case X1, and the review of
+the plan for a 1.0 GHz speed grade cases Y1 to Y6. Each finding is listed with its failing case, severity, the fix taken or
 the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, the
 protocol models by their name in protocol/, and layout checks by their make target. The last column ends
 with the status of a case that is still open.
@@ -373,3 +374,60 @@ with the status of a case that is still open.
      - the record renewed on the 1.3 layout (signoff run of 1.3's configuration with --only its moved
        checks and --record; runs/eco_1_3.rst, section "Record renewal") and the 1.3 release run's record
        check (runs/release_1_3.rst); closed
+   * - X1
+     - The header of signoff/marostica_fmc_1_3.toml still says that the configuration ran once with
+       SIGNOFF FAIL and that 1.3 is not a release, which was true of the 311-cell edit before its reduction.
+     - minor
+     - The header says what the configuration signs off.
+     - a reading of the file (commit 6694ac4); closed
+   * - Y1
+     - The floorplan derives the die from the synthesized cell area at 52%, and only a band of about 6 um2
+       of cell area gives 1.3's 255.744 x 170.496 um; 1.2's netlist gives 259.200 x 172.800 um and moves
+       every pin.
+     - serious
+     - The grade takes 1.3's die and core as fixed values (FLOW_OUTLINE); its utilization is what its
+       synthesis gives, held by the floorplan check between 51.5% and 52.5%.
+     - the grade's goals on die width and height in its sign-off, the floorplan check (52.0% at the start),
+       and its view check, which compares its abstract with 1.3's (size, 707 pins, 823 obstruction
+       rectangles equal; runs/grade_1ghz.rst, runs/release_1_4.rst); closed
+   * - Y2
+     - With clk_core at 1000 ps the bench's core and host edges keep one phase for the whole run, and the
+       unit tests have no 1:1 runs.
+     - serious
+     - The grade's bench runs clk_core at 1001 ps (half periods 500 and 501), so the phase walks through
+       every alignment, and the unit tests add FIFO runs at 1000:1001, 1001:1000, 1241:1001 and 1001:1241
+       and a MAC-port run at 1241:1001.
+     - the grade's bench in its sign-off (every run passes) and ``make grade-edge-tests``; the port tests
+       round each clock to an even period, so the MAC-port run has 1240 against 1000 ps (listed in the
+       Status); closed
+   * - Y3
+     - The exception report matches the tx and rx crossings' set_max_delay 1111 by its text, and the
+       four-state check runs at 1111 ps.
+     - minor
+     - The grade's checks patch moves the report's bounds and the check's core clock to 1000 ps.
+     - the exception report and the four-state check among the grade's own checks (runs/release_1_4.rst);
+       closed
+   * - Y4
+     - The model's first core edge (872 ps) and the unit tests' minimum core reset (2222 ps) derive from the
+       1111 ps period.
+     - serious
+     - The grade's bench patch sets the model's core period to 1001 ps and its first edge to 817 ps, and the
+       unit tests' minimum core reset to 2000 ps. Case P2's server delay, fixed at 80 ns against a
+       timeout of 124.4 ns at 1111 ps, let half of its entries expire at 1001 ps; it now follows the
+       timeout.
+     - the grade's bench (test=timeouts fails in case P2 without the change and passes with it) and unit
+       tests; closed
+   * - Y5
+     - Timeouts are configured in core cycles, so the default timeout falls from 290.1 us to 261.1 us on
+       the grade.
+     - minor
+     - The integration notes give the tick in time and the scaling for a server.
+     - the integration notes, section "The 1.0 GHz grade"; closed
+   * - Y6
+     - clk_core's derated insertion was 336.6 ps against 350 ps in 1.3, and placements of one floorplan
+       moved it by up to 40 ps.
+     - serious
+     - The grade keeps the 1.3 tree settings with SLVT clock cells: a second placement with LVT cells
+       put the latest sink at 340 ps at SS after routing (about 357 ps derated).
+     - the clock report on the grade: clk_core latest sink 310.1 ps derated at SS, skew 33.2 ps
+       (runs/grade_1ghz.rst, runs/release_1_4.rst); closed

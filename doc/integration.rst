@@ -79,6 +79,61 @@ release 1.0. The changes of releases 1.1 and 1.2 are patches in eco/1.1 and eco/
 ``make eco-1.2-source`` applies in that order to a copy of the project. The RTL and constraints of release
 1.2 are those of the copy, in build/eco/1.2/src/rtl and build/eco/1.2/src/constraints.
 
+The 1.0 GHz grade
+-----------------
+
+The grade ``marostica_fmc_1ghz`` runs clk_core at 1000 ps and is otherwise the same block: the same
+function, pins, abstract (views/1ghz/marostica_fmc.lef equals views/marostica_fmc.lef) and supply grid,
+so either grade drops into the same place at the top. Its own timing views, constraints and netlist are
+in views/1ghz. The host and MAC ports keep their clocks and budgets.
+
+Timeouts. The tick period is configured in clk_core cycles, so the same configuration times out 10%
+sooner on the grade. At the defaults (1024 cycles a tick, 255 ticks) a tick is 1.024 us and an entry
+times out after about 261.1 us, against 1.138 us and 290.1 us at 900 MHz. The timeout in time is
+
+    tick period (cycles) x timeout (ticks) x clk_core period,
+
+with a granularity of one tick, counted from the tick after the entry was allocated. A memory server
+that is configured for a timeout in time must scale the tick period by the ratio of the periods,
+1111 / 1000: 1138 cycles a tick gives 290.2 us at 255 ticks on the grade. The rule that a server never
+answers later than 16 timeout periods after a request counts in the same time.
+
+Core reset. rst_core_n must be held low for at least two clk_core cycles, 2000 ps on the grade.
+
+Clocks. The grade's trees are built of SLVT cells, so its insertion differs from 1.3's (clock report of
+the grade's layout, runs/grade_1ghz.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean SS
+     - mean TT
+     - mean FF
+     - latest at SS, with the 5% late derate
+     - skew at SS
+   * - clk_core
+     - 283.6 ps
+     - 221.1 ps
+     - 188.4 ps
+     - 310.1 ps
+     - 33.2 ps
+   * - clk_host
+     - 182.9 ps
+     - 140.4 ps
+     - 118.0 ps
+     - 194.9 ps
+     - 15.7 ps
+   * - clk_mac
+     - 160.9 ps
+     - 122.1 ps
+     - 101.7 ps
+     - 171.8 ps
+     - 6.3 ps
+
+The handed-off constraints of the grade (views/1ghz) carry its own port-register arrivals, and its
+timing views its own insertion.
+
 Physical integration
 --------------------
 
@@ -187,7 +242,7 @@ early one, and an output's budgets the other way round. For example, a host inpu
 edge at the port registers is due 671.0 ps after the edge at the clk_host pin for setup at SS (late
 arrival 221.0 ps), and 217.6 ps after it for hold (early arrival 187.6 ps). Bounds that ignore clock latency, from the reset and scan inputs, are repeated at the outputs less the
 early arrival that the output delays carry. No path from a reset input reaches an output within a cycle
-since release 1.1, so at the outputs they bound nothing. The timing views (views/*.lib) carry the block's insertion in
+since release 1.1, so at the outputs they bound nothing. The timing views (``views/*.lib``) carry the block's insertion in
 their clock arcs, so a top timed with them and propagated clocks needs no such numbers once its tree
 allows for that latency.
 

@@ -29,7 +29,7 @@ reserved, must be driven 0, and are ignored.
      - 1
      -
      - north
-     - core clock, 900 MHz (1111 ps)
+     - core clock, 900 MHz (1111 ps); 1.0 GHz (1000 ps) on the 1.0 GHz grade
    * - rst_core_n
      - in
      - 1
@@ -505,7 +505,7 @@ The minimum length of every reset is two cycles of its own clock. The synchroniz
 soon as the input falls and is released two edges after it rises, so every register of the domain sees at
 least two edges under reset. A FIFO end's registered reset is set by those edges as well, and a single
 edge of it starts the end's state walk, which then completes without it. A core reset of that length
-(2222 ps) is longer than one cycle of either port clock, so each port samples it low at least once and
+(2222 ps, or 2000 ps on the 1.0 GHz grade) is longer than one cycle of either port clock, so each port samples it low at least once and
 refuses transfers for at least one cycle of its own clock. The FIFO flush handshake and the tag sweep run
 after release and need no longer pulse. The first access may be offered in the first cycle after a reset
 ends. It is accepted once the port's FIFO end is running again. The end that was reset takes its first

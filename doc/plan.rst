@@ -21,7 +21,7 @@ Clocks, modes and resets
      - logic
    * - clk_core
      - clk_core (north)
-     - 1111 ps
+     - 1111 ps (1000 ps on the 1.0 GHz grade)
      - pipeline, miss table, data array, Ethernet framer and parser, single-port macros, FIFO core ends
    * - clk_host
      - clk_host (west)
@@ -440,6 +440,25 @@ Budgets
      - at most 28% of cells
    * - IR drop
      - 3% a rail, macros at 2.0 mW (256x128), 1.5 mW (64x256) and 1.0 mW (others)
+
+The 1.0 GHz grade
+-----------------
+
+The grade ``marostica_fmc_1ghz`` runs clk_core at 1000 ps with the released function and no RTL change.
+clk_host, clk_mac and scan_clk, the port budgets, uncertainties, corners and the limits of the Budgets
+section stay as they are, and so do the core's fixed timings in core cycles.
+
+At 1000 ps four core cycles are four host cycles, so the response FIFO's bound of one line every four
+core cycles is 4000 ps a line, 16.0 GB/s, and the grade meets the requirement's hit rate of one line every
+four host cycles outright. Its goal is hit_interval_ps at most 4100. The testbench runs clk_core at
+1001 ps so that its phase to clk_host walks through every alignment, and measures 4004 ps.
+
+The grade is a drop-in for 1.3: the same die and core (255.744 x 170.496 um, taken as fixed values rather
+than derived from its cell area), pins, M7 bands and grid, and the same abstract. Its synthesized cells
+and macros fill 52.0% of the core. At 1000 ps the worst core paths of the RVT layout would miss by 35 to
+45 ps, so synthesis and every repair may choose RVT, LVT or SLVT cells, with SLVT held to 28% of cells.
+The clock trees keep the settings above with SLVT cells, which keeps clk_core's latest sink well inside
+350 ps across placements.
 
 Protocol models
 ---------------

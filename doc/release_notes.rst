@@ -4,6 +4,79 @@ Release notes
 This document keeps the notes of each release of Marostica-FMC as they were recorded at the release,
 newest first.
 
+Release 1.4
+-----------
+
+Release 1.4 is what ``make signoff`` builds at commit 24dfcaf. It adds a second speed grade, ``marostica_fmc_1ghz``, to the 900 MHz block of release 1.3, which
+stays as it was and is built and signed off beside it. The grade has the released function (1.2's RTL,
+as 1.3's copy builds it; no RTL change) with clk_core at 1000 ps, synthesized and laid out anew on 1.3's
+die, core, pins, M7 bands and grid, so the two are interchangeable at the chip top and share one
+abstract. Its sources are 1.3's copy with the patches of grade/1ghz (``make grade-source``): the
+constraints' core period and the tx and rx crossings' bounds, the exception report's bounds and its
+entries for the grade's own layout, the four-state check's core clock, and the bench's core clock at
+1001 ps with the model, the minimum core reset, case P2's server delay and new 1:1 unit-test runs
+following it. Its configuration, signoff/marostica_fmc_1ghz.toml, includes the grade's locked limits
+(clk_core at 1.0 ns, the hit interval at most 4100 ps, the die's width and height).
+
+A fresh clone of 24dfcaf, with no build folder and an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` in 1 hour 39 minutes (runs/release_1_4.rst): SIGNOFF PASS under the
+release bars for 1.3 (31 passed, record 22 of 22) and for the grade (30 passed, record 21 of 21; frozen,
+antenna, levels and faults not applicable), and the own checks and view checks of both passed. It rebuilt
+the 1.1 final DEF (sha256 83cb6fc7...) and the 1.3 final DEF (bc886cb0...) to the released ones, and the
+grade's final DEF to the project's (6a95bfd8...). Later commits change records and documents only.
+
+Synthesis and every repair may choose RVT, LVT or SLVT cells; the clock trees keep 1.3's settings with
+SLVT cells, and every input keeps its buffer (runs/grade_1ghz.rst). At 1000 ps the flow met every scene
+from the tree stage on; the sign-off's setup is +77.6 ps, against +77.8 ps for 1.3 at 1111 ps, with 3.5%
+of the cells SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz (1.3)
+     - 1.0 GHz grade
+   * - hit interval, line at the host port
+     - 4443 ps, 4 host cycles
+     - 4004 ps (bench at 1001 ps), 4 host cycles
+   * - miss round trips a us an entry
+     - 0.95 (2919 MB/s)
+     - 0.95 (2928 MB/s)
+   * - setup, hold (sign-off)
+     - +77.8 ps, +11.5 ps
+     - +77.6 ps, +11.9 ps
+   * - clk_core skew and derated insertion at SS
+     - 35.6 ps, 336.6 ps
+     - 33.2 ps, 310.1 ps
+   * - cells by flavour
+     - RVT and LVT, SLVT 0%
+     - RVT 91.7%, LVT 4.8%, SLVT 3.5% of 44,524
+   * - hold cells
+     - 3,776, 4.28%
+     - 4,061, 4.71%
+   * - power at TT on the workload, static drop
+     - 127.3 mW, 1.61%
+     - 134.6 mW, 1.73%
+
+Timeouts are configured in clk_core cycles and so fall by 10% on the grade at the same configuration
+(261.1 us at the defaults, against 290.1 us); the integration notes give the tick in time and the
+scaling for a server. rst_core_n's minimum length is two clk_core cycles, 2000 ps on the grade.
+
+``make signoff`` now builds and signs off both grades, each with its own verdict, own checks and view
+checks (``SIGNOFF_GRADES`` selects one), and CI adds the grade's lock, design and bench checks and its
+unit tests. The grade's views are in views/1ghz; its abstract equals views/marostica_fmc.lef. sha256::
+
+    dd3a80a4abba308b5a23b061e7f15bf522f2e5bb476ee16997a106d087525023  views/1ghz/marostica_fmc.lef
+    c704dc1953718dc3c8f22c6720b55f71fb6b999325388a9b9bc0e9a1af94ab4b  views/1ghz/marostica_fmc_ff.lib
+    03b2c64530bfe1ee9ca179e63a60942dba398df0b6dbefbdb0982f8cd91827fe  views/1ghz/marostica_fmc_ss.lib
+    6a0f5a45537a4cbd3e990d8eec1e8dd43d0f8f0ec83170eb32ff5216bdc5d72e  views/1ghz/marostica_fmc_tt.lib
+    79808c85384b203d8628eef91fe5f5f9b8d7717df93ad03e7f88ef48d514432a  views/1ghz/marostica_fmc.func.sdc
+    bdf4684b4d25f282b4111279d6865250f92b452bffbb99f8a1788f6001f0ba9f  views/1ghz/marostica_fmc.shift.sdc
+    e4633ee61ad72809dae5e08907687ff637a7d4d5f055b539a47f0c3be7d0abdc  views/1ghz/marostica_fmc.v.gz
+
+The lock now holds the grade's limits, which older commits do not carry, so a rebuild of release 1.0 to
+1.3 at its own commit fails its lock item against today's lock; their other checks are unaffected.
+
 Release 1.3
 -----------
 

@@ -153,4 +153,4 @@ Not run or open
 
 - The FIFO write-end limitation above.
 - The 21 overflowed gcell edges of the 1.0 global route.
-- No eqcheck run of the ECO's netlist was made beside the sign-off's equiv and rtl checks.
+- No run of the project's own equivalence check on the ECO's netlist was made beside the sign-off's equiv and rtl checks.

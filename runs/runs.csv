@@ -31,3 +31,9 @@ release_1_2,RTL 1.2 (ECO),48,whole sign-off --release in a clean clone (PASS; EC
 eco_1_3,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off of the 1.3 configuration on the layout of the search's list before its reduction (FAIL: goals cells_added 311 > 146 and nets_rerouted 687 > 400; rebuilt against 1.2 views; record of 1.2; not a release),44228,77.9,0.0,11.7,21,0,7013,56.4,eco_1_3.rst
 eco_1_3_record,RTL 1.2 (point ECO on 1.1 as 1.3),48,sign-off of the 1.3 configuration --only its moved checks --record on the reduced edit's layout (PARTIAL: 7 passed; record written),44051,77.8,0.0,11.5,21,,6996,56.4,eco_1_3.rst
 release_1_3,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off --release in a clean clone (PASS; 134 cells added and 382 nets routed again on the 1.1 database; 21 gcell edges over capacity as in 1.0),44051,77.8,0.0,11.5,21,0,6996,56.4,release_1_3.rst
+grade_1ghz_run1,RTL 1.2 at 1000 ps (1.0 GHz grade),48,flow to GDS with LVT clock cells; sign-off --only its layout and timing checks (FAIL: electrical; 8 inputs left without their buffers),44584,123.7,0.0,8.3,20,0,7047.9,56.5,grade_1ghz.rst
+grade_1ghz_run2,RTL 1.2 at 1000 ps (1.0 GHz grade),48,flow to GDS with every input's buffer kept (clk_core latest sink 340.0 ps at SS after routing; not kept),,115.0,0.0,13.8,,0,7066.4,,grade_1ghz.rst
+grade_1ghz_run3,RTL 1.2 at 1000 ps (1.0 GHz grade),48,run 2's placement with SLVT clock cells; flow to GDS (the grade's layout),44524,63.5,0.0,13.1,12,0,7016.4,56.4,grade_1ghz.rst
+grade_1ghz_signoff,RTL 1.2 at 1000 ps (1.0 GHz grade),48,whole sign-off of the grade's configuration (FAIL: record only; no row yet) and own checks (PASS),44524,77.6,0.0,11.9,12,0,7016.4,56.4,grade_1ghz.rst
+release_1_4_900mhz,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off --release of 1.3's configuration in a clean clone of release 1.4 (PASS; 1.1 and 1.3 final DEFs equal to the released ones),44051,77.8,0.0,11.5,21,0,6996,56.4,release_1_4.rst
+release_1_4_1ghz,RTL 1.2 at 1000 ps (1.0 GHz grade),48,whole sign-off --release of the grade's configuration in the same clone (PASS; final DEF equal to the project's),44524,77.6,0.0,11.9,12,0,7016.4,56.4,release_1_4.rst
