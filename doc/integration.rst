@@ -49,9 +49,10 @@ Memory server
    * - send configuration frames to the slice's MAC address or the broadcast address, with the current
        EtherType (0x88B5 after a core reset)
      - frames that fail the receive rules are dropped and counted
-   * - answer within the configured timeout
-     - an entry whose response is later ends with error beats to its waiters
-   * - never answer later than 16 timeout periods after a request
+   * - answer within T − 1 tick periods of a request, T being the configured timeout
+     - an entry whose response is later can end with error beats to its waiters
+   * - never answer later than 16 timeout periods after a request, counted until the slice takes the
+       answer at mac_rx, including any time that it waits for mac_rx_tready
      - the four-bit generation tells 16 uses of an entry apart
    * - treat a write whose store was answered with an error as possibly executed
      - its write frame may still be in the network
@@ -62,7 +63,9 @@ MAC
 The MAC takes 128-bit AXI4-Stream beats on clk_mac, adds preamble and FCS, and drops received frames with a
 bad FCS before they reach mac_rx. Outputs are valid 500 ps before the clk_mac edge and held 25 ps, and the
 MAC drives inputs 560 ps at most and 40 ps at least after it. mac_rx_tkeep is all ones on every beat but a
-frame's last. Frames of more than 32 beats are dropped by the slice and counted.
+frame's last. Frames of more than 32 beats are dropped by the slice and counted. The slice holds
+mac_rx_tready low while frames arrive faster than it parses them, and the MAC must hold a received frame
+until it is taken rather than drop it.
 
 Test
 ----
@@ -88,13 +91,11 @@ so either grade drops into the same place at the top. Its own timing views, cons
 in views/1ghz. The host and MAC ports keep their clocks and budgets.
 
 Timeouts. The tick period is configured in clk_core cycles, so the same configuration times out 10%
-sooner on the grade. At the defaults (1024 cycles a tick, 255 ticks) a tick is 1.024 us and an entry
-times out after about 261.1 us, against 1.138 us and 290.1 us at 900 MHz. The timeout in time is
-
-    tick period (cycles) x timeout (ticks) x clk_core period,
-
-with a granularity of one tick, counted from the tick after the entry was allocated. A memory server
-that is configured for a timeout in time must scale the tick period by the ratio of the periods,
+sooner on the grade. A tick lasts the tick period times the clk_core period. An entry whose response the
+parser has not taken by the T-th tick after its allocation (T the timeout) ends with error beats, so it
+lasts more than T − 1 and at most T tick periods. At the defaults (1024 cycles a tick, 255 ticks) a tick
+is 1.024 us and an entry lasts at most 261.1 us, against 1.138 us and 290.1 us at 900 MHz. A memory
+server that is configured for a timeout in time must scale the tick period by the ratio of the periods,
 1111 / 1000: 1138 cycles a tick gives 290.2 us at 255 ticks on the grade. The rule that a server never
 answers later than 16 timeout periods after a request counts in the same time.
 
@@ -280,10 +281,12 @@ cannot do:
 The link controller and the MAC must meet the budgets of the Link controller and MAC sections above as
 stated there.
 
-Scan. Eight chains, scan_in[7:0] to scan_out[7:0], of 1,240 to 1,245 flip-flops each, with two lockup
-latches where a chain passes from one clock tree to another. scan_mode selects scan_clk for every tree and
-must be held for the whole test; scan_en selects shift. Shift runs at 100 MHz on scan_clk. The scan
-outputs are gated by scan_mode, so they are 0 in functional use.
+Scan. Eight chains, scan_in[7:0] to scan_out[7:0], of 1,240 to 1,245 flip-flops each (1,240 to 1,247 on
+the 1.0 GHz grade), with two lockup latches where a chain passes from one clock tree to another. The
+flip-flops that each grade leaves off the chains are given in the plan (Clocks, modes and resets).
+scan_mode selects scan_clk for every tree and must be held for the whole test; scan_en selects shift.
+Shift runs at 100 MHz on scan_clk. The scan outputs are gated by scan_mode, so they are 0 in functional
+use.
 
 Limits of the hand-off. The fakeram and fakeregfile macros have no layout on this kit: the GDS holds their
 pins only, DRC and LVS see no more of them, and timing, power and drop at them are estimates from their

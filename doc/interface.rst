@@ -178,7 +178,8 @@ Responses
 host_rsp_last is 1 on the last beat of a response. host_rsp_error is 1 on a one-beat answer to a load or
 store that failed (slice not active, timeout, server error status) and on the answer to a reserved
 opcode. The four beats of a line leave the port in four consecutive clk_host cycles while host_rsp_ready
-is 1. Responses come in any order and are matched by tag.
+is 1. Responses come in any order and are matched by tag and kind. Request tags and snoop tags are
+separate, so a request and a snoop may hold the same tag at once.
 
 Rules for the link controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,6 +234,7 @@ Ethernet frames
 
 Frames are sequences of 16-byte beats, frame byte 16b+i in tdata bits 8i+7:8i of beat b. Multi-byte fields
 are big-endian. The MAC adds preamble and FCS. Every frame is at least four beats long.
+mac_tx_tvalid stays 1 from the first beat of a frame to its tlast.
 
 Byte layout common to all kinds:
 
@@ -321,12 +323,16 @@ A received frame is parsed only if its destination is the slice's MAC address (a
 also taken at the broadcast address), its EtherType is the configured one, and it has at least its kind's
 beat count with every byte of those beats present (mac_rx_tkeep all ones). Beats beyond that count are
 ignored. A frame longer than 32 beats is dropped at the MAC end and counted like other bad frames.
-Frames that fail these rules, or carry an unknown kind, are dropped and counted in the bad frame count.
+Frames that fail these rules, or carry a kind other than 3, 4 or 5, are dropped and counted in the bad
+frame count.
 
-A read data or write done frame is taken only while a session is set. It must match, in session, entry
-index, generation and line address, an entry that is open or closed and whose response has not yet
-arrived; otherwise it is dropped and counted in the stale count. A read data frame with a nonzero status
-answers its waiters with error beats and installs nothing.
+A read data or write done frame that arrives while no session is set is dropped and counted in the stale
+count. Otherwise it must carry the current session and match, in entry index, generation and line address,
+an entry that is open or closed and whose response has not yet arrived, and be of the entry's kind (read
+data for a read entry, write done for a write entry). A frame that does not is dropped and counted in the
+stale count, so answers to requests sent under an earlier session are counted stale, and those entries
+end by timeout. A read data frame with a nonzero status answers its waiters with error beats and installs
+nothing.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -374,13 +380,17 @@ lookups still hit, and every miss and store is answered at once with an error be
 The configuration reply carries session, status (byte 30), flags (byte 31: bit 0 restarted, set in the
 first reply after rst_core_n; bit 1 active), the stale count (bytes 32, 33), the bad frame count (bytes
 34, 35) and the number of miss entries (byte 36). Both counts saturate at 65535 and are cleared only by
-rst_core_n.
+rst_core_n. The reply is sent with the addresses, EtherType and session in effect after its frame was
+applied. For a refused frame these are the ones before it, with session 0 if none is set. Reply bytes 18
+to 29 and 37 to 63 are 0.
 
-An entry whose response the parser has not taken within the timeout ends with error beats to its waiters
-(or to its store), counted from the tick after it was allocated, with a granularity of one tick. The
-parser takes a read data frame only once a fill-buffer slot is free, so a response held in the rx FIFO
-while the host holds host_rsp_ready low can still time out. A new tick period takes effect at the end of
-the tick in progress.
+An entry whose response the parser has not taken by the T-th tick after its allocation (T the timeout)
+ends with error beats to its waiters (or to its store), so it lasts more than T − 1 and at most T tick
+periods. The parser takes a read data frame only once a fill-buffer slot is free, so a response held in
+the rx FIFO while the host holds host_rsp_ready low can still time out. A new tick period takes effect at
+the end of the tick in progress. A new timeout applies to entries allocated after it. Earlier entries
+keep theirs. A tick period of 0 acts as 1 cycle. A timeout of 0 ends each entry, with error beats, as
+soon as it is allocated.
 
 Resets
 ------
@@ -531,3 +541,9 @@ Throughput
      - four consecutive clk_host cycles
    * - misses
      - MISS_ENTRIES lines per server round trip
+   * - hit latency, from the clk_host edge that takes a load that hits to the edge that takes its first
+       beat on host_rsp, with the slice otherwise idle and host_rsp_ready 1
+     - at most 22 ns
+   * - requests answered at once with one beat (reserved opcodes, and misses and stores while the slice is
+       not active)
+     - at least one every two clk_core cycles while host_rsp_ready is 1

@@ -47,22 +47,22 @@ that each of them has a scan equivalent. The effect of each reset alone, the win
 window in which the host and MAC ports refuse transfers across a core reset, and the minimum length of two
 cycles of its own clock are given in the interface specification under Resets.
 
-Each FIFO end registers its own domain's synchronized reset in one plain flip-flop of its clock
-(``wr_reset`` or ``rd_reset`` in each ``fmc_async_fifo``, ten in all), and only this registered reset
-enters the end's run, fire, clear and in-transfer terms and the walk of its flush state. The flush state,
-the Gray count, the sideband rows and the write pins of the two-clock macros, which the far clock reads,
-therefore take the reset only at an edge of their own clock. Counting edge 1 as the first edge at which
-the synchronized reset is asserted, the end still runs at edge 1, stops running just after it, starts the
-state walk at edge 2 and clears its counts at edge 3. It leaves reset at the first edge at which the
-synchronized reset is seen high, and the flush handshake then restarts as described under Crossings. The
-end's synchronizers and other registers take the synchronized reset synchronously, like every register of
-its domain. The ten flip-flops have no reset and, like the reset synchronizers, are not on the scan
-chains. Releases 1.0 and 1.1 took the synchronized reset itself into these terms, within the cycle, so a
-reset that fell within the setup window of an edge could leave the Gray count or the flush state more than
-one step off, or the write pointer or a macro's write pins with mixed bits (design review, case E5).
+Each FIFO end registers its own domain's synchronized reset in one flip-flop of its clock (``wr_reset``
+or ``rd_reset`` in each ``fmc_async_fifo``, ten in all), and only this registered reset enters the end's
+run, fire, clear and in-transfer terms and the walk of its flush state. The flush state, the Gray count,
+the sideband rows and the write pins of the two-clock macros, which the far clock reads, therefore take
+the reset only at an edge of their own clock. Counting edge 1 as the first edge at which the synchronized
+reset is asserted, the end still runs at edge 1, stops running just after it, starts the state walk at
+edge 2 and clears its counts at edge 3. It leaves reset at the first edge at which the synchronized reset
+is seen high, and the flush handshake then restarts as described under Crossings. The end's synchronizers
+and other registers take the synchronized reset synchronously, like every register of its domain. The ten
+flip-flops have no reset. Releases 1.0 and 1.1 took the synchronized reset itself into these terms, within
+the cycle, so a reset that fell within the setup window of an edge could leave the Gray count or the flush
+state more than one step off, or the write pointer or a macro's write pins with mixed bits (design review,
+case E5).
 
 The host and MAC ports take the core reset from ``fmc_reset_edge_sync`` (``u_core_reset_host_sync`` on
-clk_host, ``u_core_reset_mac_sync`` on clk_mac). Its two plain flip-flops sample rst_core_n as data and
+clk_host, ``u_core_reset_mac_sync`` on clk_mac). Its two flip-flops sample rst_core_n as data and
 are set to the asserted state by the port's own domain reset, and its output too is held inactive in mode
 shift. The output changes only at an edge of the port's clock, two edges after rst_core_n changes, or
 three when the first flip-flop samples the change late or goes metastable. Every port output and port
@@ -70,6 +70,12 @@ register that depends on the core reset therefore changes at those edges only. T
 rst_core_n to the first flip-flop like any asynchronous input, with no hold check. In release 1.0 these
 two were ``fmc_reset_sync`` instances cleared by rst_core_n, so the readies fell at any point of the
 cycle.
+
+The six flip-flops of the reset synchronizers are on no scan chain. In the 900 MHz layout the ten
+registered resets and the four flip-flops of the two ``fmc_reset_edge_sync`` are plain flip-flops off the
+chains as well, because the ECOs of releases 1.1 and 1.3 added them to a layout whose chains were already
+stitched. The 1.0 GHz grade was synthesized and stitched anew, and all fourteen are scan flip-flops on its
+chains.
 
 The FIFO write ends at the ports (request and snoop on clk_host, rx on clk_mac) also take this core reset
 as their port sees it, ANDed with their own domain's reset. They flush while the port refuses transfers,
@@ -366,6 +372,15 @@ every four core cycles, 4444 ps a line or 14.4 GB/s, where one line every four h
 16.0 GB/s. The requirement's hit rate is therefore read as each line leaving the host port in four
 consecutive host cycles, with the sustained rate bounded by the FIFO. The specification's goals are
 hit_interval_ps at most 4500 and line_host_cycles at most 4.
+
+The first beat of a load that hits is taken at host_rsp at most 7 clk_host and 13 clk_core cycles after
+the clk_host edge that takes the load. The host port writes the request into its FIFO one host cycle
+later. The core end samples the published count within one core cycle, and its second synchronizer stage,
+the count register and the FIFO read take three more. The first beat is written 6 core cycles after that
+read, and the line is published only with its last beat, 3 cycles later. The host end samples that count
+within one host cycle, and its second stage, the count register, the FIFO read, the output register and
+the edge that takes the beat add five more. That is 7 x 1000 + 13 x 1111 ps = 21.4 ns at 900 MHz and
+20.0 ns on the 1.0 GHz grade, within the 22 ns of the interface specification.
 
 Miss bandwidth is MISS_ENTRIES x 64 bytes a round trip. With the server answering 1.0 us after each request
 frame, each entry must complete at least 0.9 round trips per microsecond, so framing, queueing, parsing and
