@@ -6,8 +6,9 @@ through it. A second reading of the plan added cases S1 to S6, and a reading of 
 layout, its records and reports added cases L1 to L11, and the reports of release 1.0 added cases E1 to
 E6, which releases 1.1 and 1.2 answer. A reading of the release 1.2 plan added cases V1 to V5, and the
 release 1.2 port tests case T1. A reading of the 1.2 layout and its records added cases W1 to W3, and a
-reading of the release 1.3 plan cases W4 to W8. A reading of release 1.3 added case X1, and the review of
-the plan for a 1.0 GHz speed grade cases Y1 to Y6. Each finding is listed with its failing case, severity, the fix taken or
+reading of the release 1.3 plan cases W4 to W8. A reading of release 1.3 added case X1, the review of
+the plan for a 1.0 GHz speed grade cases Y1 to Y6, and a reading of release 1.4 against the interface
+specification and the requirements cases Z1 to Z8, which release 1.5 answers. Each finding is listed with its failing case, severity, the fix taken or
 the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, the
 protocol models by their name in protocol/, and layout checks by their make target. The last column ends
 with the status of a case that is still open.
@@ -431,3 +432,61 @@ with the status of a case that is still open.
        put the latest sink at 340 ps at SS after routing (about 357 ps derated).
      - the clock report on the grade: clk_core latest sink 310.1 ps derated at SS, skew 33.2 ps
        (runs/grade_1ghz.rst, runs/release_1_4.rst); closed
+   * - Z1
+     - A line and a one-beat answer start in one cycle with exactly four rows free in the response FIFO;
+       both are checked against the same promised count, the fifth beat overwrites an unread row, and
+       lines come out with one or three beats or with another request's beat.
+     - serious
+     - A one-beat answer that starts in the cycle of a line needs room for five beats.
+     - test=rsp_room (fails on release 1.4 in its first round); closed
+   * - Z2
+     - After a core reset with a frame held by mac_tx_tready, the framer drops the configuration reply and
+       the request frames while the tx FIFO end waits for the MAC end.
+     - serious
+     - The framer drops frames only for a flush of a running end (a MAC reset), and after a core reset
+       holds them until the end first runs.
+     - test=core_reset_tx_held (the reply is lost in every round on release 1.4); closed
+   * - Z3
+     - A load that waits in the request FIFO while 128 or more snoops run past it allocates open, since the
+       stamp difference wraps.
+     - serious
+     - Snoops carry the count of requests taken or offered before them, and the core counts the requests
+       still to come that a snoop has overtaken, a difference bounded by the request FIFO.
+     - test=snoop_overtake (n from 1 to 512, and after a host reset); the host port unit test checks every
+       snoop's stamp; closed
+   * - Z4
+     - A load offered before a snoop but taken after it counts as later than the snoop.
+     - serious
+     - The stamp counts a request header offered at the snoop's edge.
+     - test=snoop_offered; closed
+   * - Z5
+     - A response committed by the parser in the cycle in which its entry's expiry releases the entry, or in
+       the cycle after, is neither used nor counted stale.
+     - serious
+     - The parser holds a commit while an expiry is in cycles 1 and 2 and for one cycle after, so the
+       response is taken before the expiry's check or counted stale.
+     - test=expiry_race (37 of 292 cases fail on release 1.4, loads and stores); closed
+   * - Z6
+     - The first configuration frame after a core reset may be one that the server sent before it knew
+       of the reset, so new entries repeat the session, index and generation of entries whose answers are
+       still in the network.
+     - serious
+     - After rst_core_n the slice stays not active until a frame moves it to a session other than the one
+       that it holds, and the server's rule in the integration notes sends that frame after every reply
+       with the restarted flag. Bring-up takes two frames.
+     - test=stale_after_reset (loads and stores); the bench's bring-up follows the rule; the core unit test
+       checks both frames; closed
+   * - Z7
+     - The host and MAC ports take transfers at up to three edges of their own clock after rst_core_n falls,
+       while the core is already in reset, and the flush drops them.
+     - serious
+     - None in this release. The interface specification states the window, and the README's Status and
+       signoff/pending list the requirement as not met.
+     - the unit tests of both ports count the transfers taken in the window; open
+   * - Z8
+     - CI ran the flow through placement only on the 1.0 sources, so neither grade's constraints nor its
+       RTL met a netlist in CI.
+     - serious
+     - CI runs the 1.0 GHz grade's flow through placement with its constraints, the equivalence of the
+       placed netlist with its RTL and its early sign-off.
+     - ``make grade-1ghz-ci-layout`` in ``make ci``; closed

@@ -24,8 +24,8 @@ Link controller
    * - hold loads to a snooped line until the writing agent's data is visible at the memory server
      - the slice keeps no line read before the snoop's response, but cannot order a later load against a
        write that it never sees
-   * - drive bits 127:120 and every other reserved bit of a request header with 0
-     - the slice uses bits 127:120 internally
+   * - drive every reserved bit of a request header and of a snoop with 0
+     - the slice uses bits 127:120 of a snoop internally
    * - after rst_host_n, expect no response to a request accepted before it
      - the reset empties every waiter list and drops responses in flight
    * - hold each reset low for at least two cycles of its clock
@@ -43,9 +43,10 @@ Memory server
      - a load after a store relies on its read following the write
    * - repeat session, entry index, generation and line address in each response
      - the parser matches on all four
-   * - after a configuration reply with the restarted flag, use a session different from the one used
-       before the reset
-     - responses to requests sent before a core reset then never match new entries
+   * - after a configuration reply with the restarted flag, send a configuration frame with a session
+       different from that reply's and from every session used before the reset (at power-on too)
+     - the slice stays not active until such a frame is applied, so responses to requests sent before a
+       core reset never match new entries
    * - send configuration frames to the slice's MAC address or the broadcast address, with the current
        EtherType (0x88B5 after a core reset)
      - frames that fail the receive rules are dropped and counted

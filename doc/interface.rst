@@ -150,7 +150,8 @@ Snoops
 ------
 
 A snoop is one beat on host_snp_data: tag in bits 7:0, address in bits 75:32. It invalidates the line in
-the slice and is answered with one beat once no later load can return the cached copy.
+the slice and is answered with one beat once no later load can return the cached copy. The slice uses
+bits 127:120 of a snoop internally.
 
 Responses
 ---------
@@ -212,7 +213,9 @@ which the slice executes them, which is free. Within the request channel request
      - the load returns the cached line without the store
    * - snoop and load, one line
      - the load may return the line from before or after the other agent's write; a load that the snoop
-       may have overtaken allocates its entry closed, so its line is never installed
+       may have overtaken allocates its entry closed, so its line is never installed. That is a load
+       offered at the host port at or before the edge that takes the snoop and looked up after the snoop,
+       however long it waits at the port or in the request FIFO
    * - snoop against an open entry
      - the entry is closed; its waiters get the line of its read frame; the line is not installed
    * - snoop and fill, one line
@@ -332,7 +335,8 @@ an entry that is open or closed and whose response has not yet arrived, and be o
 data for a read entry, write done for a write entry). A frame that does not is dropped and counted in the
 stale count, so answers to requests sent under an earlier session are counted stale, and those entries
 end by timeout. A read data frame with a nonzero status answers its waiters with error beats and installs
-nothing.
+nothing. An entry is answered once. A response that reaches the parser while its entry's expiry is under
+way waits for the expiry's check, and if the expiry answers the entry, the response is counted stale.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -374,11 +378,15 @@ Configuration
      - 16, 17
 
 A configuration frame writes all of these at once. A session of 0 is refused: the reply then has status
-1 and nothing changes. The slice is active while enable is 1 and a session is set. While it is not active,
-lookups still hit, and every miss and store is answered at once with an error beat.
+1 and nothing changes. The slice is active while enable is 1 and a session is set, and once it has left
+the restart that follows rst_core_n. In the restart it applies configuration frames as usual but stays not
+active, until a frame moves it to a session other than the one that it holds. The first frame after the
+reset therefore sets the session without ending the restart, because the server may have sent it before
+it knew of the reset, under a session whose answers are still on their way. While the slice is not
+active, lookups still hit, and every miss and store is answered at once with an error beat.
 
-The configuration reply carries session, status (byte 30), flags (byte 31: bit 0 restarted, set in the
-first reply after rst_core_n; bit 1 active), the stale count (bytes 32, 33), the bad frame count (bytes
+The configuration reply carries session, status (byte 30), flags (byte 31: bit 0 restarted, set in every
+reply sent in the restart; bit 1 active), the stale count (bytes 32, 33), the bad frame count (bytes
 34, 35) and the number of miss entries (byte 36). Both counts saturate at 65535 and are cleared only by
 rst_core_n. The reply is sent with the addresses, EtherType and session in effect after its frame was
 applied. For a refused frame these are the ones before it, with session 0 if none is set. Reply bytes 18
@@ -398,7 +406,9 @@ Resets
 Each reset input is asserted asynchronously and released through a two-flop synchronizer of its own
 clock. A FIFO end is held while either of the two domains that it joins is in reset, and neither end of a
 FIFO restarts until both ends have finished the transfer in progress at a port that stays up and cleared
-their pointers. No port accepts a transfer while the logic behind it is in reset.
+their pointers. A port refuses transfers while its own domain is in reset. Across a core reset the host
+and MAC ports refuse them only from the third edge of their own clock after the fall, as the window below
+gives, and what they take before then is dropped by the flush.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +428,9 @@ their pointers. No port accepts a transfer while the logic behind it is in reset
        the configuration returns to its reset values (not active, no session). Requests and snoops
        accepted before the host port refuses them get no response, apart from a response line that the
        port has already started. Requests accepted afterwards wait in their FIFO until the sweep ends.
-       No response frame is taken until a configuration frame has set a session, and that reply has the
-       restarted flag.
+       The slice is active again only after the restart described under Configuration, so no response
+       frame matches an entry before then. Replies and request frames made after the release wait until
+       the tx FIFO runs again, however long mac_tx_tready holds the frame that the MAC end finishes.
 
 Each FIFO end takes the reset of its own domain through one flip-flop of its clock, and its window is
 counted in edges of that clock. Edge 1 after the fall is the first edge at which the end's synchronized

@@ -191,12 +191,12 @@ Crossings
    * - req
      - clk_host
      - clk_core
-     - request beats, header bits 127:120 replaced by the snoop stamp
+     - request beats
      - none
    * - snp
      - clk_host
      - clk_core
-     - snoop beats
+     - snoop beats, bits 127:120 replaced by the request stamp
      - none
    * - rsp
      - clk_core
@@ -267,7 +267,10 @@ miss-side reservations.
 
 Hits wait in a three-deep hit queue and not in the pipeline. The response FIFO port is booked only when a
 hit leaves the queue for its data read, four consecutive cycles for a line. Booking every load's four cycles
-at issue, as first planned, would have allowed one lookup every three or four cycles. A fill never chooses
+at issue, as first planned, would have allowed one lookup every three or four cycles. The response FIFO's
+write end has no full check, so each line and each one-beat answer starts only when the FIFO has room for
+it beyond the beats already promised, and a one-beat answer that starts in the cycle of a line needs room
+for five. A fill never chooses
 as victim a way that a queued hit still has to read, and since the queue holds three hits, one way of every
 set stays free of them. A fill writes its whole line into one bank in its own cycle 3, from a 512-bit line
 register loaded from the fill buffer before issue, and a queued hit's data read gives way to it.
@@ -299,13 +302,23 @@ with the old head as its next pointer, so pushes in consecutive cycles need no r
 An entry's age counts ticks of the configured period. The timer stops once the parser has accepted the last
 beat of the entry's response from the rx FIFO, so a response held in the rx FIFO by back-pressure can
 still time out. Expiry is a pipeline operation that re-reads the generation, and a fill
-re-checks it at cycle 2, so an entry is answered exactly once, by its fill or by its timeout. A generation
+re-checks it at cycle 2, so an entry is answered exactly once, by its fill or by its timeout. The parser
+holds a fill or write done while an expiry is in cycles 1 and 2 and for one cycle after, since its entry
+check shows the expiry's release one cycle late. The response is then either taken before the expiry's
+check, which finds the entry answered, or counted stale. A generation
 of four bits is advanced at every reuse of an entry.
 
-The host port stamps each request with the count of snoops that it had accepted before it. The core counts
-the snoops that it has executed. When a load misses and the core has executed a snoop accepted after the
-load (executed count minus stamp greater than zero, modulo 256), that snoop may have found neither tag nor entry for the load's line, so the load allocates its entry
-closed and its line is never installed. This costs only a later miss.
+The host port stamps each snoop with the count of request headers that it took before the snoop, plus one
+if a header is offered at the snoop's edge, since that request may have waited at the port for any time.
+The core counts the requests that reach cycle 2. When a snoop reaches cycle 2, the requests counted in its
+stamp and not yet looked up have been overtaken by it: the snoop may have found neither tag nor entry for
+their lines, so each of them that misses allocates its entry closed and its line is never installed. The
+core keeps the number of requests still to come that a snoop has overtaken, and a load allocates closed
+while it is not zero. This costs only a later miss. The stamp minus the count lies between a few requests
+behind, where requests reached the pipeline ahead of a snoop taken before them, and the request FIFO and
+port ahead, so eight bits tell the two apart however long a request waits. Both counts restart with the
+request FIFO, and the core's count and the number of overtaken requests are cleared while either core end
+of the request and snoop FIFOs is flushing, when neither requests nor snoops issue.
 
 A host port reset empties every waiter list, drops every response in flight, closes every open read entry
 and sweeps all 128 sets before a request from the restarted port is executed. The host has no record of
@@ -318,7 +331,10 @@ Ethernet side
 -------------
 
 The framer takes request frames from a four-deep queue filled by the pipeline, and the configuration reply,
-and writes each frame as one transfer into the tx FIFO once the FIFO has room for all of it. The parser
+and writes each frame as one transfer into the tx FIFO once the FIFO has room for all of it. While the tx
+FIFO end is flushing for a MAC reset, it drops the queued frames and the reply one a cycle, so the pipeline
+never stalls, and their entries end by timeout. After a core reset it holds them until the end runs
+again, which waits for the MAC end to finish a frame that mac_tx_tready may hold for any time. The parser
 reads whole frames from the rx FIFO, checks destination, EtherType, kind, length and session, checks the
 request id and line address against the miss table, writes read data into a free fill-buffer slot, and
 hands fill and write-done notices to the pipeline. The configuration registers and their reset values are
@@ -497,8 +513,8 @@ of this specification:
   read.
 - A hit's data read needs no stall against a fill's data write, because the fill's first answer books the
   port cycles that such a hit would need. This holds only while a fill's answers start in its cycle 6.
-- A load whose stamp is behind the executed snoops may still coalesce onto an open read entry of its line,
-  since that entry was opened after those snoops ran. Write entries never match lookups.
+- A load that a snoop has overtaken may still coalesce onto an open read entry of its line, since that
+  entry was opened after the snoop ran. Write entries never match lookups.
 - An operation held at issue holds every operation below it in priority.
 - At a host port reset, requests and snoops in cycles 1 and 2 are cancelled, and a request in cycle 3
   finishes its table work without pushing a waiter or queueing a hit.
