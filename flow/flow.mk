@@ -246,10 +246,12 @@ check-floorplan: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl
 	  grep -E "^(pass|FAIL) |^check_floorplan" $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
 # early sign-off of the placed layout: constraints, exceptions and taps in both modes, with this flow's
-# own sources in place of an ECO's
+# own sources in place of those that the configuration names
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
+
 .PHONY: early
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -D design_file=design.json -D source=. \
+	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/3_place.def -D design_file=design.json -D source=. \
 	  -D layout=$(FLOW_DIR)
 
 # what CI runs of the layout: synthesis, the flow through placement with its checks, the equivalence of

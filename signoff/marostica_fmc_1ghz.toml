@@ -1,7 +1,7 @@
-# The 1.0 GHz speed grade: the function of release 1.3 (1.2's RTL) with clk_core at 1000 ps, laid out anew
-# from synthesis on 1.3's die and pins. Its sources are the copy that make grade-source writes (1.3's
-# patches and those of grade/1ghz), its synthesized netlist and layout are the copy's own. The limits are
-# the grade's locked ones, which hold the die's width and height; the views are committed under views/1ghz.
+# The 1.0 GHz speed grade: the function of release 1.5 with clk_core at 1000 ps, laid out anew from synthesis
+# on 1.3's die and pins. Its sources are the copy that make grade-1ghz-source writes (the release's patches
+# and those of grade/1ghz); its synthesized netlist and layout are the copy's own. The limits are the
+# grade's locked ones, which hold the die's width and height; the views are committed under views/1ghz.
 include = ["signoff/marostica_fmc_1ghz.limits.toml"]
 name = "marostica_fmc_1ghz"
 design = "$design_file"
@@ -84,6 +84,12 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["host_snp_data[120]", "host_snp_data[121]", "host_snp_data[122]", "host_snp_data[123]",
+         "host_snp_data[124]", "host_snp_data[125]", "host_snp_data[126]", "host_snp_data[127]"]
+reason = "reserved bits of a snoop, whose place the host port gives to the stamp of requests taken before it"
 
 [[crossing]]
 scheme = "synchroniser"
