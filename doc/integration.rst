@@ -77,11 +77,12 @@ through eight chains from scan_in[7:0] to scan_out[7:0].
 Sources
 -------
 
-Release 1.2 is an ECO on the layout of release 1.1, which is itself an ECO on the layout of release 1.0.
 The RTL and constraints in rtl/ and constraints/ are those of release 1.0, so rtl/ taken alone gives
-release 1.0. The changes of releases 1.1 and 1.2 are patches in eco/1.1 and eco/1.2, which
-``make eco-1.2-source`` applies in that order to a copy of the project. The RTL and constraints of release
-1.2 are those of the copy, in build/eco/1.2/src/rtl and build/eco/1.2/src/constraints.
+release 1.0. The changes of later releases are patches in eco/1.1, eco/1.2, eco/1.3 and eco/1.5, with those
+of the 1.0 GHz grade in grade/1ghz, which ``make grade-900mhz-source`` and ``make
+grade-1ghz-source`` apply in that order to a copy of the project. The RTL and constraints of release 1.5
+are those of the copies, in build/grade/900mhz/src and build/grade/1ghz/src, and both grades are laid out
+from them.
 
 The 1.0 GHz grade
 -----------------
@@ -282,9 +283,9 @@ cannot do:
 The link controller and the MAC must meet the budgets of the Link controller and MAC sections above as
 stated there.
 
-Scan. Eight chains, scan_in[7:0] to scan_out[7:0], of 1,240 to 1,245 flip-flops each (1,240 to 1,247 on
-the 1.0 GHz grade), with two lockup latches where a chain passes from one clock tree to another. The
-flip-flops that each grade leaves off the chains are given in the plan (Clocks, modes and resets).
+Scan. Eight chains, scan_in[7:0] to scan_out[7:0], of 1,241 to 1,247 flip-flops each in both grades
+(9,970 in all), with two lockup latches where a chain passes from one clock tree to another. The
+flip-flops left off the chains are given in the plan (Clocks, modes and resets).
 scan_mode selects scan_clk for every tree and must be held for the whole test; scan_en selects shift.
 Shift runs at 100 MHz on scan_clk. The scan outputs are gated by scan_mode, so they are 0 in functional
 use.

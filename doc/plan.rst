@@ -71,11 +71,9 @@ rst_core_n to the first flip-flop like any asynchronous input, with no hold chec
 two were ``fmc_reset_sync`` instances cleared by rst_core_n, so the readies fell at any point of the
 cycle.
 
-The six flip-flops of the reset synchronizers are on no scan chain. In the 900 MHz layout the ten
-registered resets and the four flip-flops of the two ``fmc_reset_edge_sync`` are plain flip-flops off the
-chains as well, because the ECOs of releases 1.1 and 1.3 added them to a layout whose chains were already
-stitched. The 1.0 GHz grade was synthesized and stitched anew, and all fourteen are scan flip-flops on its
-chains.
+The six flip-flops of the reset synchronizers are on no scan chain. In both grades, which are synthesized
+and stitched anew, the ten registered resets and the four flip-flops of the two ``fmc_reset_edge_sync``
+are scan flip-flops on the chains.
 
 The FIFO write ends at the ports (request and snoop on clk_host, rx on clk_mac) also take this core reset
 as their port sees it, ANDed with their own domain's reset. They flush while the port refuses transfers,

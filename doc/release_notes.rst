@@ -4,6 +4,62 @@ Release notes
 This document keeps the notes of each release of Marostica-FMC as they were recorded at the release,
 newest first.
 
+Release 1.5
+-----------
+
+Release 1.5 mends six faults of the released function, found by reading release 1.4 against the
+interface specification (review cases Z1 to Z6), and lays out both grades anew from synthesis on 1.3's die, core, pins and grid, so that either drops into the
+same place at the top; both abstracts equal 1.3's byte for byte. The 1.1 ECO on the 1.0 layout and the 1.3
+edit on the 1.1 database leave the build; their flows stay in the tree and run at commit 1454de6.
+
+The mends, in eco/1.5: a one-beat answer that starts in the cycle of a line needs room for five beats in
+the response FIFO; after a core reset the framer holds its frames until the tx FIFO runs again instead of
+dropping them; each snoop carries the count of request headers taken or offered before it, and the core
+counts the requests that a snoop has overtaken, so any number of overtaking snoops, and a snoop taken
+while a load waits at the port, make the load allocate closed; the parser holds a fill or write done while
+an expiry is in the pipeline and one cycle after; and after rst_core_n the slice stays not active until a
+configuration frame moves it to another session, so bring-up takes two frames (integration notes, memory
+server). Each fault has a test in the bench, folded into the twelve runs, that fails on the 1.4 RTL.
+
+The ports' acceptance of transfers at up to three edges of their clock after rst_core_n falls, while the
+core is already in reset, does not meet the requirement and is listed as not met (review case Z7). CI now
+runs the 1.0 GHz grade's flow through placement with its own constraints (review case Z8).
+
+Whole sign-off runs of both layouts gave SIGNOFF PASS (29 passed each), and the own checks and view checks
+of both passed (runs/release_1_5.rst, which also records the release run of a clean clone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1.0 GHz grade
+   * - hit interval, line at the host port
+     - 4443 ps, 4 host cycles
+     - 4004 ps (bench at 1001 ps), 4 host cycles
+   * - miss round trips a us an entry
+     - 0.95 (2919 MB/s)
+     - 0.95 (2928 MB/s)
+   * - setup, hold (sign-off)
+     - +96.7 ps, +11.2 ps
+     - +104.9 ps, +12.1 ps
+   * - clk_core skew and derated insertion at SS
+     - 36.6 ps, 326.6 ps
+     - 23.7 ps, 327.2 ps
+   * - cells by flavour
+     - RVT 89.8%, LVT 10.2%, SLVT 0% of 44,517
+     - 2.5% (1,072 cells; LVT 3.9%, RVT 93.6% of 43,519)
+   * - hold cells
+     - 3,937, 4.48%
+     - 3.74% (3,259 cells, 258.8 um2)
+   * - power at TT on the workload, static drop
+     - 127.1 mW, 1.61%
+     - 134.3 mW, 1.73%
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+
 Release 1.4
 -----------
 

@@ -37,3 +37,7 @@ grade_1ghz_run3,RTL 1.2 at 1000 ps (1.0 GHz grade),48,run 2's placement with SLV
 grade_1ghz_signoff,RTL 1.2 at 1000 ps (1.0 GHz grade),48,whole sign-off of the grade's configuration (FAIL: record only; no row yet) and own checks (PASS),44524,77.6,0.0,11.9,12,0,7016.4,56.4,grade_1ghz.rst
 release_1_4_900mhz,RTL 1.2 (point ECO on 1.1 as 1.3),48,whole sign-off --release of 1.3's configuration in a clean clone of release 1.4 (PASS; 1.1 and 1.3 final DEFs equal to the released ones),44051,77.8,0.0,11.5,21,0,6996,56.4,release_1_4.rst
 release_1_4_1ghz,RTL 1.2 at 1000 ps (1.0 GHz grade),48,whole sign-off --release of the grade's configuration in the same clone (PASS; final DEF equal to the project's),44524,77.6,0.0,11.9,12,0,7016.4,56.4,release_1_4.rst
+release_1_5_900mhz_layout,RTL 1.5 at 1111 ps (900 MHz grade),48,flow to GDS from synthesis on 1.3's outline (a second run from the floorplan gave the same final DEF),44517,77.4,0.0,8.8,8,0,7003.5,56.4,release_1_5.rst
+release_1_5_1ghz_layout,RTL 1.5 at 1000 ps (1.0 GHz grade),48,flow to GDS from synthesis on 1.3's outline with SLVT (a second run from the floorplan gave the same final DEF),43519,99.2,0.0,12.8,7,0,6916.1,56.2,release_1_5.rst
+release_1_5_900mhz_signoff,RTL 1.5 at 1111 ps (900 MHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),44517,96.7,0.0,11.2,8,0,7003.5,56.4,release_1_5.rst
+release_1_5_1ghz_signoff,RTL 1.5 at 1000 ps (1.0 GHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),43519,104.9,0.0,12.1,7,0,6916.1,56.2,release_1_5.rst

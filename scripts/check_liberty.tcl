@@ -123,6 +123,8 @@ set channel [open $result]
 lassign [read $channel] flat flat_anywhere
 close $channel
 set faults 0
+# inputs that the design leaves unread have no check on either side, and are left out only then
+set unread_ports [expr {[info exists ::env(CHECK_UNREAD_PORTS)] ? $::env(CHECK_UNREAD_PORTS) : {}}]
 puts [format "%-4s %-12s %5s %9s %9s %8s %9s %9s %8s  %s" corner group ports "setup" "view" "worst" "hold" "view" "worst" "port of the largest difference"]
 dict for {group ports} $flat {
   set worst {setup {} hold {}}
@@ -130,6 +132,7 @@ dict for {group ports} $flat {
   set where ""
   set over 0
   set unknown 0
+  set unread 0
   dict for {port values} $ports {
     if {![dict exists $slacks $group $port]} {
       puts "check_liberty  $corner: $port has no pin in the view"
@@ -137,8 +140,13 @@ dict for {group ports} $flat {
       continue
     }
     foreach check {setup hold} flat_value $values view_value [dict get $slacks $group $port] {
-      if {![string is double -strict $flat_value] || ![string is double -strict $view_value] \
-          || abs($flat_value) > 1e20 || abs($view_value) > 1e20} {
+      set flat_timed [expr {[string is double -strict $flat_value] && abs($flat_value) <= 1e20}]
+      set view_timed [expr {[string is double -strict $view_value] && abs($view_value) <= 1e20}]
+      if {!$flat_timed && !$view_timed && $port in $unread_ports} {
+        incr unread
+        continue
+      }
+      if {!$flat_timed || !$view_timed} {
         incr unknown
         continue
       }
@@ -163,6 +171,9 @@ dict for {group ports} $flat {
     append line [format " %9.1f %9.1f %8.1f" $flat_worst $view_worst [expr {$view_worst - $flat_worst}]]
   }
   puts "$line  $where"
+  if {$unread} {
+    puts "note: $corner $group: $unread port checks of unread inputs untimed in both, left out"
+  }
   if {$unknown} {
     puts "check_liberty  $corner $group: $unknown port checks untimed in the flat netlist or the view"
     incr faults

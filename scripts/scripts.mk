@@ -229,8 +229,11 @@ check-liberty check-views-sdc:
 	done; \
 	exit $$status
 
+# The reserved top byte of a snoop, whose place the host port gives to a stamp, is unread from release 1.5 on.
+CHECK_UNREAD_PORTS ?= $(foreach bit,0 1 2 3 4 5 6 7,host_snp_data[12$(bit)])
+
 # corner
-view_env = CHECK_CORNER=$(1) CHECK_LIBS="$(call check_cell_libs,$(shell echo $(1) | tr a-z A-Z)) $(MACRO_LIBS)" \
+view_env = CHECK_UNREAD_PORTS="$(CHECK_UNREAD_PORTS)" CHECK_CORNER=$(1) CHECK_LIBS="$(call check_cell_libs,$(shell echo $(1) | tr a-z A-Z)) $(MACRO_LIBS)" \
   CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(1).spef
 
 .PHONY: check-liberty-ss check-liberty-tt check-liberty-ff

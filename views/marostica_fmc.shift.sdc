@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {273.7 321.0} clk_host {187.3 221.4} clk_mac {181.9 214.6} scan_clk {314.6 366.1}}
-  tt {clk_core {207.9 242.6} clk_host {140.1 165.2} clk_mac {136.1 159.7} scan_clk {235.9 275.9}}
-  ff {clk_core {170.8 198.1} clk_host {114.2 133.2} clk_mac {110.1 128.5} scan_clk {193.0 223.0}}
+  ss {clk_core {268.1 311.6} clk_host {192.5 225.4} clk_mac {172.5 202.6} scan_clk {325.1 379.1}}
+  tt {clk_core {202.2 235.8} clk_host {142.9 166.5} clk_mac {127.3 149.3} scan_clk {242.6 283.5}}
+  ff {clk_core {165.7 192.1} clk_host {114.6 133.2} clk_mac {102.1 118.7} scan_clk {196.7 227.1}}
 } $::corner]
 
 # clock
@@ -77,9 +77,7 @@ set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
 # The tester holds these still while the chains shift, so a bounded delay is enough and hold has no
 # meaning. The inputs reach data inputs of the port registers and also the enables of the two output
 # clock gates (u_host_port.u_rsp_out_gate.u_cell/ENA, u_mac_port.u_tx_out_gate.u_cell/ENA), whose hold
-# does not matter either, since SE at 1 holds every gate open while the chains shift. In the release 1.3
-# layout the inputs also end at Y of _61884_, an AOI21 of the 1.1 layout whose loads the 1.3 edit moved to
-# new gates: its output drives nothing, so the timer ends those paths there.
+# does not matter either, since SE at 1 holds every gate open while the chains shift.
 set_max_delay 5000 -ignore_clock_latency -from [concat $host_inputs $mac_inputs]
 # the same bound at the outputs, less the early arrival that their delays carry
 set_max_delay [expr {5000 - $scan_clock_early}] -ignore_clock_latency -from [concat $host_inputs $mac_inputs] -to [get_ports {scan_out[*]}]

@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {255.2 298.6} clk_host {163.8 192.2} clk_mac {143.5 169.0} scan_clk {295.6 339.8}}
-  tt {clk_core {200.8 231.8} clk_host {126.4 147.5} clk_mac {109.5 128.3} scan_clk {228.5 263.2}}
-  ff {clk_core {171.5 197.6} clk_host {106.7 124.1} clk_mac {91.6 106.9} scan_clk {193.6 222.3}}
+  ss {clk_core {272.0 316.1} clk_host {158.9 186.4} clk_mac {146.2 171.1} scan_clk {290.8 337.0}}
+  tt {clk_core {209.2 240.2} clk_host {123.1 143.8} clk_mac {111.9 130.5} scan_clk {222.2 257.3}}
+  ff {clk_core {174.6 200.8} clk_host {104.3 121.9} clk_mac {93.9 109.2} scan_clk {186.7 214.6}}
 } $::corner]
 
 # clocks

@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {255.2 298.6} clk_host {163.8 192.2} clk_mac {143.5 169.0} scan_clk {295.6 339.8}}
-  tt {clk_core {200.8 231.8} clk_host {126.4 147.5} clk_mac {109.5 128.3} scan_clk {228.5 263.2}}
-  ff {clk_core {171.5 197.6} clk_host {106.7 124.1} clk_mac {91.6 106.9} scan_clk {193.6 222.3}}
+  ss {clk_core {272.0 316.1} clk_host {158.9 186.4} clk_mac {146.2 171.1} scan_clk {290.8 337.0}}
+  tt {clk_core {209.2 240.2} clk_host {123.1 143.8} clk_mac {111.9 130.5} scan_clk {222.2 257.3}}
+  ff {clk_core {174.6 200.8} clk_host {104.3 121.9} clk_mac {93.9 109.2} scan_clk {186.7 214.6}}
 } $::corner]
 
 # clock
@@ -77,10 +77,7 @@ set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
 # The tester holds these still while the chains shift, so a bounded delay is enough and hold has no
 # meaning. The inputs reach data inputs of the port registers and also the enables of the two output
 # clock gates (u_host_port.u_rsp_out_gate.u_cell/ENA, u_mac_port.u_tx_out_gate.u_cell/ENA), whose hold
-# does not matter either, since SE at 1 holds every gate open while the chains shift. In the layout of
-# the 1.0 GHz grade the inputs also end at C1 of _62272_, the OA332 that gives u_host_port.req_ready its
-# next state, whose A1, B1 and C1 share one net: under this mode's case analysis C1 has no arc to the
-# output, so the timer ends those paths there.
+# does not matter either, since SE at 1 holds every gate open while the chains shift.
 set_max_delay 5000 -ignore_clock_latency -from [concat $host_inputs $mac_inputs]
 # the same bound at the outputs, less the early arrival that their delays carry
 set_max_delay [expr {5000 - $scan_clock_early}] -ignore_clock_latency -from [concat $host_inputs $mac_inputs] -to [get_ports {scan_out[*]}]
