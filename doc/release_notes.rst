@@ -25,8 +25,12 @@ The ports' acceptance of transfers at up to three edges of their clock after rst
 core is already in reset, does not meet the requirement and is listed as not met (review case Z7). CI now
 runs the 1.0 GHz grade's flow through placement with its own constraints (review case Z8).
 
-Whole sign-off runs of both layouts gave SIGNOFF PASS (29 passed each), and the own checks and view checks
-of both passed (runs/release_1_5.rst, which also records the release run of a clean clone).
+Release 1.5 is what ``make signoff`` builds at commit 2b49fb9. A fresh clone of it, with no build folder
+and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in 1 hour 23 minutes
+(runs/release_1_5.rst): SIGNOFF PASS under the release bars for the 900 MHz grade (30 passed, record 22
+of 22) and for the 1.0 GHz grade (30 passed, record 21 of 21), and the own checks and view checks of both
+passed. Its final DEFs equal the project's (900 MHz sha256 68a483d0..., 1.0 GHz 531347552...). Later
+commits change records and documents only.
 
 .. list-table::
    :header-rows: 1

@@ -156,5 +156,28 @@ host_inputs: 16 port checks of unread inputs untimed in both, left out``), check
 at each corner, and the abstract compared with the committed one (707 pins, 752 shapes, 823 obstruction
 rectangles, no difference).
 
-Not run before the release run: the DRC windows beyond the sign-off's own draw, a congestion map, and
-the flow of the 900 MHz grade in CI (it runs in ``make signoff``).
+The release run
+---------------
+
+A fresh clone of 2b49fb9 beside the project's folder (so that the sign-off's lock comparison found the
+lock), with no build folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` under ``env -i`` with
+only PATH, an empty HOME, FLOW_HOME and PDK_ROOT set, from 00:46:52 to 02:09:40 on 2026-12-26 (1 hour 22
+minutes 48 seconds, exit status 0). For each grade it synthesized and laid out the copy, wrote the views,
+ran the whole sign-off, the own checks and the view checks. CI ran on a second clone of the same commit
+beside it (.ci/run, empty HOME) and passed in 22 minutes 46 seconds.
+
+::
+
+    SIGNOFF PASS marostica_fmc: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks passed
+    view checks passed
+    SIGNOFF PASS marostica_fmc_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks passed
+    view checks passed
+
+Every other check passed in both, with record 22 of 22 at 900 MHz and 21 of 21 on the 1.0 GHz grade; the
+figures equal those of the whole runs above (the same survivors, 21 and control 110), and both final
+DEFs equal the project's (sha256 68a483d0... and 531347552...).
+
+Not run: the DRC windows beyond the sign-off's own draw, a congestion map, and the flow of the 900 MHz
+grade in CI (it runs in ``make signoff``).

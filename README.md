@@ -21,8 +21,8 @@ The routed layout of the 900 MHz grade: the picture of `make grade-900mhz-layout
 
 ## Targets and results
 
-Figures are those of release 1.5's whole sign-off runs and own checks of each grade (runs/release_1_5.rst),
-unless a row names another run. Layout runs are recorded in runs/.
+Figures are those of release 1.5's sign-off and own checks of each grade (runs/release_1_5.rst), whose
+release run gave the same figures as the whole runs before it, unless a row names another run. Layout runs are recorded in runs/.
 
 | target | limit | 900 MHz | 1.0 GHz grade | run |
 |---|---|---|---|---|
@@ -58,12 +58,13 @@ unless a row names another run. Layout runs are recorded in runs/.
 | 1.2 | f9ae527 | ECO on the 1.1 layout that registers each FIFO end's reset in one flop of its own clock | released, signed off (SIGNOFF PASS); its layout is replaced by 1.3's |
 | 1.3 | 9ba0d40 | the function of 1.2 as an edit of the 1.1 database at its points of change only: 134 cells added, 382 nets routed again | released, signed off (SIGNOFF PASS); replaced by 1.5 |
 | 1.4 | 24dfcaf | adds the 1.0 GHz grade, `marostica_fmc_1ghz`: the same function with clk_core at 1000 ps, laid out anew on 1.3's outline and pins, beside the unchanged 900 MHz layout of 1.3 | released, signed off (SIGNOFF PASS for both grades); replaced by 1.5 |
-| 1.5 | the commit that runs/release_1_5.rst names | mends six faults of the function that lose, mix or stale data (eco/1.5), and lays out both grades anew from synthesis on 1.3's outline and pins | signed off by whole sign-off runs of both grades (SIGNOFF PASS); release run in runs/release_1_5.rst |
+| 1.5 | 2b49fb9 | mends six faults of the function that lose, mix or stale data (eco/1.5), and lays out both grades anew from synthesis on 1.3's outline and pins | released, signed off (SIGNOFF PASS for both grades) |
 
-Release 1.5 holds both grades, each with its own sign-off configuration (signoff/marostica_fmc_900mhz.toml,
-signoff/marostica_fmc_1ghz.toml). Whole sign-off runs of both layouts give **SIGNOFF PASS** (29 passed
-each; runs/release_1_5.rst), and the project's own checks and the read-back of the views pass for both;
-the release run of a clean clone is recorded in the same file. The figures at the macros rest on their
+The current release is 1.5, commit 2b49fb9: both grades, each with its own sign-off configuration
+(signoff/marostica_fmc_900mhz.toml, signoff/marostica_fmc_1ghz.toml). A clean clone of 2b49fb9 with `make
+signoff SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** for the 900 MHz grade (30 passed) and for the 1.0
+GHz grade (30 passed), and the project's own checks and the read-back of the views pass for both
+(runs/release_1_5.rst); its final DEFs equal those of the project's own runs. The figures at the macros rest on their
 typical-only views and are estimates, and the items under Status are still open, among them the core
 reset window at the ports, which does not meet the requirement. The 1.0 RTL is frozen at commit 44e051d;
 the release changes it only through the patches in eco/1.1, eco/1.2 and eco/1.5 (eco/1.3 and eco/1.5 also
