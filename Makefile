@@ -13,7 +13,7 @@ include tests/tests.mk
 include grade/grade.mk
 -include protocol/protocol.mk
 
-# Both grades have the function of release 1.5 and are laid out anew from synthesis (grade/grade.mk). CI
+# Both grades have the function of release 1.6 and are laid out from synthesis (grade/grade.mk). CI
 # runs the bench, coverage and mutants in sign-off and the unit tests on the 900 MHz sources, the lock,
 # design and bench checks and the unit tests on the 1.0 GHz grade's, and the 1.0 GHz grade's flow through
 # global placement with its equivalence, floorplan and early sign-off checks.

@@ -8,7 +8,8 @@ E6, which releases 1.1 and 1.2 answer. A reading of the release 1.2 plan added c
 release 1.2 port tests case T1. A reading of the 1.2 layout and its records added cases W1 to W3, and a
 reading of the release 1.3 plan cases W4 to W8. A reading of release 1.3 added case X1, the review of
 the plan for a 1.0 GHz speed grade cases Y1 to Y6, and a reading of release 1.4 against the interface
-specification and the requirements cases Z1 to Z8, which release 1.5 answers. Each finding is listed with its failing case, severity, the fix taken or
+specification and the requirements cases Z1 to Z8, which release 1.5 answers, and a reading of
+release 1.5 case Z9, which release 1.6 answers. Each finding is listed with its failing case, severity, the fix taken or
 the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, the
 protocol models by their name in protocol/, and layout checks by their make target. The last column ends
 with the status of a case that is still open.
@@ -471,9 +472,9 @@ with the status of a case that is still open.
        of the reset, so new entries repeat the session, index and generation of entries whose answers are
        still in the network.
      - serious
-     - After rst_core_n the slice stays not active until a frame moves it to a session other than the one
-       that it holds, and the server's rule in the integration notes sends that frame after every reply
-       with the restarted flag. Bring-up takes two frames.
+     - After rst_core_n the slice stays not active until it applies a configuration frame with restart
+       acknowledge, which the server sends after a reply with the restarted flag (case Z9). Bring-up takes
+       two frames.
      - test=stale_after_reset (loads and stores); the bench's bring-up follows the rule; the core unit test
        checks both frames; closed
    * - Z7
@@ -490,3 +491,19 @@ with the status of a case that is still open.
      - CI runs the 1.0 GHz grade's flow through placement with its constraints, the equivalence of the
        placed netlist with its RTL and its early sign-off.
      - ``make grade-1ghz-ci-layout`` in ``make ci``; closed
+   * - Z9
+     - Configuration frames A (a new session) and B (the session before it again), sent before the server
+       knew of a core reset, arrive after it. B moves the slice to another session and ends the restart,
+       so the first entries after the reset repeat the session, index, generation and line of entries
+       from before it, and an answer from before the reset fills a new load with a line older than another
+       agent's write. A write done from before the reset can answer a new store in the same way.
+     - serious
+     - The restart ends only on an accepted configuration frame with restart acknowledge (byte 49 bit 1),
+       whatever its session. The server sends one after a reply with the restarted flag, with a session
+       never sent before, and never again sends a session from before it (integration notes, memory
+       server). Frames reach the slice in the order sent, so after the restart only sessions that no
+       request from before the reset carried are in use.
+     - test=reset_core (session_return: loads and stores, the answer from before the reset arriving in
+       the restart and, executed late, after restart acknowledge); the bench server's check of its
+       sessions; the core unit test's bring-up with a change of session without the bit; the message
+       model does not reach the case; closed

@@ -43,10 +43,15 @@ Memory server
      - a load after a store relies on its read following the write
    * - repeat session, entry index, generation and line address in each response
      - the parser matches on all four
-   * - after a configuration reply with the restarted flag, send a configuration frame with a session
-       different from that reply's and from every session used before the reset (at power-on too)
-     - the slice stays not active until such a frame is applied, so responses to requests sent before a
-       core reset never match new entries
+   * - answer a configuration reply with the restarted flag (at power-on too) by a configuration frame
+       with restart acknowledge (byte 49 bit 1) set, unless one has been sent since the frame that the
+       reply answers
+     - after rst_core_n the slice stays not active until it applies such a frame
+   * - give a frame with restart acknowledge a session never sent to the slice before, and never again
+       send a session that was sent before that frame
+     - frames reach the slice in the order sent, so after the restart only sessions that no request from
+       before the reset carried are in use, and responses to requests sent before a core reset never match
+       new entries
    * - send configuration frames to the slice's MAC address or the broadcast address, with the current
        EtherType (0x88B5 after a core reset)
      - frames that fail the receive rules are dropped and counted
@@ -78,9 +83,9 @@ Sources
 -------
 
 The RTL and constraints in rtl/ and constraints/ are those of release 1.0, so rtl/ taken alone gives
-release 1.0. The changes of later releases are patches in eco/1.1, eco/1.2, eco/1.3 and eco/1.5, with those
-of the 1.0 GHz grade in grade/1ghz, which ``make grade-900mhz-source`` and ``make
-grade-1ghz-source`` apply in that order to a copy of the project. The RTL and constraints of release 1.5
+release 1.0. The changes of later releases are patches in eco/1.1, eco/1.2, eco/1.3, eco/1.5 and eco/1.6,
+with those of the 1.0 GHz grade in grade/1ghz, which ``make grade-900mhz-source`` and ``make
+grade-1ghz-source`` apply in that order to a copy of the project. The RTL and constraints of release 1.6
 are those of the copies, in build/grade/900mhz/src and build/grade/1ghz/src, and both grades are laid out
 from them.
 

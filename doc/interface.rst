@@ -380,10 +380,13 @@ Configuration
 A configuration frame writes all of these at once. A session of 0 is refused: the reply then has status
 1 and nothing changes. The slice is active while enable is 1 and a session is set, and once it has left
 the restart that follows rst_core_n. In the restart it applies configuration frames as usual but stays not
-active, until a frame moves it to a session other than the one that it holds. The first frame after the
-reset therefore sets the session without ending the restart, because the server may have sent it before
-it knew of the reset, under a session whose answers are still on their way. While the slice is not
-active, lookups still hit, and every miss and store is answered at once with an error beat.
+active until it applies one with byte 49 bit 1 (restart acknowledge) set. Any frame that arrives after the
+reset, whatever its session, may have been sent before the server knew of the reset, while answers to
+requests from before it are still on their way. A frame with the bit carries a session that the server
+has never sent before, and no later frame carries a session from before it (integration notes, Memory
+server), so no response to a request sent before the reset matches an entry allocated after it. Outside
+the restart the bit has no effect. While the slice is not active, lookups still hit, and every miss and
+store is answered at once with an error beat.
 
 The configuration reply carries session, status (byte 30), flags (byte 31: bit 0 restarted, set in every
 reply sent in the restart; bit 1 active), the stale count (bytes 32, 33), the bad frame count (bytes

@@ -322,8 +322,8 @@ A host port reset empties every waiter list, drops every response in flight, clo
 and sweeps all 128 sets before a request from the restarted port is executed. The host has no record of
 snoops that the reset discarded, so no line obtained before the reset can be trusted after it.
 
-While the slice is not active (enable clear or no session) lookups still hit, and every miss and store is
-answered at once with an error beat.
+While the slice is not active (enable clear, no session, or in the restart after rst_core_n) lookups
+still hit, and every miss and store is answered at once with an error beat.
 
 Ethernet side
 -------------

@@ -1,11 +1,11 @@
-# Release 1.5 lays out both speed grades anew from synthesis, on the die and pins of release 1.3:
-# marostica_fmc at 900 MHz (clk_core 1111 ps) and marostica_fmc_1ghz (clk_core 1000 ps). The RTL is the
-# frozen 1.0 RTL with the patches of eco/1.1, eco/1.2, eco/1.3 and eco/1.5. Each grade's sources are a copy
+# Both speed grades are laid out from synthesis, on the die and pins of release 1.3: marostica_fmc at
+# 900 MHz (clk_core 1111 ps) and marostica_fmc_1ghz (clk_core 1000 ps). The RTL is the frozen 1.0 RTL with
+# the patches of eco/1.1, eco/1.2, eco/1.3, eco/1.5 and eco/1.6. Each grade's sources are a copy
 # of the project with those patches and the grade's own in grade/<grade>, which change only what follows
 # from the core period or from the grade's own netlist. The copy is a whole project: its synthesis, layout,
 # views and checks run there, in its own build folder, with the grade's settings below.
 GRADES := 900mhz 1ghz
-RELEASE_PATCHES := $(foreach release,1.1 1.2 1.3 1.5,$(sort $(wildcard eco/$(release)/*.patch)))
+RELEASE_PATCHES := $(foreach release,1.1 1.2 1.3 1.5 1.6,$(sort $(wildcard eco/$(release)/*.patch)))
 
 # Only files whose content changed are written again, so that the copy's own builds are not redone for
 # dates alone.
