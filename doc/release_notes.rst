@@ -4,6 +4,59 @@ Release notes
 This document keeps the notes of each release of Marostica-FMC as they were recorded at the release,
 newest first.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the restart that follows rst_core_n (review case Z9) and lays out both grades anew from
+synthesis on 1.3's die, core, pins and grid, as 1.5 did; both abstracts equal 1.3's byte for byte. In 1.5
+the restart ended on the first frame that moved the slice to another session, so two configuration frames
+that the server sent before it knew of a core reset, one to a new session and one back to the session in
+use, ended it, and an answer to a request from before the reset could fill a new entry at the same index
+and generation. In 1.6 the restart ends only on a configuration frame with restart acknowledge (byte 49
+bit 1), which the server sends after a reply with the restarted flag, with a session never sent before,
+and after which it sends no session from before that frame (integration notes, memory server). A server
+written for earlier releases leaves the slice not active after a core reset. The bench's new test
+session_return, in run reset_core, fails on the 1.5 RTL and passes on 1.6.
+
+The 900 MHz grade's exception report names two more endpoints of its own netlist (grade/900mhz): in mode
+shift the input exceptions also end at C1 of two OA332 gates whose C2 scan_mode holds at 1.
+
+Whole runs of ``make signoff-900mhz`` and ``make signoff-1ghz`` with ``SIGNOFF_FLAGS=--record`` gave
+SIGNOFF PASS for both grades (29 passed each), and the own checks and view checks of both passed
+(runs/release_1_6.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1.0 GHz grade
+   * - hit interval, line at the host port
+     - 4443 ps, 4 host cycles
+     - 4004 ps (bench at 1001 ps), 4 host cycles
+   * - miss round trips a us an entry
+     - 0.95 (2919 MB/s)
+     - 0.95 (2928 MB/s)
+   * - setup, hold (sign-off)
+     - +77.7 ps, +8.0 ps
+     - +72.7 ps, +13.6 ps
+   * - clk_core skew and derated insertion at SS
+     - 31.4 ps, 334.4 ps
+     - 31.6 ps, 281.3 ps
+   * - cells by flavour
+     - RVT 95.7%, LVT 4.3%, SLVT 0% of 44,709
+     - RVT 95.3%, LVT 2.5%, SLVT 2.2% of 43,997
+   * - hold cells
+     - 3,644, 4.28%
+     - 3,479, 3.91%
+   * - power at TT on the workload, static drop
+     - 127.3 mW, 1.61%
+     - 134.4 mW, 1.73%
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+
 Release 1.5
 -----------
 

@@ -43,3 +43,7 @@ release_1_5_900mhz_signoff,RTL 1.5 at 1111 ps (900 MHz grade),48,whole sign-off 
 release_1_5_1ghz_signoff,RTL 1.5 at 1000 ps (1.0 GHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),43519,104.9,0.0,12.1,7,0,6916.1,56.2,release_1_5.rst
 release_1_5_900mhz,RTL 1.5 at 1111 ps (900 MHz grade),48,whole sign-off --release in a clean clone of 2b49fb9 (PASS; 30 passed; final DEF equal to the project's),44517,96.7,0.0,11.2,8,0,7003.5,56.4,release_1_5.rst
 release_1_5_1ghz,RTL 1.5 at 1000 ps (1.0 GHz grade),48,whole sign-off --release in the same clone (PASS; 30 passed; final DEF equal to the project's),43519,104.9,0.0,12.1,7,0,6916.1,56.2,release_1_5.rst
+release_1_6_900mhz_layout,RTL 1.6 at 1111 ps (900 MHz grade),48,flow to GDS from synthesis on 1.3's outline (a second run from the floorplan gave the same final DEF),44709,67.3,0.0,9.8,8,0,7043.1,56.5,release_1_6.rst
+release_1_6_1ghz_layout,RTL 1.6 at 1000 ps (1.0 GHz grade),48,flow to GDS from synthesis on 1.3's outline with SLVT,43997,63.4,0.0,14.8,12,0,6956.3,56.3,release_1_6.rst
+release_1_6_900mhz_signoff,RTL 1.6 at 1111 ps (900 MHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),44709,77.7,0.0,8.0,8,0,7043.1,56.5,release_1_6.rst
+release_1_6_1ghz_signoff,RTL 1.6 at 1000 ps (1.0 GHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),43997,72.7,0.0,13.6,12,0,6956.3,56.3,release_1_6.rst

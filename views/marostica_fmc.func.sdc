@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {268.1 311.6} clk_host {192.5 225.4} clk_mac {172.5 202.6} scan_clk {325.1 379.1}}
-  tt {clk_core {202.2 235.8} clk_host {142.9 166.5} clk_mac {127.3 149.3} scan_clk {242.6 283.5}}
-  ff {clk_core {165.7 192.1} clk_host {114.6 133.2} clk_mac {102.1 118.7} scan_clk {196.7 227.1}}
+  ss {clk_core {270.6 318.4} clk_host {196.5 231.0} clk_mac {179.0 211.1} scan_clk {307.8 361.9}}
+  tt {clk_core {204.7 238.9} clk_host {146.1 170.7} clk_mac {134.5 157.8} scan_clk {231.1 271.0}}
+  ff {clk_core {167.4 195.2} clk_host {117.8 136.8} clk_mac {109.2 127.7} scan_clk {189.0 218.5}}
 } $::corner]
 
 # clocks

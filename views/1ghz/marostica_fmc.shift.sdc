@@ -10,9 +10,9 @@ if {![info exists ::corner] || $::corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading these constraints"
 }
 set port_arrival [dict get {
-  ss {clk_core {272.0 316.1} clk_host {158.9 186.4} clk_mac {146.2 171.1} scan_clk {290.8 337.0}}
-  tt {clk_core {209.2 240.2} clk_host {123.1 143.8} clk_mac {111.9 130.5} scan_clk {222.2 257.3}}
-  ff {clk_core {174.6 200.8} clk_host {104.3 121.9} clk_mac {93.9 109.2} scan_clk {186.7 214.6}}
+  ss {clk_core {227.8 268.0} clk_host {164.7 192.5} clk_mac {144.1 169.3} scan_clk {285.9 329.0}}
+  tt {clk_core {177.0 206.1} clk_host {127.3 148.8} clk_mac {109.4 127.9} scan_clk {218.8 253.8}}
+  ff {clk_core {150.7 173.5} clk_host {108.3 125.3} clk_mac {91.0 106.0} scan_clk {185.6 213.2}}
 } $::corner]
 
 # clock

@@ -13,38 +13,38 @@ The functional clocks are clk_core (1111 ps at 900 MHz, 1000 ps on the 1.0 GHz g
 shift. The macros hold the tags, the data, the miss entries' state and waiter records, the fill buffer
 and the FIFO payloads.
 
-![routed layout of the 900 MHz grade](runs/release_1_5_900mhz_layout.png)
+![routed layout of the 900 MHz grade](runs/release_1_6_900mhz_layout.png)
 
 The routed layout of the 900 MHz grade: the picture of `make grade-900mhz-layout`
-(build/grade/900mhz/src/build/flow/reports/final_layout.png), reduced to 168 kB with ImageMagick
-(`convert -resize 720x -colors 128`). The 1.0 GHz grade's is runs/release_1_5_1ghz_layout.png.
+(build/grade/900mhz/src/build/flow/reports/final_layout.png), reduced to 171 kB with ImageMagick
+(`convert -resize 720x -colors 128`). The 1.0 GHz grade's is runs/release_1_6_1ghz_layout.png.
 
 ## Targets and results
 
-Figures are those of release 1.5's sign-off and own checks of each grade (runs/release_1_5.rst), whose
+Figures are those of release 1.6's sign-off and own checks of each grade (runs/release_1_6.rst), whose
 release run gave the same figures as the whole runs before it, unless a row names another run. Layout runs are recorded in runs/.
 
 | target | limit | 900 MHz | 1.0 GHz grade | run |
 |---|---|---|---|---|
-| cells at synthesis | about 50,000 (estimate) | 35,309 (synth_cells), 9,976 registers | 35,418 (synth_cells), 9,976 registers | sign-off, size; runs/first_synthesis.rst has the sweep over 32 to 48 entries |
+| cells at synthesis | about 50,000 (estimate) | 35,425 (synth_cells), 9,976 registers | 35,328 (synth_cells), 9,976 registers | sign-off, size; runs/first_synthesis.rst has the sweep over 32 to 48 entries |
 | hit rate (bench_hit_interval_ps) | at most 4500 ps (900 MHz), 4100 ps (1.0 GHz) | 4443 ps | 4004 ps (clk_core at 1001 ps in the bench) | sign-off, bench test=workload |
 | a line at the host port (bench_line_host_cycles) | 4 consecutive host cycles | 4 | 4 | sign-off, bench test=workload |
 | miss rate (round trips a us an entry) | at least 0.9 | 0.95 (2919 MB/s at 48 entries, server at 1.0 us) | 0.95 (2928 MB/s) | sign-off, bench test=workload |
 | hit latency, request FIFO to first response beat | within 6 core cycles | 6 | 6 | `make grade-900mhz-edge-tests`, `make grade-1ghz-edge-tests` (core test) |
 | one lookup a core cycle | 1 a cycle | 1.00 over bursts of misses to 4 new lines and of 32 misses to one line | 1.00, the same bursts | as above |
 | tag read and four-way compare | cycles 1 and 2 | cycles 1 and 2 for all 67 lookups | cycles 1 and 2 for all 67 lookups | as above |
-| setup at SS, 5% OCV, 30 ps uncertainty (35 ps clk_mac) | met | +96.7 ps | +104.9 ps at 1000 ps | sign-off, slack |
-| hold at SS, TT and FF in func and shift | met | +11.2 ps | +12.1 ps | sign-off, slack |
-| hold per corner, mode and endpoint class | met | worst +8.8 ps (FF, func, flop); macro pins +13.0 ps; every scan input behind a clock gate checked in shift (4,771) | worst +12.8 ps (FF, func, flop); macro pins +18.3 ps; every scan input behind a clock gate checked in shift (4,771) | hold report |
-| hold buffers | under 10% of cell area | 4.48% (3,937 cells, 313.7 um2) | 3.74% (3,259 cells, 258.8 um2) | hold report |
-| skew, insertion a functional domain | 80 ps; 350 ps at the latest sink at SS with the 5% late derate | clk_core 36.6 ps, 326.6 ps; clk_host 21.3, 231.0; clk_mac 8.3, 207.5 | clk_core 23.7 ps, 327.2 ps; clk_host 12.7, 190.2; clk_mac 10.3, 176.8 (SLVT clock cells) | clock report |
-| SLVT | at most 28% of cells | 0% (LVT 10.2%, RVT 89.8% of 44,517) | 2.5% (1,072 cells; LVT 3.9%, RVT 93.6% of 43,519) | cell report |
-| outline, utilization | 1.5:1, 52% at the start | 255.744 x 170.496 um die (1.5000:1, 43,603 um2), 52.0% at the start, 56.4% routed | the same die and core (its goals on the die's width and height pass); 52.0% at the start, 56.2% routed | sign-off, goals; `make grade-1ghz-ci-layout` (floorplan check) |
-| static IR drop | 3% a rail | 1.61% (11.3 mV), at 127.1 mW with the macros at 115.3 mW | 1.73% (12.1 mV), at 134.3 mW with the macros at 121.4 mW | sign-off, ir and power |
+| setup at SS, 5% OCV, 30 ps uncertainty (35 ps clk_mac) | met | +77.7 ps | +72.7 ps at 1000 ps | sign-off, slack |
+| hold at SS, TT and FF in func and shift | met | +8.0 ps | +13.6 ps | sign-off, slack |
+| hold per corner, mode and endpoint class | met | worst +8.5 ps (FF, shift, flop), +9.8 ps in func (SS, flop); macro pins +11.4 ps; every scan input behind a clock gate checked in shift (4,771) | worst +14.3 ps (FF, shift, flop), +18.7 ps in func (FF, flop); macro pins +14.8 ps; every scan input behind a clock gate checked in shift (4,771) | hold report |
+| hold buffers | under 10% of cell area | 4.28% (3,644 cells, 301.5 um2) | 3.91% (3,479 cells, 272.3 um2) | hold report |
+| skew, insertion a functional domain | 80 ps; 350 ps at the latest sink at SS with the 5% late derate | clk_core 31.4 ps, 334.4 ps; clk_host 16.8, 234.6; clk_mac 7.4, 213.5 | clk_core 31.6 ps, 281.3 ps; clk_host 15.0, 197.3; clk_mac 4.1, 171.5 (SLVT clock cells) | clock report |
+| SLVT | at most 28% of cells | 0% (LVT 4.3%, RVT 95.7% of 44,709) | 2.2% (982 cells; LVT 2.5%, RVT 95.3% of 43,997) | cell report |
+| outline, utilization | 1.5:1, 52% at the start | 255.744 x 170.496 um die (1.5000:1, 43,603 um2), 52.0% at the start, 56.5% routed | the same die and core (its goals on the die's width and height pass); 52.0% at the start, 56.3% routed | sign-off, goals; `make grade-1ghz-ci-layout` (floorplan check) |
+| static IR drop | 3% a rail | 1.61% (11.3 mV), at 127.3 mW with the macros at 115.3 mW | 1.73% (12.1 mV), at 134.4 mW with the macros at 121.4 mW | sign-off, ir and power |
 | crossings, equivalence, netlist simulations | pass | crossings 8 of 8, equiv 6 of 6, rtl 6 of 6, goals 15 of 15, gatesim 24 of 24 | crossings 8 of 8, equiv 6 of 6, rtl 6 of 6, goals 11 of 11, gatesim 24 of 24 | sign-off |
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70%; this project's target: 29 of 30 and 19 of 20 | pass (12 runs); 100% and 100%; 29 of 30 and 19 of 20 (survivors 21 and control 110) | the same: pass, 100%, 100%, 29 of 30 and 19 of 20 (survivors 21 and control 110) | sign-off |
-| reset-domain crossings, timing exceptions | none; every excepted endpoint named | none; 41,526 endpoints in 38 exceptions, all named | none; 41,526 endpoints in 38 exceptions, all named | reset domains and exception report |
-| DRC, LVS, routing | clean | drc 3 of 3 (94 of 468 windows; 40,077 stock-rule markers), lvs 7 of 7, 0 router violations | drc 3 of 3 (94 windows; 41,415 stock-rule markers), lvs 7 of 7, 0 router violations | sign-off; runs/drc_draws.rst |
+| reset-domain crossings, timing exceptions | none; every excepted endpoint named | none; 41,530 endpoints in 38 exceptions, all named | none; 41,526 endpoints in 38 exceptions, all named | reset domains and exception report |
+| DRC, LVS, routing | clean | drc 3 of 3 (94 of 468 windows; 40,895 stock-rule markers), lvs 7 of 7, 0 router violations | drc 3 of 3 (94 windows; 44,042 stock-rule markers), lvs 7 of 7, 0 router violations | sign-off; runs/drc_draws.rst |
 | scan shift through every chain, four-state reset | pass | 8 chains of 1,241 to 1,247 flops intact; no control output unknown after reset | 8 chains of 1,241 to 1,247 flops intact; no control output unknown after reset | scan shift and X check |
 | hand-off views read back | pass; handed-off constraints no more lenient than the project's | abstract, three timing views, two constraint files; no port group more lenient (limit 1 ps); abstract equal to release 1.3's | the same, and the abstract equals the 900 MHz one | `make grade-900mhz-check-views`; `make grade-1ghz-check-views` |
 | ports refuse transfers while the logic behind them is in reset | no transfer taken | not met: transfers taken at up to three edges of the port's clock after rst_core_n falls are dropped | not met, the same | interface specification, Resets; Status |
@@ -58,33 +58,33 @@ release run gave the same figures as the whole runs before it, unless a row name
 | 1.2 | f9ae527 | ECO on the 1.1 layout that registers each FIFO end's reset in one flop of its own clock | released, signed off (SIGNOFF PASS); its layout is replaced by 1.3's |
 | 1.3 | 9ba0d40 | the function of 1.2 as an edit of the 1.1 database at its points of change only: 134 cells added, 382 nets routed again | released, signed off (SIGNOFF PASS); replaced by 1.5 |
 | 1.4 | 24dfcaf | adds the 1.0 GHz grade, `marostica_fmc_1ghz`: the same function with clk_core at 1000 ps, laid out anew on 1.3's outline and pins, beside the unchanged 900 MHz layout of 1.3 | released, signed off (SIGNOFF PASS for both grades); replaced by 1.5 |
-| 1.5 | 2b49fb9 | mends six faults of the function that lose, mix or stale data (eco/1.5), and lays out both grades anew from synthesis on 1.3's outline and pins | released, signed off (SIGNOFF PASS for both grades) |
+| 1.5 | 2b49fb9 | mends six faults of the function that lose, mix or stale data (eco/1.5), and lays out both grades anew from synthesis on 1.3's outline and pins | released, signed off (SIGNOFF PASS for both grades); replaced by 1.6 |
+| 1.6 | (pending) | ends the restart after a core reset only on a configuration frame with restart acknowledge (eco/1.6), and lays out both grades anew from synthesis on 1.3's outline and pins | signed off in whole runs (SIGNOFF PASS for both grades); release run follows |
 
-The current release is 1.5, commit 2b49fb9: both grades, each with its own sign-off configuration
-(signoff/marostica_fmc_900mhz.toml, signoff/marostica_fmc_1ghz.toml). A clean clone of 2b49fb9 with `make
-signoff SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** for the 900 MHz grade (30 passed) and for the 1.0
-GHz grade (30 passed), and the project's own checks and the read-back of the views pass for both
-(runs/release_1_5.rst); its final DEFs equal those of the project's own runs. The figures at the macros rest on their
-typical-only views and are estimates, and the items under Status are still open, among them the core
-reset window at the ports, which does not meet the requirement. The 1.0 RTL is frozen at commit 44e051d;
-the release changes it only through the patches in eco/1.1, eco/1.2 and eco/1.5 (eco/1.3 and eco/1.5 also
-patch constraint comments and check entries, and grade/1ghz the grade's constraints, checks and bench),
-which `make grade-900mhz-source` and `make grade-1ghz-source` apply to copies of the project,
-build/grade/900mhz/src and build/grade/1ghz/src, whose rtl/ and constraints/ are each grade's RTL and
-constraints. Earlier releases are rebuilt by `make signoff` at their commits (1.4 at 1454de6, with its ECO
-flows); commits before 1.4 do not hold the grade's locked limits, so such a rebuild fails its lock item
-against today's lock. The notes of each release, with its release run, figures and views, are in the
-release notes.
+The current release is 1.6, the commit that adds its views and run records: both grades, each with its own sign-off configuration
+(signoff/marostica_fmc_900mhz.toml, signoff/marostica_fmc_1ghz.toml). Whole runs of `make signoff-900mhz` and `make signoff-1ghz` with `SIGNOFF_FLAGS=--record` give
+**SIGNOFF PASS** for both grades (29 passed each), and the own checks and view checks pass
+(runs/release_1_6.rst). The figures at the macros
+rest on their typical-only views and are estimates, and the items under Status are still open, among them
+the core reset window at the ports, which does not meet the requirement. The 1.0 RTL is frozen at commit
+44e051d; the release changes it only through the patches in eco/1.1, eco/1.2, eco/1.5 and eco/1.6 (eco/1.3,
+eco/1.5 and eco/1.6 also patch constraint comments, check entries, the bench and the unit tests, and
+grade/1ghz and grade/900mhz each grade's own constraints, checks and bench), which `make
+grade-900mhz-source` and `make grade-1ghz-source` apply to copies of the project, build/grade/900mhz/src
+and build/grade/1ghz/src, whose rtl/ and constraints/ are each grade's RTL and constraints. Earlier
+releases are rebuilt by `make signoff` at their commits (1.4 at 1454de6, with its ECO flows); commits
+before 1.4 do not hold the grade's locked limits, so such a rebuild fails its lock item against today's
+lock. The notes of each release, with its release run, figures and views, are in the release notes.
 
 ## Status
 
 Closed: the specification, interface, integration notes and review table; the Murphi models; the
 whole RTL at 48 miss entries, frozen at commit 44e051d; the testbench, coverage and mutants; the layout
-from floorplan to GDS and the hand-off views; releases 1.0 to 1.4 (release notes); release 1.5 (review
-cases Z1 to Z6 and Z8): six faults of the function mended at their cause, each with a test in the bench
-that fails on the 1.4 RTL, both grades synthesized and laid out anew with their views, sign-off and own
-checks, and CI on the 1.0 GHz grade's flow through placement with its own constraints and the equivalence
-of its placed netlist with its RTL.
+from floorplan to GDS and the hand-off views; releases 1.0 to 1.5 (release notes), with CI on the 1.0 GHz
+grade's flow through placement with its own constraints and the equivalence of its placed netlist with
+its RTL; release 1.6 (review case Z9): the restart after a core reset ends only on a configuration frame
+with restart acknowledge, with a test in the bench that fails on the 1.5 RTL, and both grades synthesized
+and laid out anew with their views, sign-off and own checks.
 
 RTL freeze: the 1.0 RTL is frozen at commit 44e051d. A later change needs a reason from a report, a review
 or a failing test, named in its commit, and comes as a patch in eco/ on a copy.
@@ -116,18 +116,23 @@ Open:
   count_q cleared inverted) survives as in releases 1.1 to 1.4: the count is read only for an entry in
   use, which allocation writes first. The scores, 29 of 30 and 19 of 20, meet this project's targets.
 - Detailed routing starts with gcell edges one track over their adjusted capacity (8 on the 900 MHz
-  grade, 7 on the 1.0 GHz grade at their last global routes) and ends with 0 violations; no congestion
-  map of these layouts was drawn.
-- DRC windows: only the sign-off's own draw of 94 of 468 windows ran on the release 1.5 layouts. Markers
+  grade, 12 on the 1.0 GHz grade at their last global routes) and ends with 0 violations
+  (runs/release_1_6_900mhz_congestion.png, runs/release_1_6_1ghz_congestion.png).
+- DRC windows: only the sign-off's own draw of 94 of 468 windows ran on the release 1.6 layouts. Markers
   of rules that stock blocks also break are not judged.
 - The core test measures one lookup a cycle over bursts of up to four new lines; a fifth new line in a
   row waits for a frame-queue slot.
 - A core reset shorter than one port cycle, with no port edge inside it, is not seen by the ports while
   the core and FIFOs reset; the specification's minimum length excludes it, and the unit tests count
   such pulses without judging them.
-- Bring-up takes two configuration frames with different sessions after every core reset, power-on
-  included (integration notes, memory server), and the bench follows that rule. A server written for
-  releases 1.0 to 1.4 that sends one frame leaves the slice not active.
+- After every core reset, power-on included, the slice is active only once it has applied a
+  configuration frame with restart acknowledge (byte 49 bit 1), which the server sends after a reply with
+  the restarted flag, with a session never sent before; from then on the server sends no session from
+  before that frame (integration notes, memory server). Bring-up therefore takes two frames, and a server
+  written for releases 1.0 to 1.5 leaves the slice not active. The mend assumes that frames reach the slice
+  in the order that the server sends them. The message model's server learns of a core reset at once, so
+  the model does not reach frames sent before the server knew of a reset; the bench's test session_return
+  does (review case Z9).
 
 ## Documents
 
@@ -174,7 +179,7 @@ Other targets (GRADE is `900mhz` or `1ghz`):
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off (on the 1.0 RTL in the project's root; in a grade's copy, on the grade's) |
 | `make model` | the Murphi models and their seeded faults (about 10 to 17 minutes, outside CI) |
 | `make signoff` | for each grade: its synthesis and layout, its views, its whole sign-off (signoff/marostica_fmc_900mhz.toml out build/signoff/marostica_fmc, signoff/marostica_fmc_1ghz.toml out build/signoff/marostica_fmc_1ghz), its own checks and the read-back of its views. `SIGNOFF_GRADES=900mhz` or `SIGNOFF_GRADES=1ghz` selects one, and `SIGNOFF_FLAGS=--release` makes it a release run |
-| `make grade-GRADE-source`, `-synth`, `-layout`, `-views`, `-views-commit`, `-own-checks`, `-check-views`, `-edge-tests`, `-ci-layout`, `-signoff` | the grade's copy in build/grade/GRADE/src (the patches of eco/1.1, eco/1.2, eco/1.3, eco/1.5 and grade/GRADE), its synthesis and layout there (build/grade/GRADE/src/build/flow), its views and their copies in views/ (900 MHz) or views/1ghz, own checks, view checks (with the abstract compared with the committed 900 MHz one), unit tests, the flow through placement with its checks, and its sign-off alone |
+| `make grade-GRADE-source`, `-synth`, `-layout`, `-views`, `-views-commit`, `-own-checks`, `-check-views`, `-edge-tests`, `-ci-layout`, `-signoff` | the grade's copy in build/grade/GRADE/src (the patches of eco/1.1, eco/1.2, eco/1.3, eco/1.5, eco/1.6 and grade/GRADE), its synthesis and layout there (build/grade/GRADE/src/build/flow), its views and their copies in views/ (900 MHz) or views/1ghz, own checks, view checks (with the abstract compared with the committed 900 MHz one), unit tests, the flow through placement with its checks, and its sign-off alone |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the layout stages, each saving a database and a DEF in build/flow (of the 1.0 sources in the root, or of a grade in its copy) |
 | `make reset-domains` | the reset-domain check of a synthesized netlist (RESET_NETLIST; default the 1.0 synthesis, which fails) |
 | `make views`, `make views-commit`, `make check-views` | the hand-off views from the final database, their copies in views/, and their read-back checks |
