@@ -21,9 +21,12 @@ session_return, in run reset_core, fails on the 1.5 RTL and passes on 1.6.
 The 900 MHz grade's exception report names two more endpoints of its own netlist (grade/900mhz): in mode
 shift the input exceptions also end at C1 of two OA332 gates whose C2 scan_mode holds at 1.
 
-Whole runs of ``make signoff-900mhz`` and ``make signoff-1ghz`` with ``SIGNOFF_FLAGS=--record`` gave
-SIGNOFF PASS for both grades (29 passed each), and the own checks and view checks of both passed
-(runs/release_1_6.rst).
+Release 1.6 is what ``make signoff`` builds at commit ef70f33. A fresh clone of it, with no build folder
+and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in 1 hour 48 minutes
+(runs/release_1_6.rst): SIGNOFF PASS under the release bars for the 900 MHz grade (30 passed, record 22
+of 22) and for the 1.0 GHz grade (30 passed, record 21 of 21), and the own checks and view checks of both
+passed. Its final DEFs equal the project's (900 MHz sha256 c283eeb2..., 1.0 GHz 88d83d77...). Later
+commits change records and documents only.
 
 .. list-table::
    :header-rows: 1

@@ -220,3 +220,30 @@ hold PASS (worst +14.3 ps at FF in shift, +18.7 ps in func; macro pins +14.8 ps)
 (8 chains of 1,241 to 1,247 flops), X check PASS, exception report PASS (41,526 endpoints), reset domains
 PASS. View checks: check_lef, check_liberty and check_views_sdc pass at each corner, and the abstract equals
 the committed one.
+
+The release run
+---------------
+
+A fresh clone of ef70f33 beside the project's folder, with no build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` under ``env -i`` with only PATH, an empty HOME, FLOW_HOME and PDK_ROOT
+set, from 06:07:44 to 07:55:16 on 2026-12-26 (1 hour 47 minutes 32 seconds, exit status 0). For each grade
+it synthesized and laid out the copy, wrote the views, ran the whole sign-off, the own checks and the view
+checks. CI ran on a second clone of the same commit beside it (.ci/run, empty HOME) and passed in 26
+minutes 32 seconds; the two shared the machine's cores, which is also why the release run took longer
+than 1.5's.
+
+::
+
+    SIGNOFF PASS marostica_fmc: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks passed
+    view checks passed
+    SIGNOFF PASS marostica_fmc_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks passed
+    view checks passed
+
+Every other check passed in both, with record 22 of 22 at 900 MHz and 21 of 21 on the 1.0 GHz grade; the
+figures equal those of the whole runs above (the same survivors, 21 and control 110), and both final DEFs
+equal the project's (sha256 c283eeb2... and 88d83d77...).
+
+Not run: the DRC windows beyond the sign-off's own draw, and the flow of the 900 MHz grade in CI (it runs
+in ``make signoff``).

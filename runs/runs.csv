@@ -47,3 +47,5 @@ release_1_6_900mhz_layout,RTL 1.6 at 1111 ps (900 MHz grade),48,flow to GDS from
 release_1_6_1ghz_layout,RTL 1.6 at 1000 ps (1.0 GHz grade),48,flow to GDS from synthesis on 1.3's outline with SLVT,43997,63.4,0.0,14.8,12,0,6956.3,56.3,release_1_6.rst
 release_1_6_900mhz_signoff,RTL 1.6 at 1111 ps (900 MHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),44709,77.7,0.0,8.0,8,0,7043.1,56.5,release_1_6.rst
 release_1_6_1ghz_signoff,RTL 1.6 at 1000 ps (1.0 GHz grade),48,whole sign-off --record (PASS; 29 passed) and own checks (PASS),43997,72.7,0.0,13.6,12,0,6956.3,56.3,release_1_6.rst
+release_1_6_900mhz,RTL 1.6 at 1111 ps (900 MHz grade),48,whole sign-off --release in a clean clone of ef70f33 (PASS; 30 passed; final DEF equal to the project's),44709,77.7,0.0,8.0,8,0,7043.1,56.5,release_1_6.rst
+release_1_6_1ghz,RTL 1.6 at 1000 ps (1.0 GHz grade),48,whole sign-off --release in the same clone (PASS; 30 passed; final DEF equal to the project's),43997,72.7,0.0,13.6,12,0,6956.3,56.3,release_1_6.rst

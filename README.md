@@ -59,12 +59,13 @@ release run gave the same figures as the whole runs before it, unless a row name
 | 1.3 | 9ba0d40 | the function of 1.2 as an edit of the 1.1 database at its points of change only: 134 cells added, 382 nets routed again | released, signed off (SIGNOFF PASS); replaced by 1.5 |
 | 1.4 | 24dfcaf | adds the 1.0 GHz grade, `marostica_fmc_1ghz`: the same function with clk_core at 1000 ps, laid out anew on 1.3's outline and pins, beside the unchanged 900 MHz layout of 1.3 | released, signed off (SIGNOFF PASS for both grades); replaced by 1.5 |
 | 1.5 | 2b49fb9 | mends six faults of the function that lose, mix or stale data (eco/1.5), and lays out both grades anew from synthesis on 1.3's outline and pins | released, signed off (SIGNOFF PASS for both grades); replaced by 1.6 |
-| 1.6 | (pending) | ends the restart after a core reset only on a configuration frame with restart acknowledge (eco/1.6), and lays out both grades anew from synthesis on 1.3's outline and pins | signed off in whole runs (SIGNOFF PASS for both grades); release run follows |
+| 1.6 | ef70f33 | ends the restart after a core reset only on a configuration frame with restart acknowledge (eco/1.6), and lays out both grades anew from synthesis on 1.3's outline and pins | released, signed off (SIGNOFF PASS for both grades) |
 
-The current release is 1.6, the commit that adds its views and run records: both grades, each with its own sign-off configuration
-(signoff/marostica_fmc_900mhz.toml, signoff/marostica_fmc_1ghz.toml). Whole runs of `make signoff-900mhz` and `make signoff-1ghz` with `SIGNOFF_FLAGS=--record` give
-**SIGNOFF PASS** for both grades (29 passed each), and the own checks and view checks pass
-(runs/release_1_6.rst). The figures at the macros
+The current release is 1.6, commit ef70f33: both grades, each with its own sign-off configuration
+(signoff/marostica_fmc_900mhz.toml, signoff/marostica_fmc_1ghz.toml). A clean clone of ef70f33 with `make
+signoff SIGNOFF_FLAGS=--release` gives **SIGNOFF PASS** for the 900 MHz grade (30 passed) and for the 1.0
+GHz grade (30 passed), and the project's own checks and the read-back of the views pass for both
+(runs/release_1_6.rst); its final DEFs equal those of the project's own runs. The figures at the macros
 rest on their typical-only views and are estimates, and the items under Status are still open, among them
 the core reset window at the ports, which does not meet the requirement. The 1.0 RTL is frozen at commit
 44e051d; the release changes it only through the patches in eco/1.1, eco/1.2, eco/1.5 and eco/1.6 (eco/1.3,
@@ -108,7 +109,7 @@ Open:
 - The locked macro power is added by the sign-off command to each macro's Liberty figure, so the power
   and IR checks load the grid with 115.3 mW of macros where the specification takes 31.5 mW
   (signoff/pending, locked_macro_power, a fault of the command, seen again with signoff 1.6d on both grades
-  of release 1.5). The grid is judged at that higher load. A static drop is a resistive network's answer
+  of release 1.6). The grid is judged at that higher load. A static drop is a resistive network's answer
   to its currents, and every node's drop grows with every current drawn, so a pass at 115.3 mW of macros
   bounds the drop at the specification's 31.5 mW.
 - Mutant 21 (fmc_eth_parser.sv, slot_free[27] inverted) survives on both grades: at most four
@@ -120,6 +121,9 @@ Open:
   (runs/release_1_6_900mhz_congestion.png, runs/release_1_6_1ghz_congestion.png).
 - DRC windows: only the sign-off's own draw of 94 of 468 windows ran on the release 1.6 layouts. Markers
   of rules that stock blocks also break are not judged.
+- The 900 MHz grade's exception report and shift constraints name two gate pins of its netlist by
+  instance name (grade/900mhz), where the shift-mode input exceptions also end; a new synthesis renames
+  them, and the report then fails until the entries follow.
 - The core test measures one lookup a cycle over bursts of up to four new lines; a fifth new line in a
   row waits for a frame-queue slot.
 - A core reset shorter than one port cycle, with no port edge inside it, is not seen by the ports while
